@@ -1,0 +1,509 @@
+Chintz-LCE specification
+========================
+
+Chintz-LCE compresses cache lines on one inter-socket coherent link of a
+server processor. Four mesh ports hand it 64-byte lines, eight slices encode
+them, and the top packs the frames into 512-bit flits for the link layer.
+The receive side runs the same path backwards. The processor carries four
+engines, one per link.
+
+The block is built in ASAP7 at 1.35 GHz as eight copies of one hardened
+partition, ``lce_slice``, inside the top level ``chintz_lce``. The top holds
+the mesh ports, both crossbars, the packer, the unpacker, the register block
+and the through channel.
+
+The encodings and the side-by-side selection follow "Exploring the end-to-end
+compression to optimize the power-performance tradeoff in NoC-based
+multicores", chapter 3 (sections 3.1.1, 3.1.2 and 3.2.1).
+
+Sizing
+------
+
+The sizing parameter is ``LANES`` in ``lce_pkg``, the number of 32-bit word
+lanes of a slice. It is 4. Values of 2 and 4 are accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Formula
+     - At 4 lanes
+   * - Chunk width
+     - 32 x LANES bits
+     - 128 bits
+   * - Chunks in a line
+     - 16 / LANES
+     - 4
+   * - Message header bits beside a chunk
+     - 64 / chunks
+     - 16
+   * - Line rate of one slice, each way
+     - one line every 16 / LANES cycles
+     - 0.25 lines a cycle
+   * - Line rate of the block, each way
+     - LANES / 2 lines a cycle
+     - 2 lines a cycle
+   * - Dictionary SRAMs
+     - 2 x LANES a slice
+     - 8 a slice, 64 in all
+   * - Latency limit, each way
+     - 14 + 32 / LANES cycles
+     - 22 cycles
+
+Data conventions
+----------------
+
+Every multi-byte value is little-endian. Word ``i`` of a line is bits
+``32i+31:32i`` of its 512 bits, for ``i`` from 0 to 15. Beat 0 at a mesh
+port carries words 0 to 7 (line bits 255:0) and beat 1 carries words 8 to 15.
+Byte ``b`` of a line is bits ``8b+7:8b``.
+
+The 64-bit message header travels with the line and is not interpreted,
+except for two fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use
+   * - 45:0
+     - line address
+     - picks the slice on transmit
+   * - 47:46
+     - egress port
+     - picks the mesh egress port on receive
+
+Transmit path
+-------------
+
+Mesh ingress
+~~~~~~~~~~~~
+
+Each of the four mesh ports takes a line as two beats on valid/credit. The
+header is valid beside beat 0 and ignored beside beat 1. The beats of a line
+may be separated by idle cycles, but beats of different lines never
+interleave. A port holds four line entries and returns one credit pulse
+(``mesh_tx_credit``) for each entry that frees.
+
+The ingress folds the line address into a slice number by XOR of its sixteen
+3-bit groups (bits 2:0, 5:3 up to 47:45, with bits 47:46 taken as zero). If
+that slice is disabled, the line goes to the next enabled slice in increasing
+order, modulo eight.
+
+Each ingress buffer offers its lines to the transmit crossbar on two streams,
+so that one port can feed two slices at once. A stream offers a line for
+slice ``s`` only if no older line of the same buffer for slice ``s`` is still
+waiting for a grant. Lines of one mesh port for one slice are therefore
+granted, encoded, sent and delivered in arrival order. Lines with the same
+address hash to the same slice, so lines of one mesh port for one address
+keep their order through the engine and the far end.
+
+Transmit crossbar
+~~~~~~~~~~~~~~~~~
+
+Each slice has a round-robin arbiter over the eight ingress streams and a
+credit counter for its own input. A granted line moves to its slice as
+consecutive chunks through two register stages, with the same number of
+stages for every slice.
+
+Slice encoders
+~~~~~~~~~~~~~~
+
+Every chunk enters both encoders in the same cycle, and the encode pipeline
+never stalls inside a line.
+
+Base-plus-delta
+   The line is read as elements of ``k`` bytes (``k`` = 8, 4 or 2). The base
+   is element 0. A delta of ``d`` bytes applies when, for every element
+   ``j``, the difference ``element_j - base`` taken modulo ``2^(8k)`` lies in
+   the signed range of ``d`` bytes. The payload is the base (``k`` bytes)
+   followed by the deltas of elements 1 to ``n-1`` (``d`` bytes each, two's
+   complement). A zero line and a line of eight equal 8-byte elements have
+   encodings of their own.
+
+Dictionary
+   See `Dictionary`_. Each word produces a hit (set and way) or a miss.
+
+.. list-table:: Encodings and payload lengths
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Applies when
+     - Payload
+     - Bytes
+   * - 1
+     - zero
+     - all 64 bytes are zero
+     - none
+     - 0
+   * - 2
+     - repeated
+     - eight equal 8-byte elements
+     - the element
+     - 8
+   * - 3
+     - B8D1
+     - k = 8, d = 1
+     - base, 7 deltas
+     - 15
+   * - 4
+     - B8D2
+     - k = 8, d = 2
+     - base, 7 deltas
+     - 22
+   * - 5
+     - B8D4
+     - k = 8, d = 4
+     - base, 7 deltas
+     - 36
+   * - 6
+     - B4D1
+     - k = 4, d = 1
+     - base, 15 deltas
+     - 19
+   * - 7
+     - B4D2
+     - k = 4, d = 2
+     - base, 15 deltas
+     - 34
+   * - 8
+     - B2D1
+     - k = 2, d = 1
+     - base, 31 deltas
+     - 33
+   * - 9
+     - dictionary
+     - always
+     - hit mask and codes
+     - 2 + hits + 4 x misses
+   * - 10
+     - raw
+     - always
+     - the line
+     - 64
+
+Selection
+~~~~~~~~~
+
+Both encoders finish in the same stage, so the selector sees every result at
+once and keeps the shortest payload, as the reference's policy does once all
+encoders have finished (section 3.1.2). Ties go to base-plus-delta, and among
+base-plus-delta encodings to the lower code. A line whose shortest payload is
+not under 64 bytes is sent raw.
+
+Frame
+~~~~~
+
+A frame is a bit string of the 16-bit line header, the 64-bit message header
+and the payload, in that order from bit 0, padded with zeros to a whole
+32-bit word. It is ``(111 + 8 x length) / 32`` words long, rounded down: 3
+words for a zero line and 19 for a raw one.
+
+.. list-table:: Line header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 3:0
+     - encoding
+     - 0 end of flit, 1 to 10 as above, 15 flush
+   * - 6:4
+     - slice
+     - the slice that encoded the line; written by the packer
+   * - 13:7
+     - length
+     - payload bytes, 0 to 64
+   * - 14
+     - flush-back
+     - in a flush header, asks the far end to flush; zero otherwise
+   * - 15
+     - reserved
+     - zero
+
+The dictionary payload is a 16-bit hit mask (bit ``i`` set when word ``i``
+hit) followed by one code per word, in word order. A hit is one byte, set in
+bits 6:0 and way in bit 7. A miss is the 32-bit word.
+
+A frame leaves the slice unrotated, first chunk first, with its length in
+words beside the first chunk. Words past the end of the frame in its last
+chunk are zero. The slice field is zero there. An output buffer lets a
+stalled link stop the frames without stopping the encode pipeline.
+
+Packer
+~~~~~~
+
+When the first chunk of a frame arrives, the packer gives it the next word
+offset in the flit stream (frames arriving in one cycle in increasing slice
+order), writes the slice number into its header, rotates each of its chunks
+to that offset and writes them into an assembly ring of at least five flits.
+No offset goes back to a slice.
+
+A flit leaves on ``link_tx`` as soon as it is full, or as soon as every word
+given out in it is written and no further frame is ready. In a flit that
+leaves partly filled, the word after the last frame and every later word are
+zero, so the receiver reads an end-of-flit header there. The next frame then
+starts at word 0 of the next flit. A frame may straddle two flits.
+
+.. list-table:: Flit
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Meaning
+   * - data
+     - 512
+     - frames back to back on 32-bit boundaries
+   * - start
+     - 5
+     - word offset of the first line header that begins in this flit, 16 when
+       none does
+   * - flush
+     - 1
+     - a flush flit: word 0 holds a flush header (code 15, length 0) and every
+       other word is zero; start is 0
+
+Receive path
+------------
+
+The unpacker registers each flit, walks its line headers from the end of any
+frame that continues from the previous flit, and writes every complete frame
+of the flit into the receive buffer of the frame's slice (the slice field of
+its header) in one cycle. Each buffer holds two frames. The walk stops, and
+``link_rx_ready`` falls, only when the buffer of the next frame's slice is
+full. A frame is sent to its slice only once all its words have arrived.
+
+The slice decoder rebuilds every word that it can without the mirror
+(base-plus-delta, literal or raw word) and hashes it into its set. A
+dictionary hit carries its set and way instead. Every word then passes one
+mirror read-compare-write stage at a fixed depth, in lane order, which also
+supplies the word of a hit. The mirror therefore sees exactly the order of
+the far end's transmit bank, whatever encodings follow one another.
+
+The receive crossbar merges the eight slices into the four egress ports,
+picked by message header bits 47:46. Each egress port assembles two lines at
+once from two merge streams and sends them as two beats on valid/credit,
+beat 0 with the header. Lines of one slice leave in order. Lines of different
+slices may pass each other under contention.
+
+Dictionary
+----------
+
+Each lane has a transmit bank and a receive mirror bank, each a 128 x 64
+two-port register file. A row is one set of two 32-bit ways, way 0 in bits
+31:0 and way 1 in bits 63:32. Word ``i`` of a line belongs to lane
+``i mod LANES``. The set of a word ``w`` is
+
+``w[6:0] ^ w[13:7] ^ w[20:14] ^ w[27:21] ^ {000, w[31:28]}``.
+
+For each word ``w`` with set contents ``(way0, way1)``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Code
+     - New contents
+   * - ``w == way0``
+     - hit, way 0
+     - unchanged
+   * - ``w != way0``, ``w == way1``
+     - hit, way 1
+     - ``(w, way0)``
+   * - otherwise
+     - miss
+     - ``(w, way0)``
+
+Both ends apply the rule to every word of every line that the slice carries,
+whatever encoding is sent, word by word in increasing word order within a
+lane and line by line in the order of the slice. A lane forwards its last two
+pending writes by set index, because the next word of the lane reads its set
+before the previous write lands. A read of the row written in the same cycle
+is undefined and never used.
+
+After reset and after a flush every bank is cleared by a 128-cycle walk that
+writes zeros under the full mask. A cleared set holds two zero words, so a
+zero word hits in way 0.
+
+Flush
+-----
+
+A flush is started by a write of 1 to bit 0 of the flush register, by a
+change of the slice enables, by a received flush-back request, and by reset.
+
+1. Lines that the transmit crossbar has already granted are encoded with the
+   old dictionary and sent. The ingress grants nothing more but goes on
+   taking beats into free entries.
+2. Once the crossbar, every slice's transmit half and the packer are empty,
+   the packer sends its partial flit, if any, and then the flush flit. A
+   pending enable change takes effect here.
+3. Every slice clears its transmit banks, including disabled slices, whose
+   clock gate opens for the walk.
+4. The ingress grants again.
+
+A second flush request is merged into a running flush only while that
+flush's flit has not left. Otherwise it starts another flush afterwards.
+
+A receiver that sees a flush flit:
+
+1. drops any frame that it has not received whole, with no mirror update;
+2. takes the flush flit and holds ``link_rx_ready`` low;
+3. waits until every earlier line has passed its mirror update and left the
+   mesh egress ports;
+4. clears its mirror banks, raises ``link_rx_ready`` again, and, if the
+   flush-back bit was set, starts an ordinary transmit flush with the bit
+   clear.
+
+Holding the link until the egress ports are empty keeps lines of one address
+in order when an enable change moves the address to another slice.
+
+Reset
+-----
+
+``rst_n`` and ``cfg_rst_n`` are both taken through two-stage synchronizers,
+assertion and release alike, so the internal resets start and end on clock
+edges. Every flop uses a synchronous reset, because ASAP7's scan flops have
+none other. In scan mode the synchronizers are bypassed.
+
+Reset of ``clk`` alone
+   Lines in flight are lost. Outputs ``link_tx_valid``, ``link_rx_ready``,
+   ``mesh_tx_credit`` and ``mesh_rx_valid`` are low from the first clock edge
+   of the internal reset, up to two cycles after ``rst_n`` falls, until the
+   clear walk after release has ended. No port accepts a transfer while the
+   logic behind it is in reset or clearing. Credit counters start at zero.
+   After the walk each ingress port returns four credits. The first flit is
+   a flush flit with the flush-back bit set. The receiver discards data
+   flits, and counts them, until it has seen a flush flit. The register
+   port gives no acknowledge while the ``clk`` domain is in reset.
+
+Reset of ``cfg_clk`` alone
+   Only the register port's handshake is reset. The registers live in the
+   ``clk`` domain and keep their values, and traffic goes on.
+
+Slice enables
+-------------
+
+A write to the enable register starts a flush, and the new enables take
+effect at its drain point. A disabled slice gets no new transmit lines, and
+its transmit half is clock-gated except during a clear walk. Receive halves
+stay on, because the far end chooses its own slices. A write of zero is
+refused with an error and changes nothing.
+
+Registers
+---------
+
+The register port is a four-phase request/acknowledge port on ``cfg_clk``.
+The request is synchronized into ``clk``, performed there, and acknowledged
+back. See the interface description for the handshake and the map.
+
+Latency and throughput
+----------------------
+
+Transmit latency counts from the cycle in which a line's first beat is valid
+at a mesh port to the cycle in which the flit that holds its last frame word
+is valid at the link port. Receive latency counts from the cycle in which the
+flit that holds a line's first frame word is valid at the link port to the
+cycle in which its last beat is valid at a mesh egress port. Both are at most
+22 cycles at 4 lanes (30 at 2) without contention, for every encoding, and
+equal for all eight slices.
+
+.. list-table:: Latency budget at 4 lanes
+   :header-rows: 1
+
+   * - Transmit stage
+     - Cycles
+     - Receive stage
+     - Cycles
+   * - mesh input register
+     - 1
+     - link input register
+     - 1
+   * - hash, buffer write, arbitration
+     - 1
+     - header walk, receive buffer write
+     - 1
+   * - crossbar stages
+     - 2
+     - drain stages
+     - 2
+   * - slice input, first chunk
+     - 1
+     - slice input, first chunk
+     - 1
+   * - remaining input chunks
+     - 3
+     - remaining input chunks (5 for a raw frame)
+     - 4
+   * - hash, read and compare, code
+     - 3
+     - code walk, rebuild and hash, mirror stage
+     - 3
+   * - selection and framing
+     - 1
+     - output framing
+     - 1
+   * - remaining output chunks (5 for a raw frame)
+     - 4
+     - remaining output chunks
+     - 3
+   * - packer stages
+     - 2
+     - merge stages
+     - 2
+   * - offset, rotation and ring write
+     - 1
+     - beat assembly
+     - 1
+   * - link output register
+     - 1
+     - mesh output register
+     - 1
+   * - total
+     - 20
+     - total
+     - 20
+
+The block sustains LANES / 2 lines a cycle each way when every mesh port
+delivers at full rate and the frames average 8 words or less, since one flit
+carries 16 words a cycle.
+
+Partition interface
+-------------------
+
+Every transfer between the top and a slice moves a line or a frame as
+consecutive chunks, valid for one chunk per cycle with ``first`` on chunk 0.
+Chunk ``k`` of a line carries words ``4k+3:4k`` and message header bits
+``16k+15:16k``. Chunk ``k`` of a frame carries frame words ``4k+3:4k``. A
+sender starts a line or a frame only when it holds the credits for all of
+it. Credit counters start at zero after reset, and each receiver returns its
+depth as credit pulses once it can take lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Unit
+     - Credits
+     - Returned by
+   * - transmit input (crossbar to slice)
+     - line
+     - 4 lines
+     - the slice, after its clear walk
+   * - transmit output (slice to packer)
+     - chunk
+     - 8 chunks
+     - the packer
+   * - receive input (receive buffer to slice)
+     - frame
+     - 2 frames
+     - the slice, after its clear walk
+   * - receive output (slice to receive crossbar)
+     - line
+     - 2 lines
+     - the receive crossbar
+
+A slice does not know its own number. Its status outputs tell the top when
+each half is busy or clearing, and its four counters are read one at a time
+through a select input, two cycles after the select changes.
