@@ -260,8 +260,8 @@ Where requests meet on one resource, the outcome is as follows.
    * - enable change against traffic
      - as a flush; lines granted after it use the new enables
    * - flush request during a flush
-     - merged while the running flush's flit has not left, else a second
-       flush follows
+     - merged until the running flush's drain point, else a second flush
+       follows
    * - register access against ``rst_n``
      - waits, and is performed after the reset and clear walk
    * - register access against ``cfg_rst_n``

@@ -343,8 +343,10 @@ change of the slice enables, by a received flush-back request, and by reset.
    clock gate opens for the walk.
 4. The ingress grants again.
 
-A second flush request is merged into a running flush only while that
-flush's flit has not left. Otherwise it starts another flush afterwards.
+A second flush request is merged into a running flush until its drain
+point, where the flush flit is committed, and the flush-back bits of merged
+requests are combined. A later request starts another flush afterwards, so
+a flush always follows the request with a flush flit that leaves after it.
 
 A receiver that sees a flush flit:
 

@@ -1,0 +1,48 @@
+# Chintz-LCE build. Every result is rebuilt from the committed files; build/ holds what it makes.
+
+LEVELS := lce_slice chintz_lce
+SIGNOFF ?= signoff
+JOBS ?= 4
+
+.PHONY: all test ci bench mutants coverage early model cases place route signoff clean
+
+all: place
+
+include tools/tools.mk
+include flow/flow.mk
+include model/model.mk
+
+# FUNCTION
+bench: $(LEVELS:%=bench-%)
+
+bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(JOBS) --out build/signoff/$*.bench
+
+mutants: $(LEVELS:%=mutants-%)
+
+mutants-%:
+	$(SIGNOFF) run signoff/$*.toml --only mutants -j $(JOBS) --out build/signoff/$*.mutants
+
+coverage: $(LEVELS:%=coverage-%)
+
+coverage-%:
+	$(SIGNOFF) run signoff/$*.toml --only coverage -j $(JOBS) --out build/signoff/$*.coverage
+
+# CONSTRAINTS ON THE PLACED DESIGN
+early: $(LEVELS:%=early-%)
+
+early-%: place-%
+	$(SIGNOFF) run signoff/$*.toml --early build/$*/place/$*.def -j $(JOBS) --out build/signoff/$*.early
+
+# SIGN-OFF
+signoff:
+	$(SIGNOFF) run signoff/lce_slice.toml -j $(JOBS)
+	$(SIGNOFF) run signoff/chintz_lce.toml -j $(JOBS)
+
+# CI
+test: ci
+
+ci: bench model-test place early floorplan-check
+
+clean:
+	rm -rf build/*

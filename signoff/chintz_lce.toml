@@ -1,0 +1,41 @@
+include = "signoff/chintz_lce.limits.toml"
+design = "designs/chintz_lce.json"
+
+[files]
+synth = "build/chintz_lce/synth/chintz_lce.v"
+def = "build/chintz_lce/final/chintz_lce.def"
+gds = "build/chintz_lce/final/chintz_lce.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/chintz_lce_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/chintz_lce_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "lce_slice"
+lef = "build/lce_slice/abstract/lce_slice.lef"
+gds = "build/lce_slice/final/lce_slice.gds"
+lib = { slow = "build/lce_slice/abstract/lce_slice_slow.lib", fast = "build/lce_slice/abstract/lce_slice_fast.lib", typical = "build/lce_slice/abstract/lce_slice_typical.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after the first placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "outside resets, taken through two-stage synchronizers on both edges"
