@@ -1,0 +1,124 @@
+Floorplan, clocks and power
+===========================
+
+Data enters in the west and leaves in the east, and the top routes only
+north-south (M7) over a partition. We therefore stack the eight slices as
+wide, flat bands in one column, and each slice is itself the west-to-east
+path between the crossbar strip and the packer strip. No top-level bus
+crosses a slice sideways.
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size or place (um, origin at the south-west corner)
+   * - Die
+     - 344 x 550 (1.6:1, long side north-south)
+   * - West strip, x 1 to 67
+     - mesh ingress and egress beside their pins, both crossbars, register
+       block and scan ports at its south end
+   * - Slice column, x 67 to 285
+     - eight slices of 218 x 64.8, slice 0 at the north, gaps of 2
+   * - Station gaps
+     - 10 between slices 1 and 2 (station A) and between slices 5 and 6
+       (station B)
+   * - East strip, x 285 to 343
+     - packer and ring, unpacker and receive buffers, link registers
+       beside the link pins
+   * - Through channel
+     - 600 wires on M7 over the slice column at x 135 to 215
+
+The column is 8 x 64.8 + 5 x 2 + 2 x 10 = 548.4 um tall, which leaves 0.8 um
+at each end of the 550 um die. Even slices are placed R0 and odd ones MX, so
+that neighbours share supply rails across their 2 um gap.
+
+The west edge carries the mesh ports: 4 x 2 x (1 + 256 + 64 + 1) = 2,576
+signal pins. On M4 (48 nm pitch) and M6 (64 nm) the 550 um edge has about
+20,000 tracks, so the pins can spread along the whole edge on every seventh
+track. The link ports (2 x (2 + 512 + 5 + 1) = 1,040 pins) take
+the east edge, the channel's 600 inputs the north edge and its 600 outputs
+the south edge, over the slice column. The register port and the scan pins
+sit at the south-west corner.
+
+The west strip carries eight transmit streams and eight merge streams of
+about 145 bits each, about 2,300 vertical wires. At 60% use of M3, M5 and M7
+that needs about 60 um, so the strip is 66 um wide and M7 over the west end
+of the slices adds room.
+
+Slice
+-----
+
+The slice outline is 218 x 64.8 um (240 rows of 0.27 um), 14,126 um2. Its
+eight SRAMs take 8 x 8.36 x 33.6 = 2,247 um2. At the target utilization of
+63% the outline holds 8,899 um2, which leaves 6,652 um2 for cells. The first
+estimate of 5,800 um2 as synthesized then has 15% of room for scan, hold
+buffers at the SRAM inputs and repair, which grew cell area by 8 to 24% on
+other ASAP7 blocks.
+
+The SRAMs sit in one row across the middle of the slice, transmit banks in
+the west half and receive banks in the east half, in pairs whose pin edges
+face a shared channel of lane logic. A slice's west edge carries transmit
+input, receive output, control, clock, reset and scan, and its east edge
+carries transmit output and receive input, on M4 and M6. Slices route on M1
+to M6.
+
+Timing across the boundary
+--------------------------
+
+Both sides register every signal that crosses a slice boundary, so a
+boundary path is a flop, a wire and a flop. The longest top-level wire runs
+from the west strip to the far end of a slice, about 450 um, and takes two
+register stages on the way (the crossbar and merge stages). A slice port
+path inside the slice is therefore short, and the slice's port budgets are
+taken as the share of the period that the top's wire leaves; the slice's
+constraints give the derivation.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Period
+     - Notes
+   * - ``clk``
+     - func
+     - 740.7 ps
+     - SS, 0.63 V, 100 C; setup uncertainty 22 ps, hold 8 ps
+   * - ``clk``
+     - shift
+     - 5 ns
+     - scan shift
+   * - ``cfg_clk``
+     - both
+     - 5 ns
+     - asynchronous to ``clk``
+
+The ``clk`` pin is at the middle of the west edge. The top's tree is a trunk
+in the west strip with branches east through the gaps to the stations and
+the east strip. A slice's clock pin is on its west edge, and the top
+balances it against the slice's own insertion delay, so registers on both
+sides of a partition boundary see the same arrival. Flat skew between port
+registers is held to 30 ps. Each slice gates the clock of its transmit half
+through one clock gate.
+
+Power
+-----
+
+Each slice has followpin rails, M5 and M6 straps, straps over its SRAMs' M4
+supply stripes, and supply pins on M6. The top adds M7 straps between the
+channel wires and wide M8 and M9 straps. Power comes from the processor's
+bump array, taken as 16 um pads at a 50 um pitch for each rail, and the top
+is fed at points on the M9 straps under each pad's footprint.
+
+The static drop limit of 3% is shared as 1.0% inside a slice and 2.0% at
+the top, because the drops of the two levels add. The drop is analyzed with
+3 mW per SRAM macro. The block runs near 1.5 to 1.9 W/mm2 (64 SRAMs at
+3 mW and about 97 mW of flop clocking), and one feed point per bump would
+give about 3.2% at the top alone, so the top is fed across each pad's
+footprint.
