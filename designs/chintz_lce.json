@@ -81,7 +81,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/lce_model.py",
+  "model": "model/lce_model/engine.py",
   "macros": [
     "fakeregfile_128x64",
     "lce_slice"
