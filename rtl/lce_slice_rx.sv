@@ -1,0 +1,356 @@
+// Receive half of a slice: decodes frames and replays every word through the mirror banks.
+module lce_slice_rx
+  import lce_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        clear,
+  output logic                        clearing,
+  output logic                        busy,
+
+  input  logic                        rx_in_valid,
+  input  logic                        rx_in_first,
+  input  logic [CHUNK_BITS-1:0]       rx_in_data,
+  output logic                        rx_in_credit,
+
+  output logic                        rx_out_valid,
+  output logic                        rx_out_first,
+  output logic [CHUNK_BITS-1:0]       rx_out_data,
+  output logic [CHUNK_HDR_BITS-1:0]   rx_out_header,
+  input  logic                        rx_out_credit,
+
+  output logic [2:0]                  hit_count,
+  output logic [2:0]                  miss_count
+);
+
+  localparam int SLOT_BITS = $clog2(FRAME_CHUNKS);
+  localparam int CHUNK_INDEX_BITS = $clog2(CHUNKS);
+  localparam int BUFFER_CHUNKS = RX_LINE_CREDITS * CHUNKS;
+  localparam int BUFFER_BITS = $clog2(BUFFER_CHUNKS);
+
+  // PORT REGISTERS
+  logic clear_q;
+  logic out_credit_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_q <= 1'b0;
+      out_credit_q <= 1'b0;
+    end else begin
+      clear_q <= clear;
+      out_credit_q <= rx_out_credit;
+    end
+  end
+
+  // FRAME ASSEMBLY
+  // The input chunk goes straight into its frame slot, which is the port register.
+  logic [CHUNK_BITS-1:0]              frame_chunk [FRAME_CHUNKS];
+  logic [CHUNK_BITS*FRAME_CHUNKS-1:0] frame;
+  logic [SLOT_BITS-1:0]               next_slot;
+  logic [SLOT_BITS-1:0]               in_slot;
+  logic                               chunk_valid;  // a chunk was written at the last edge
+  logic [SLOT_BITS-1:0]               chunk_slot;
+
+  assign in_slot = rx_in_first ? '0 : next_slot;
+
+  for (genvar s = 0; s < FRAME_CHUNKS; s++) begin : gen_slot
+    always_ff @(posedge clk) begin
+      if (rx_in_valid && in_slot == SLOT_BITS'(s)) begin
+        frame_chunk[s] <= rx_in_data;
+      end
+    end
+
+    assign frame[CHUNK_BITS*s +: CHUNK_BITS] = frame_chunk[s];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_slot <= '0;
+      chunk_valid <= 1'b0;
+    end else begin
+      chunk_valid <= rx_in_valid;
+      if (rx_in_valid) begin
+        next_slot <= in_slot + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chunk_slot <= in_slot;
+  end
+
+  // FRAME FIELDS
+  logic [3:0]              encoding;
+  logic [6:0]              length;
+  logic [MSG_HDR_BITS-1:0] message_header;
+  logic [527:0]            payload;
+  logic [4:0]              words_minus_one;
+  logic [SLOT_BITS-1:0]    last_slot;
+  logic                    frame_done;
+
+  assign encoding = frame[3:0];
+  assign length = frame[13:7];
+  assign message_header = frame[79:16];
+  assign payload = frame[80 +: 528];
+  assign words_minus_one = frame_words(length) - 1'b1;
+  assign last_slot = SLOT_BITS'(words_minus_one >> $clog2(LANES));
+  assign frame_done = chunk_valid && chunk_slot == last_slot;
+
+  // DECODERS
+  logic [LINE_BITS-1:0] bdi_line;
+  logic [LINE_BITS-1:0] dict_words;
+  logic [15:0]          dict_hit;
+
+  lce_bdi_dec u_bdi_dec (
+    .encoding (encoding),
+    .payload  (payload[287:0]),
+    .line     (bdi_line)
+  );
+
+  // The hit mask lies in chunk 0, so the code walk runs while the later chunks arrive.
+  lce_dict_dec u_dict_dec (
+    .clk         (clk),
+    .walk_enable (chunk_valid && chunk_slot == '0),
+    .walk_mask   (payload[15:0]),
+    .payload     (payload),
+    .hit         (dict_hit),
+    .words       (dict_words)
+  );
+
+  logic [LINE_BITS-1:0] line_words;
+  logic [15:0]          line_by_code;
+
+  always_comb begin
+    case (encoding)
+      ENC_DICT: begin
+        line_words = dict_words;
+        line_by_code = dict_hit;
+      end
+      ENC_RAW: begin
+        line_words = payload[LINE_BITS-1:0];
+        line_by_code = '0;
+      end
+      default: begin
+        line_words = bdi_line;
+        line_by_code = '0;
+      end
+    endcase
+  end
+
+  // MIRROR FEED
+  // A line holds the mirror for CHUNKS cycles. A short frame that completes while the line
+  // ahead still feeds the mirror waits in its slots. No later frame can overwrite them,
+  // because with RX_LINE_CREDITS lines in the half the next one needs a credit that only
+  // the line ahead returns when it leaves.
+  logic                        frame_waiting;
+  logic                        feed_active;
+  logic [CHUNK_INDEX_BITS-1:0] feed_chunk;
+  logic                        feed_free;
+  logic                        rebuild;
+  logic [CHUNK_BITS-1:0]       feed_words   [CHUNKS];
+  logic [LANES-1:0]            feed_by_code [CHUNKS];
+  logic [CHUNK_HDR_BITS-1:0]   feed_header  [CHUNKS];
+
+  assign feed_free = !feed_active || feed_chunk == CHUNK_INDEX_BITS'(CHUNKS - 1);
+  assign rebuild = (frame_done || frame_waiting) && feed_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_waiting <= 1'b0;
+      feed_active <= 1'b0;
+      feed_chunk <= '0;
+    end else begin
+      frame_waiting <= (frame_done || frame_waiting) && !feed_free;
+      if (rebuild) begin
+        feed_active <= 1'b1;
+        feed_chunk <= '0;
+      end else if (feed_active) begin
+        feed_active <= feed_chunk != CHUNK_INDEX_BITS'(CHUNKS - 1);
+        feed_chunk <= feed_chunk + 1'b1;
+      end
+    end
+  end
+
+  for (genvar c = 0; c < CHUNKS; c++) begin : gen_feed
+    always_ff @(posedge clk) begin
+      if (rebuild) begin
+        feed_words[c] <= line_words[CHUNK_BITS*c +: CHUNK_BITS];
+        feed_by_code[c] <= line_by_code[LANES*c +: LANES];
+        feed_header[c] <= message_header[CHUNK_HDR_BITS*c +: CHUNK_HDR_BITS];
+      end else if (c < CHUNKS - 1) begin
+        feed_words[c] <= feed_words[(c + 1) % CHUNKS];
+        feed_by_code[c] <= feed_by_code[(c + 1) % CHUNKS];
+        feed_header[c] <= feed_header[(c + 1) % CHUNKS];
+      end
+    end
+  end
+
+  // CLEAR WALK
+  logic                walk_active;
+  logic [SET_BITS-1:0] walk_set;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_active <= 1'b1;
+      walk_set <= '0;
+    end else if (clear_q) begin
+      walk_active <= 1'b1;
+      walk_set <= '0;
+    end else if (walk_active) begin
+      walk_active <= walk_set != SET_BITS'(SETS - 1);
+      walk_set <= walk_set + 1'b1;
+    end
+  end
+
+  assign clearing = walk_active;
+
+  // MIRROR LANES
+  logic [LANES-1:0]      result_valid;
+  logic [LANES-1:0]      result_hit;
+  logic [CHUNK_BITS-1:0] result_data;
+
+  for (genvar l = 0; l < LANES; l++) begin : gen_lane
+    logic [31:0] lookup_word;
+
+    assign lookup_word = feed_words[0][32*l +: 32];
+
+    lce_dict_lane u_lane (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .clear_active   (walk_active),
+      .clear_set      (walk_set),
+      .lookup_valid   (feed_active),
+      .lookup_word    (lookup_word),
+      .lookup_by_code (feed_by_code[0][l]),
+      .code_set       (lookup_word[6:0]),
+      .code_way       (lookup_word[7]),
+      .result_valid   (result_valid[l]),
+      .result_hit     (result_hit[l]),
+      .result_way     (),
+      .result_set     (),
+      .result_word    (result_data[32*l +: 32])
+    );
+  end
+
+  // HIT AND MISS COUNTS
+  logic [2:0] hits;
+  logic [2:0] misses;
+
+  always_comb begin
+    hits = '0;
+    misses = '0;
+    for (int l = 0; l < LANES; l++) begin
+      hits = hits + 3'(result_valid[l] && result_hit[l]);
+      misses = misses + 3'(result_valid[l] && !result_hit[l]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hit_count <= '0;
+      miss_count <= '0;
+    end else begin
+      hit_count <= hits;
+      miss_count <= misses;
+    end
+  end
+
+  // OUTPUT BUFFER
+  // Entries are indexed by chunk sequence. The header slice is written when the chunk is
+  // fed and its words when the mirror returns them, so the buffer does not depend on the
+  // lookup latency.
+  logic [CHUNK_BITS-1:0]     buffer_data   [BUFFER_CHUNKS];
+  logic [CHUNK_HDR_BITS-1:0] buffer_header [BUFFER_CHUNKS];
+  logic [BUFFER_BITS:0]      header_pointer;
+  logic [BUFFER_BITS:0]      data_pointer;
+  logic [BUFFER_BITS:0]      read_pointer;
+
+  always_ff @(posedge clk) begin
+    if (feed_active) begin
+      buffer_header[header_pointer[BUFFER_BITS-1:0]] <= feed_header[0];
+    end
+    if (result_valid[0]) begin
+      buffer_data[data_pointer[BUFFER_BITS-1:0]] <= result_data;
+    end
+  end
+
+  // OUTPUT FRAMING
+  localparam int OUT_CREDIT_BITS = $clog2(MERGE_LINE_CREDITS + 1);
+
+  logic [OUT_CREDIT_BITS-1:0]  out_credits;
+  logic [CHUNK_INDEX_BITS-1:0] out_chunk;
+  logic                        buffer_empty;
+  logic                        chunk_ready;
+  logic                        send;
+  logic                        line_start;
+  logic                        line_end;
+
+  assign buffer_empty = data_pointer == read_pointer;
+  assign chunk_ready = !buffer_empty || result_valid[0];
+  assign line_start = out_chunk == '0 && chunk_ready && out_credits != '0;
+  assign send = line_start || out_chunk != '0;
+  assign line_end = send && out_chunk == CHUNK_INDEX_BITS'(CHUNKS - 1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      header_pointer <= '0;
+      data_pointer <= '0;
+      read_pointer <= '0;
+      out_chunk <= '0;
+      out_credits <= '0;
+      rx_out_valid <= 1'b0;
+      rx_out_first <= 1'b0;
+    end else begin
+      if (feed_active) begin
+        header_pointer <= header_pointer + 1'b1;
+      end
+      if (result_valid[0]) begin
+        data_pointer <= data_pointer + 1'b1;
+      end
+      if (send) begin
+        read_pointer <= read_pointer + 1'b1;
+        out_chunk <= out_chunk + 1'b1;
+      end
+      out_credits <= out_credits + OUT_CREDIT_BITS'(out_credit_q) - OUT_CREDIT_BITS'(line_start);
+      rx_out_valid <= send;
+      rx_out_first <= line_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      rx_out_data <= buffer_empty ? result_data : buffer_data[read_pointer[BUFFER_BITS-1:0]];
+      rx_out_header <= buffer_header[read_pointer[BUFFER_BITS-1:0]];
+    end
+  end
+
+  // INPUT CREDITS
+  // Credits are held back during a walk, so the first ones leave once the walk after reset ends.
+  localparam int IN_CREDIT_BITS = $clog2(RX_LINE_CREDITS + 1);
+
+  logic [IN_CREDIT_BITS-1:0] credits_owed;
+  logic                      credit_return;
+
+  assign credit_return = credits_owed != '0 && !walk_active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits_owed <= IN_CREDIT_BITS'(RX_LINE_CREDITS);
+      rx_in_credit <= 1'b0;
+    end else begin
+      credits_owed <= credits_owed + IN_CREDIT_BITS'(line_end) - IN_CREDIT_BITS'(credit_return);
+      rx_in_credit <= credit_return;
+    end
+  end
+
+  // BUSY
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= rx_in_valid || chunk_valid || frame_waiting || feed_active
+              || header_pointer != read_pointer || rx_out_valid;
+    end
+  end
+
+endmodule
