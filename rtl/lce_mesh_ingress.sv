@@ -132,8 +132,9 @@ module lce_mesh_ingress
                                                 input logic [ENTRIES*ENTRIES-1:0] age);
     oldest = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (candidates[entry] && (candidates & age[ENTRIES*entry +: ENTRIES])
-                               == (candidates & ~(ENTRIES'(1) << entry))) begin
+      logic [ENTRIES-1:0] others;
+      others = candidates & ~(ENTRIES'(1) << entry);
+      if (candidates[entry] && (others & age[ENTRIES*entry +: ENTRIES]) == others) begin
         oldest[entry] = 1'b1;
       end
     end
@@ -211,7 +212,11 @@ module lce_mesh_ingress
       beat_phase <= 1'b0;
       fill_entry <= '0;
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        older[entry] <= '0;
+        for (int other = 0; other < ENTRIES; other++) begin
+          if (other != entry) begin
+            older[entry][other] <= 1'b0;
+          end
+        end
       end
     end else begin
       if (mesh_valid) begin
@@ -221,8 +226,10 @@ module lce_mesh_ingress
         fill_entry <= free_entry;
         entry_valid[free_entry] <= 1'b1;
         for (int entry = 0; entry < ENTRIES; entry++) begin
-          older[entry][free_entry] <= 1'b1;
-          older[free_entry][entry] <= 1'b0;
+          if (ENTRY_BITS'(entry) != free_entry) begin
+            older[entry][free_entry] <= 1'b1;
+            older[free_entry][entry] <= 1'b0;
+          end
         end
       end
       if (mesh_valid && beat_phase) begin

@@ -9,12 +9,15 @@ module lce_transmit_tb;
   // CLOCK AND RESET
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic rst_n_before = 1'b0;      // rst_n in the cycle before
   int   cycle = 0;
 
   always #1 clk = !clk;
 
+  // Outputs must be low from the first clock edge with rst_n low.
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    rst_n_before <= rst_n;
   end
 
   // DEVICE UNDER TEST
@@ -48,6 +51,12 @@ module lce_transmit_tb;
   lce_transmit dut (.*);
 
   // SCOREBOARD
+  int                      mesh_queue [PORTS][$];
+  int                      mesh_credits [PORTS];
+  int                      mesh_credits_returned [PORTS];
+  bit                      mesh_second [PORTS];
+  int                      mesh_wait [PORTS];
+  int                      mesh_tag [PORTS];
   logic [LINE_BITS-1:0]    line_data [MAX_LINES];
   logic [MSG_HDR_BITS-1:0] line_header [MAX_LINES];
   int                      line_gap [MAX_LINES];
@@ -58,10 +67,12 @@ module lce_transmit_tb;
   int                      line_out_cycle [MAX_LINES];
   int                      line_link_cycle [MAX_LINES];
   bit                      line_done [MAX_LINES];
+  bit                      line_taken [MAX_LINES];   // its first beat has been sent
   int                      next_seq [PORTS];
   int                      last_seq [PORTS][SLICES];
   int                      lines_sent = 0;
   int                      lines_done = 0;
+  int                      lines_lost = 0;
   int                      errors = 0;
 
   function automatic int frame_words_of(int length);
@@ -124,26 +135,20 @@ module lce_transmit_tb;
     line_gap[tag] = gap;
     line_target[tag] = target;
     line_done[tag] = 1'b0;
+    line_taken[tag] = 1'b0;
     line_slice[tag] = -1;
     mesh_queue[port].push_back(tag);
     lines_sent++;
   endtask
 
   // MESH STOPS
-  int mesh_queue [PORTS][$];
-  int mesh_credits [PORTS];
-  int mesh_credits_returned [PORTS];
-  bit mesh_second [PORTS];
-  int mesh_wait [PORTS];
-  int mesh_tag [PORTS];
-
   always @(posedge clk) begin
     for (int port = 0; port < PORTS; port++) begin
       mesh_tx_valid[port] <= 1'b0;
       if (!rst_n) begin
         mesh_credits[port] = 0;
         mesh_second[port] = 1'b0;
-        if (mesh_tx_credit[port]) begin
+        if (mesh_tx_credit[port] && !rst_n_before) begin
           fail("mesh credit during reset");
         end
       end else begin
@@ -173,6 +178,7 @@ module lce_transmit_tb;
           mesh_tx_data[BEAT_BITS*port +: BEAT_BITS] <= line_data[mesh_tag[port]][BEAT_BITS-1:0];
           mesh_tx_header[MSG_HDR_BITS*port +: MSG_HDR_BITS] <= line_header[mesh_tag[port]];
           line_mesh_cycle[mesh_tag[port]] = cycle + 1;
+          line_taken[mesh_tag[port]] = 1'b1;
           mesh_second[port] = 1'b1;
           mesh_wait[port] = line_gap[mesh_tag[port]];
         end
@@ -325,6 +331,8 @@ module lce_transmit_tb;
   logic [19*32-1:0]     frame_bits;
   int                   frame_have = 0;
   int                   frame_need = 0;
+  int                   frame_flits = 0;
+  int                   spans [4] = '{0, 0, 0, 0};
   int                   flush_flits = 0;
   int                   flush_sent_pulses = 0;
   int                   data_flits = 0;
@@ -358,6 +366,7 @@ module lce_transmit_tb;
       fail($sformatf("line %0h of port %0d passed an older line of slice %0d", tag, port, slice));
     end
     last_seq[port][slice] = seq;
+    spans[frame_flits]++;
     line_done[tag] = 1'b1;
     line_link_cycle[tag] = cycle;
     lines_done++;
@@ -379,6 +388,9 @@ module lce_transmit_tb;
       return;
     end
     data_flits++;
+    if (frame_need != 0) begin
+      frame_flits++;
+    end
     while (frame_need != 0 && word < FLIT_WORDS) begin
       frame_bits[32*frame_have +: 32] = data[32*word +: 32];
       frame_have++;
@@ -404,6 +416,7 @@ module lce_transmit_tb;
       end
       frame_need = frame_words_of(int'(header[13:7]));
       frame_have = 0;
+      frame_flits = 1;
       frame_bits = '0;
       while (frame_need != 0 && word < FLIT_WORDS) begin
         frame_bits[32*frame_have +: 32] = data[32*word +: 32];
@@ -420,12 +433,30 @@ module lce_transmit_tb;
     end
   endtask
 
+  // Control outputs are known from the first clock edge in reset, and data is known where valid.
+  always @(posedge clk) begin
+    if (cycle > 0 && $isunknown({mesh_tx_credit, link_tx_valid, link_tx_start, link_tx_flush, slice_tx_in_valid,
+                                 slice_tx_in_first, slice_tx_out_credit, flush_sent, drained})) begin
+      fail("control output unknown");
+    end
+    if (link_tx_valid === 1'b1 && $isunknown(link_tx_data)) begin
+      fail("link data unknown in a valid flit");
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (slice_tx_in_valid[slice] === 1'b1 && $isunknown({slice_tx_in_data[CHUNK_BITS*slice +: CHUNK_BITS],
+                                                           slice_tx_in_header[CHUNK_HDR_BITS*slice +: CHUNK_HDR_BITS]})) begin
+        fail("slice input unknown in a valid chunk");
+      end
+    end
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      if (link_tx_valid) begin
+      if (link_tx_valid && !rst_n_before) begin
         fail("link valid during reset");
       end
       held_valid <= 1'b0;
+      frame_need = 0;
     end else begin
       if (held_valid && (!link_tx_valid || link_tx_data != held_data || link_tx_start != held_start
                          || link_tx_flush != held_flush)) begin
@@ -571,8 +602,57 @@ module lce_transmit_tb;
     link_tx_ready <= 1'b1;
     slice_extra_delay[3] = 0;
     slice_extra_delay[6] = 0;
-    $display("lce_transmit_tb: random traffic, %0d lines in %0d data flits, %0d partly filled",
-             lines_done, data_flits, partial_flits);
+    $display("lce_transmit_tb: random traffic, %0d lines in %0d data flits, %0d partly filled, %0d frames over two flits and %0d over three",
+             lines_done, data_flits, partial_flits, spans[2], spans[3]);
+    if (spans[2] == 0 || spans[3] == 0 || partial_flits == 0) begin
+      fail("random traffic left straddling frames or partial flits untested");
+    end
+
+    // LONG LINK STALL
+    // With the link stopped under full load every packer queue fills, and the packer gives
+    // out offsets for many flits beyond its ring.
+    link_tx_ready <= 1'b0;
+    for (int line = 0; line < 240; line++) begin
+      send_line(line % PORTS, $urandom_range(0, SLICES - 1), lengths[$urandom_range(0, 9)], 0);
+    end
+    wait_cycles(400);
+    link_tx_ready <= 1'b1;
+    wait_all_done(4000);
+
+    // RESET IN MID-TRAFFIC
+    // Lines whose first beat has left the mesh stop are lost. The mesh stops, slices and link
+    // are reset with the path, and the lines still queued at the mesh stops go afterwards.
+    link_random = 1'b1;
+    for (int line = 0; line < 200; line++) begin
+      send_line(line % PORTS, $urandom_range(0, SLICES - 1), lengths[$urandom_range(0, 9)], $urandom_range(0, 1));
+    end
+    wait_cycles(60);
+    rst_n <= 1'b0;
+    open <= 1'b0;
+    wait_cycles(1);
+    for (int port = 0; port < PORTS; port++) begin
+      for (int seq = 0; seq < next_seq[port]; seq++) begin
+        if (line_taken[port * 16384 + seq] && !line_done[port * 16384 + seq]) begin
+          line_done[port * 16384 + seq] = 1'b1;
+          lines_sent--;
+          lines_lost++;
+        end
+      end
+    end
+    $display("lce_transmit_tb: reset in mid-traffic, %0d lines lost, %0d still queued at the mesh stops",
+             lines_lost, mesh_queue[0].size() + mesh_queue[1].size() + mesh_queue[2].size()
+                                      + mesh_queue[3].size());
+    wait_cycles(4);
+    rst_n <= 1'b1;
+    wait_cycles(1);
+    if (mesh_tx_credit != '0 || link_tx_valid || !drained) begin
+      fail("outputs active in the first cycle after reset");
+    end
+    wait_cycles(20);
+    open <= 1'b1;
+    wait_all_done(4000);
+    link_random = 1'b0;
+    link_tx_ready <= 1'b1;
 
     // ORDERING RULE
     // Slice 3 is out of credits while port 0 offers it two lines, so both wait. A line for
