@@ -1,0 +1,52 @@
+# SETTINGS
+set design $::env(DESIGN)
+set out_dir $::env(STAGE_DIR)
+set_thread_count $::env(THREADS)
+
+# LIBRARIES
+# Low threshold first, since the first file sets the units; macros last.
+foreach lib $::env(SLOW_LIBS) { read_liberty $lib }
+foreach lib $::env(MACRO_LIBS) { read_liberty $lib }
+foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
+# DFFHQx4 has no scan twin, so every register must map to a flop that the scan swap can replace.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+
+# DESIGN RULES
+# Registers keep their names and polarity so that the equivalence and
+# register checks can pair them with the RTL.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+# RTL
+# Synchronizers stay modules of their own, so that no logic joins their stages
+# and the scan swap can find and skip them. Only modules that the level
+# instantiates can be kept.
+set sources ""
+foreach file $::env(RTL_FILES) {
+    set channel [open $file]
+    append sources [read $channel]
+    close $channel
+}
+foreach module {lce_sync lce_reset_sync} {
+    if {[regexp "\\m$module\\s+\\w+\\s*\\(" $sources]} { set_keep_hierarchy $module }
+}
+set_memory_limit 200000
+set_reset_inputs $::env(RESETS)
+foreach box $::env(BLACKBOXES) { read_rtl -blackbox $box }
+read_rtl -top $design {*}$::env(RTL_FILES)
+link_design $design
+read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+set synchronizers [open $out_dir/synchronizers.txt w]
+foreach cell [get_cells -hierarchical -filter {ref_name == lce_sync || ref_name == lce_reset_sync} *] {
+    puts $synchronizers [get_full_name $cell]
+}
+close $synchronizers
+
+# SYNTHESIS
+synthesize -stages $out_dir/stages
+write_netlist -flat $out_dir/$design.v
+report_cell_usage > $out_dir/cells.rpt
+report_checks -path_count 5 > $out_dir/timing.rpt
+report_wns >> $out_dir/timing.rpt
+report_tns >> $out_dir/timing.rpt
