@@ -1,0 +1,81 @@
+# CLOCKS
+create_clock -name clk -period 740.7 [get_ports clk]
+create_clock -name cfg_clk -period 5000 [get_ports cfg_clk]
+set_clock_uncertainty -setup 22 [get_clocks {clk cfg_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk cfg_clk}]
+
+# MODE
+# Functional mode holds scan off and uses the reset synchronizers.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# CLOCK DOMAIN CROSSINGS
+# The register port's request and acknowledge pass two-stage synchronizers.
+# Address, direction and write data are held at the port while the request is
+# high and are taken into clk straight from the port, at least one cfg_clk
+# period and two clk periods after they were launched, and read data and error
+# wait two cfg_clk periods for the synchronized acknowledge. Every path between
+# the clocks, the port's own 2.2 ns included, is therefore bounded by one
+# cfg_clk period and has no hold relation.
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+
+# RESETS
+# Both resets are asynchronous pins taken through two-stage synchronizers on
+# both edges, so each only needs a bound to its first stage within a period of
+# its own clock.
+set_max_delay 740.7 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports cfg_rst_n]
+set_false_path -hold -from [get_ports cfg_rst_n]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# MESH PORTS
+set mesh_inputs [get_ports {mesh_tx_valid* mesh_tx_data* mesh_tx_header* mesh_rx_credit*}]
+set mesh_outputs [get_ports {mesh_tx_credit* mesh_rx_valid* mesh_rx_data* mesh_rx_header*}]
+set_input_delay {*}$outside -max 330 $mesh_inputs
+set_input_delay {*}$outside -min 0 $mesh_inputs
+set_output_delay {*}$outside -max 330 $mesh_outputs
+set_output_delay {*}$outside -min 0 $mesh_outputs
+
+# LINK PORTS
+set link_inputs [get_ports {link_tx_ready link_rx_valid link_rx_data* link_rx_start* link_rx_flush}]
+set link_outputs [get_ports {link_tx_valid link_tx_data* link_tx_start* link_tx_flush link_rx_ready}]
+set_input_delay {*}$outside -max 300 $link_inputs
+set_input_delay {*}$outside -min 0 $link_inputs
+set_output_delay {*}$outside -max 300 $link_outputs
+set_output_delay {*}$outside -min 0 $link_outputs
+
+# THROUGH CHANNEL
+set_input_delay {*}$outside -max 370 [get_ports chan_in*]
+set_input_delay {*}$outside -min 0 [get_ports chan_in*]
+set_output_delay {*}$outside -max 370 [get_ports chan_out*]
+set_output_delay {*}$outside -min 0 [get_ports chan_out*]
+
+# REGISTER PORT
+set outside_cfg [at_mean_arrival cfg_clk]
+set reg_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set reg_outputs [get_ports {reg_ack reg_error reg_rdata*}]
+set_input_delay {*}$outside_cfg -max 2200 $reg_inputs
+set_input_delay {*}$outside_cfg -min 0 $reg_inputs
+set_output_delay {*}$outside_cfg -max 2200 $reg_outputs
+set_output_delay {*}$outside_cfg -min 0 $reg_outputs
+
+# SCAN PORTS
+# With scan_en held low no scan input is ever sampled and no scan output is
+# read, and the chains run from the south-west corner across the whole die, so
+# their pins are timed in the shift mode alone.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
