@@ -1,0 +1,40 @@
+# DIE AND ROWS
+# 344 x 550 um, with 2029 rows between y 1.08 and 548.91. The slice column
+# fills the rows exactly: eight slices of 240 rows, gaps of 7 rows (1.89 um)
+# and two station gaps of 37 rows (9.99 um), so every slice edge lies on a row
+# edge.
+initialize_floorplan -die_area {0 0 344 550} -core_area {1.08 1.08 342.9 548.91} -site asap7sc7p5t
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# SLICES
+# Slice 0 is at the north. Even slices are placed R0 and odd ones MX, so that
+# two neighbours face each other with the same rail. The column starts at
+# x 67.014, a whole number of sites, so the slices' rows line up with the
+# top's.
+set block [ord::get_db_block]
+set slices {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "lce_slice"} { continue }
+    if {![regexp {(\d+)\D*$} [$inst getName] -> number]} {
+        error "slice [$inst getName] has no number"
+    }
+    dict set slices $number $inst
+}
+if {[dict size $slices] != 8} { error "found [dict size $slices] slices, not 8" }
+set slice_x 67.014
+set gap_rows {7 37 7 7 7 37 7}
+set first_row 2029
+for {set number 0} {$number < 8} {incr number} {
+    set inst [dict get $slices $number]
+    set first_row [expr {$first_row - 240}]
+    set y [format %.3f [expr {1.08 + 0.27 * $first_row}]]
+    place_macro -macro_name [$inst getName] -location [list $slice_x $y] -orientation [expr {$number % 2 ? "MX" : "R0"}] -exact
+    $inst setPlacementStatus FIRM
+    if {$number < 7} { set first_row [expr {$first_row - [lindex $gap_rows $number]}] }
+}
+
+# TAPS
+# The 1.89 um gaps lose all their rows to the 1.08 um halo and stay routing
+# channels for the wires between the strips; the station gaps keep 29 rows.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x 0.54 -halo_width_y 1.08

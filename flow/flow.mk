@@ -1,0 +1,140 @@
+ifndef LAYOUT
+include tools/tools.mk
+endif
+
+flow_default_goal := $(.DEFAULT_GOAL)
+
+# SETTINGS
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+BUILD ?= build
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit
+
+# LIBRARIES
+# Low threshold first, then super-low; never regular alone.
+cell_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz
+SLOW_LIBS = $(call cell_libs,LVT,SS) $(call cell_libs,SLVT,SS)
+FAST_LIBS = $(call cell_libs,LVT,FF) $(call cell_libs,SLVT,FF)
+TYPICAL_LIBS = $(call cell_libs,LVT,TT) $(call cell_libs,SLVT,TT)
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SRAM_LIB = $(LIB_DIR)/fakeregfile_128x64.lib
+export THREADS PLATFORM_DIR SLOW_LIBS FAST_LIBS TYPICAL_LIBS TECH_LEF CELL_LEFS
+
+# DESIGNS
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+RTL_FILES_lce_slice ?= $(call design_files,lce_slice)
+RTL_FILES_chintz_lce ?= $(call design_files,chintz_lce)
+SLICE_VIEWS = $(BUILD)/lce_slice/abstract
+
+# STAGE RUNNER
+# $(1) stage folder, $(2) input files, $(3) command. A stage keeps the sum of
+# its inputs' contents in its stamp and runs again only when that sum changes,
+# so file dates never matter and a changed script restarts the flow at its own
+# stage. The command runs in an emptied folder, and its log, run time and peak
+# memory stay beside the stamp.
+define run_stage
+	@mkdir -p $(1)
+	@sum=$$(sha256sum $(2) | sha256sum | cut -c1-64); \
+	if [ -f $(1)/stamp ] && [ "$$(cat $(1)/stamp)" = "$$sum" ]; then \
+	    echo "$(1): up to date"; \
+	else \
+	    echo "$(1): running"; \
+	    find $(1) -mindepth 1 -delete; \
+	    /usr/bin/time -f "%e s, %M kB peak" -o $(1)/usage sh -c '$(3)' > $(1)/log 2>&1 \
+	        || { tail -20 $(1)/log; echo "$(1): failed, see $(1)/log"; exit 1; }; \
+	    echo "$(1): done, $$(cat $(1)/usage)"; \
+	    echo $$sum > $(1)/stamp; \
+	fi
+endef
+
+FLOW_SCRIPTS = flow/read_libraries.tcl
+
+# LCE_SLICE
+SLICE = $(BUILD)/lce_slice
+SLICE_SDC = constraints/lce_slice_func.sdc
+SLICE_ENV = DESIGN=lce_slice SDC_FILE=$(SLICE_SDC) MACRO_LIBS="$(SRAM_LIB)" MACRO_LEFS="$(SRAM_LEF)" \
+            SYNCHRONIZERS=$(SLICE)/synth/synchronizers.txt
+
+.PHONY: synth-lce_slice floorplan-lce_slice place-lce_slice abstract-lce_slice
+synth-lce_slice:
+	$(call run_stage,$(SLICE)/synth,$(RTL_FILES_lce_slice) $(SLICE_SDC) $(SRAM_LIB) tools/synth.tcl,\
+	    env $(SLICE_ENV) STAGE_DIR=$(SLICE)/synth RTL_FILES="$(RTL_FILES_lce_slice)" BLACKBOXES="" RESETS=rst_n $(SYNTH))
+
+floorplan-lce_slice: synth-lce_slice
+	$(call run_stage,$(SLICE)/floorplan,$(SLICE)/synth/lce_slice.v $(SLICE)/synth/synchronizers.txt $(SLICE_SDC) \
+	    $(FLOW_SCRIPTS) flow/floorplan.tcl flow/settings_lce_slice.tcl \
+	    flow/floorplan_lce_slice.tcl flow/pdn_lce_slice.tcl flow/pins_lce_slice.tcl flow/scan_swap.tcl,\
+	    env $(SLICE_ENV) STAGE_DIR=$(SLICE)/floorplan NETLIST=$(SLICE)/synth/lce_slice.v $(LAYOUT) flow/floorplan.tcl)
+
+place-lce_slice: floorplan-lce_slice
+	$(call run_stage,$(SLICE)/place,$(SLICE)/floorplan/lce_slice.odb $(SLICE_SDC) \
+	    $(FLOW_SCRIPTS) flow/settings_lce_slice.tcl flow/place.tcl flow/scan_stitch.tcl flow/picture.tcl,\
+	    env $(SLICE_ENV) STAGE_DIR=$(SLICE)/place INPUT_DB=$(SLICE)/floorplan/lce_slice.odb $(LAYOUT) flow/place.tcl \
+	    && env $(SLICE_ENV) STAGE_DIR=$(SLICE)/place $(PICTURE) flow/picture.tcl)
+
+# The views of each corner come from a session of their own, because a session
+# with several corners gives every view the slow clock-to-output.
+abstract-lce_slice: place-lce_slice
+	$(call run_stage,$(SLICE)/abstract,$(SLICE)/place/lce_slice.odb $(SLICE_SDC) $(FLOW_SCRIPTS) flow/abstract.tcl,\
+	    for corner in slow fast typical; do \
+	        env $(SLICE_ENV) STAGE_DIR=$(SLICE)/abstract INPUT_DB=$(SLICE)/place/lce_slice.odb CORNER=$$corner \
+	            $(LAYOUT) flow/abstract.tcl || exit 1; \
+	    done)
+
+# CHINTZ_LCE
+# The top takes the slice as a block, by the slice's own LEF and slow view.
+TOP = $(BUILD)/chintz_lce
+TOP_SDC = constraints/chintz_lce_func.sdc
+TOP_ENV = DESIGN=chintz_lce SDC_FILE=$(TOP_SDC) MACRO_LIBS="$(SLICE_VIEWS)/lce_slice_slow.lib" \
+          MACRO_LEFS="$(SLICE_VIEWS)/lce_slice.lef" SYNCHRONIZERS=$(TOP)/synth/synchronizers.txt
+
+.PHONY: synth-chintz_lce floorplan-chintz_lce place-chintz_lce
+synth-chintz_lce: abstract-lce_slice
+	$(call run_stage,$(TOP)/synth,$(RTL_FILES_chintz_lce) $(TOP_SDC) $(SLICE_VIEWS)/lce_slice_slow.lib \
+	    $(SLICE_VIEWS)/lce_slice.lef tools/synth.tcl,\
+	    env $(TOP_ENV) STAGE_DIR=$(TOP)/synth RTL_FILES="$(RTL_FILES_chintz_lce)" BLACKBOXES=lce_slice \
+	    RESETS="rst_n cfg_rst_n" $(SYNTH))
+
+floorplan-chintz_lce: synth-chintz_lce
+	$(call run_stage,$(TOP)/floorplan,$(TOP)/synth/chintz_lce.v $(TOP)/synth/synchronizers.txt $(TOP_SDC) \
+	    $(SLICE_VIEWS)/lce_slice_slow.lib $(SLICE_VIEWS)/lce_slice.lef $(FLOW_SCRIPTS) flow/floorplan.tcl \
+	    flow/settings_chintz_lce.tcl flow/floorplan_chintz_lce.tcl flow/pdn_chintz_lce.tcl flow/pins_chintz_lce.tcl \
+	    flow/scan_swap.tcl,\
+	    env $(TOP_ENV) STAGE_DIR=$(TOP)/floorplan NETLIST=$(TOP)/synth/chintz_lce.v $(LAYOUT) flow/floorplan.tcl)
+
+place-chintz_lce: floorplan-chintz_lce
+	$(call run_stage,$(TOP)/place,$(TOP)/floorplan/chintz_lce.odb $(TOP_SDC) $(SLICE_VIEWS)/lce_slice_slow.lib \
+	    $(FLOW_SCRIPTS) flow/settings_chintz_lce.tcl flow/place.tcl flow/scan_stitch.tcl flow/picture.tcl,\
+	    env $(TOP_ENV) STAGE_DIR=$(TOP)/place INPUT_DB=$(TOP)/floorplan/chintz_lce.odb $(LAYOUT) flow/place.tcl \
+	    && env $(TOP_ENV) STAGE_DIR=$(TOP)/place $(PICTURE) flow/picture.tcl)
+
+# FLOORPLAN AND SCAN CHECKS
+.PHONY: check-floorplan-lce_slice check-floorplan-chintz_lce check-floorplan
+check-floorplan-lce_slice: place-lce_slice
+	python3 scripts/check_floorplan.py lce_slice $(SLICE)/place/lce_slice.def \
+	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)) \
+	    --settings flow/settings_lce_slice.tcl --synchronizers $(SLICE)/synth/synchronizers.txt
+
+check-floorplan-chintz_lce: place-chintz_lce
+	python3 scripts/check_floorplan.py chintz_lce $(TOP)/place/chintz_lce.def \
+	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(SLICE_VIEWS)/lce_slice.lef) \
+	    --settings flow/settings_chintz_lce.tcl --synchronizers $(TOP)/synth/synchronizers.txt
+
+check-floorplan: check-floorplan-lce_slice check-floorplan-chintz_lce
+
+# BOTH LEVELS
+.PHONY: place tool-versions
+place: place-lce_slice place-chintz_lce
+
+tool-versions:
+	@$(TOOL_VERSIONS)
+
+.DEFAULT_GOAL := $(flow_default_goal)

@@ -1,0 +1,33 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# CORE GRID
+# The strips and station gaps have the slice's rails and M5 and M6 straps.
+# Above them M7 straps run north-south over the whole die, between the channel
+# wires, and wide M8 and M9 straps carry the supply from the bumps, which sit at
+# 50 um for each rail. M9 straps are the top's supply pins.
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 21.6 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 25.0 -offset 6.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 25.0 -offset 6.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Default via arrays break the cut spacing of V6 and V8.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SLICE GRID
+# The M7 straps cross every slice's M6 supply pins.
+define_pdn_grid -name slices -macro -cells lce_slice -halo 0
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen

@@ -1,0 +1,17 @@
+set block [ord::get_db_block]
+
+# PINS
+# Transmit input, receive output, control, clock, reset and scan enter on the
+# west edge, transmit output and receive input on the east edge. The clock
+# takes the middle of the west edge.
+set west_pins {}
+set east_pins {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} { continue }
+    if {[regexp {^(tx_out_|rx_in_)} $name]} { lappend east_pins $name } else { lappend west_pins $name }
+}
+set_io_pin_constraint -pin_names $east_pins -region right:*
+set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact $west_pins clk] -region left:*
+set_io_pin_constraint -pin_names clk -region left:31.4-33.4
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks

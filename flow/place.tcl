@@ -1,0 +1,50 @@
+source flow/read_libraries.tcl
+set design $::env(DESIGN)
+source flow/settings_$design.tcl
+read_db $::env(INPUT_DB)
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# FIRST PLACEMENT
+global_placement -density $place_density
+
+# SCAN CHAINS
+source flow/scan_stitch.tcl
+
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own beside the pin.
+buffer_ports
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -incremental -timing_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+set reports $::env(STAGE_DIR)
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/hold.rpt
+report_wns -digits 1 > $reports/summary.rpt
+report_tns -digits 1 >> $reports/summary.rpt
+report_wns -min -digits 1 >> $reports/summary.rpt
+report_tns -min -digits 1 >> $reports/summary.rpt
+report_design_area >> $reports/summary.rpt
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} { continue }
+    incr cells
+    if {[string match *_SL [$master getName]]} { incr slvt }
+}
+set file [open $reports/summary.rpt a]
+puts $file [format "Cells %d, of which SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+close $file
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+
+write_db $reports/$design.odb
+write_def $reports/$design.def

@@ -1,0 +1,40 @@
+# SCAN FLOPS
+# Every rising-edge flop becomes the scan flop of the same drive and threshold,
+# except the stages of the synchronizers, which stay plain so that no chain
+# passes through a crossing. Both flops have only QN, so the data polarity is
+# unchanged. SE goes to scan_en here, and SI is joined when the chains are
+# stitched after the first placement.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set file [open $::env(SYNCHRONIZERS)]
+set synchronizers [split [string trim [read $file]] "\n"]
+close $file
+set scan_enable [$block findNet scan_en]
+set swapped 0
+set kept 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(L|SL)$} [$master getName] -> drive vt]} { continue }
+    set name [$inst getName]
+    set in_synchronizer 0
+    foreach prefix $synchronizers {
+        if {[string first "$prefix." [string map {\\ {}} $name]] == 0} { set in_synchronizer 1 }
+    }
+    if {$in_synchronizer} {
+        incr kept
+        continue
+    }
+    # The scan flop has two more pins, so it replaces the flop under the same name.
+    set connections {}
+    foreach iterm [$inst getITerms] {
+        lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+    foreach {pin net} $connections {
+        if {$net ne "NULL"} { [$scan_flop findITerm $pin] connect $net }
+    }
+    [$scan_flop findITerm SE] connect $scan_enable
+    incr swapped
+}
+puts "Scan swap: $swapped flops swapped, $kept synchronizer stages kept"

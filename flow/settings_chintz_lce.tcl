@@ -1,0 +1,11 @@
+# FLOORPLAN
+set channel_limit 12.0
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_pin_layer M9
+
+# SCAN
+set scan_chains {clk {32 33 34} cfg_clk {35}}
+
+# PLACEMENT
+set place_density 0.60
