@@ -34,10 +34,23 @@ module lce_unpacker
   localparam int VISITS = 6;                             // headers that can begin in one flit
   localparam int CHUNK_INDEX_BITS = $clog2(FRAME_CHUNKS);
 
+  // one step along a chain of header positions
+  function automatic logic [POSITIONS-1:0] step(input logic [POSITIONS-1:0] from,
+                                                input logic [FLIT_WORDS-1:0][POSITIONS-1:0] table_of);
+    step = POSITIONS'(from[FLIT_WORDS]) << FLIT_WORDS;
+    for (int p = 0; p < FLIT_WORDS; p++)
+      step = step | ({POSITIONS{from[p]}} & table_of[p]);
+  endfunction
+
   // LINK INPUT REGISTER AND SKID
   logic                  head_valid;
   logic                  head_flush;
   logic [FLIT_BITS-1:0]  head_data;
+  logic [FLIT_WORDS-1:0][POSITIONS-1:0] head_next;     // where the header after each word's header lies
+  logic [FLIT_WORDS-1:0][POSITIONS-1:0] head_skip;     // and the one after that
+  logic [FLIT_BITS-1:0]  arrival;
+  logic [FLIT_WORDS-1:0][POSITIONS-1:0] arrival_next;
+  logic [FLIT_WORDS-1:0][POSITIONS-1:0] arrival_skip;
   logic                  skid_valid;
   logic                  skid_flush;
   logic [4:0]            skid_start;
@@ -55,6 +68,31 @@ module lce_unpacker
   assign skid_next = ~head_free & (skid_valid | accept);
   assign flush_hold_next = (flush_hold | (accept & link_rx_flush)) & ~flush_release;
   assign start_in = skid_valid ? skid_start : link_rx_start;
+  assign arrival = skid_valid ? skid_data : link_rx_data;
+
+  // The chain tables are built on the way into the input register, to keep them out of the walk.
+  always_comb begin
+    for (int p = 0; p < FLIT_WORDS; p++) begin
+      logic [6:0]  length;
+      logic [33:0] distance;   // one-hot frame length less three words
+
+      // Frame words are 3 + length[6:2], plus one when length[1:0] is 3; the sum is kept one-hot.
+      length = arrival[32*p+7 +: 7];
+      distance = 34'(1) << length[6:2];
+      if (&length[1:0])
+        distance = distance << 1;
+      arrival_next[p] = '0;
+      for (int t = p + 3; t < FLIT_WORDS; t++)
+        arrival_next[p][t] = distance[t-p-3];
+      for (int k = 0; k < 34; k++)
+        if (p + 3 + k >= FLIT_WORDS)
+          arrival_next[p][FLIT_WORDS] = arrival_next[p][FLIT_WORDS] | distance[k];
+      if (arrival[32*p +: 4] == ENC_END)
+        arrival_next[p] = POSITIONS'(1) << FLIT_WORDS;
+    end
+    for (int p = 0; p < FLIT_WORDS; p++)
+      arrival_skip[p] = step(arrival_next[p], arrival_next);
+  end
 
   // Ready is registered, so a flit can arrive in the cycle in which the walk stalls; the skid takes it.
   always_ff @(posedge clk) begin
@@ -79,7 +117,9 @@ module lce_unpacker
       skid_flush <= link_rx_flush;
     end
     if (head_free) begin
-      head_data <= skid_valid ? skid_data : link_rx_data;
+      head_data <= arrival;
+      head_next <= arrival_next;
+      head_skip <= arrival_skip;
       head_flush <= skid_valid ? skid_flush : link_rx_flush;
     end
   end
@@ -99,7 +139,6 @@ module lce_unpacker
   logic [FLIT_WORDS-1:0][2:0]            frame_slice;
   logic [FLIT_WORDS-1:0][4:0]            frame_length;
   logic [FLIT_WORDS-1:0][5:0]            frame_end;
-  logic [FLIT_WORDS-1:0][POSITIONS-1:0]  next_header;
   logic [FLIT_WORDS-1:0][POSITIONS-1:0]  resume_after;   // walk start in the next flit
   logic [FLIT_WORDS-1:0][FLIT_WORDS-1:0] covers;         // covers[p][q]: word p lies in a frame at q
 
@@ -111,15 +150,8 @@ module lce_unpacker
       frame_end[p] = 6'(p) + 6'(frame_length[p]);
       straddle[p] = frame_end[p] > 6'(FLIT_WORDS);
 
-      next_header[p] = '0;
-      if (end_code[p] || frame_end[p] >= 6'(FLIT_WORDS))
-        next_header[p][FLIT_WORDS] = 1'b1;
-      else
-        next_header[p] = POSITIONS'(1) << frame_end[p][3:0];
-
-      resume_after[p] = '0;
       if (frame_end[p] >= 6'(2 * FLIT_WORDS))
-        resume_after[p][FLIT_WORDS] = 1'b1;
+        resume_after[p] = POSITIONS'(1) << FLIT_WORDS;
       else
         resume_after[p] = POSITIONS'(1) << frame_end[p][3:0];
 
@@ -136,12 +168,11 @@ module lce_unpacker
 
   always_comb begin
     visit[0] = walk_from;
-    for (int i = 1; i < VISITS; i++) begin
-      visit[i] = '0;
-      visit[i][FLIT_WORDS] = visit[i-1][FLIT_WORDS];
-      for (int p = 0; p < FLIT_WORDS; p++)
-        visit[i] = visit[i] | ({POSITIONS{visit[i-1][p]}} & next_header[p]);
-    end
+    visit[1] = step(visit[0], head_next);
+    visit[2] = step(visit[0], head_skip);
+    visit[3] = step(visit[2], head_next);
+    visit[4] = step(visit[2], head_skip);
+    visit[5] = step(visit[4], head_next);
     header_at = '0;
     for (int i = 0; i < VISITS; i++)
       header_at = header_at | visit[i][FLIT_WORDS-1:0];
