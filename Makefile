@@ -42,7 +42,7 @@ signoff:
 # CI
 test: ci
 
-ci: bench model-test place early floorplan-check
+ci: bench model-test place early check-floorplan
 
 clean:
 	rm -rf build/*
