@@ -37,8 +37,10 @@ module lce_mesh_egress
   end
 
   always_ff @(posedge clk) begin
-    mesh_data <= stream_data;
-    mesh_header <= stream_first ? stream_header : '0;
+    if (stream_valid) begin
+      mesh_data <= stream_data;
+      mesh_header <= stream_first ? stream_header : '0;
+    end
   end
 
 endmodule

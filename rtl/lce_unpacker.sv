@@ -33,6 +33,7 @@ module lce_unpacker
   localparam int POSITIONS = FLIT_WORDS + 1;             // word offsets 0 to 15, and 16 for none
   localparam int VISITS = 6;                             // headers that can begin in one flit
   localparam int CHUNK_INDEX_BITS = $clog2(FRAME_CHUNKS);
+  localparam int CREDIT_BITS = $clog2(RX_LINE_CREDITS + 1);
 
   // one step along a chain of header positions
   function automatic logic [POSITIONS-1:0] step(input logic [POSITIONS-1:0] from,
@@ -139,7 +140,7 @@ module lce_unpacker
   logic [FLIT_WORDS-1:0][2:0]            frame_slice;
   logic [FLIT_WORDS-1:0][4:0]            frame_length;
   logic [FLIT_WORDS-1:0][5:0]            frame_end;
-  logic [FLIT_WORDS-1:0][POSITIONS-1:0]  resume_after;   // walk start in the next flit
+  logic [FLIT_WORDS-1:0][POSITIONS-1:0]  start_after;    // walk start in the next flit when a frame here runs on
   logic [FLIT_WORDS-1:0][FLIT_WORDS-1:0] covers;         // covers[p][q]: word p lies in a frame at q
 
   always_comb begin
@@ -151,9 +152,9 @@ module lce_unpacker
       straddle[p] = frame_end[p] > 6'(FLIT_WORDS);
 
       if (frame_end[p] >= 6'(2 * FLIT_WORDS))
-        resume_after[p] = POSITIONS'(1) << FLIT_WORDS;
+        start_after[p] = POSITIONS'(1) << FLIT_WORDS;
       else
-        resume_after[p] = POSITIONS'(1) << frame_end[p][3:0];
+        start_after[p] = POSITIONS'(1) << frame_end[p][3:0];
 
       for (int q = 0; q < FLIT_WORDS; q++)
         covers[p][q] = q <= p && 6'(p) < frame_end[q];
@@ -278,7 +279,7 @@ module lce_unpacker
   logic                  leave_entry;
   logic [4:0]            leave_length;
   logic [4:0]            leave_done;
-  logic [POSITIONS-1:0]  leave_resume;
+  logic [POSITIONS-1:0]  leave_start;
 
   assign leave = frame_at & straddle & keep;
   assign leave_any = |leave;
@@ -288,45 +289,33 @@ module lce_unpacker
     leave_entry = 1'b0;
     leave_length = '0;
     leave_done = '0;
-    leave_resume = '0;
+    leave_start = '0;
     for (int p = 0; p < FLIT_WORDS; p++) begin
       leave_slice = leave_slice | ({3{leave[p]}} & frame_slice[p]);
       leave_entry = leave_entry | (leave[p] & entry_bit[p]);
       leave_length = leave_length | ({5{leave[p]}} & frame_length[p]);
       leave_done = leave_done | ({5{leave[p]}} & 5'(FLIT_WORDS - p));
-      leave_resume = leave_resume | ({POSITIONS{leave[p]}} & resume_after[p]);
+      leave_start = leave_start | ({POSITIONS{leave[p]}} & start_after[p]);
     end
   end
 
   // NEXT WALK START
   logic                 cont_valid_next;
-  logic [POSITIONS-1:0] cont_resume;
-  logic [POSITIONS-1:0] start_resume;
+  logic [POSITIONS-1:0] cont_start;
+  logic [POSITIONS-1:0] flit_start;
   logic [4:0]           through_left;
 
   assign through_left = cont_left - 5'(FLIT_WORDS);
   assign cont_valid_next = data_walk ? (cont_through | leave_any) : cont_valid & ~flush_walk;
 
   always_comb begin
-    cont_resume = '0;
-    start_resume = '0;
     if (data_walk & leave_any)
-      cont_resume = leave_resume;
-    else if (cont_through) begin
-      if (through_left >= 5'(FLIT_WORDS))
-        cont_resume[FLIT_WORDS] = 1'b1;
-      else
-        cont_resume = POSITIONS'(1) << through_left[3:0];
-    end else begin
-      if (cont_left >= 5'(FLIT_WORDS))
-        cont_resume[FLIT_WORDS] = 1'b1;
-      else
-        cont_resume = POSITIONS'(1) << cont_left[3:0];
-    end
-    if (start_in >= 5'(FLIT_WORDS))
-      start_resume[FLIT_WORDS] = 1'b1;
+      cont_start = leave_start;
+    else if (cont_through)
+      cont_start = through_left >= 5'(FLIT_WORDS) ? POSITIONS'(1) << FLIT_WORDS : POSITIONS'(1) << through_left[3:0];
     else
-      start_resume = POSITIONS'(1) << start_in[3:0];
+      cont_start = cont_left >= 5'(FLIT_WORDS) ? POSITIONS'(1) << FLIT_WORDS : POSITIONS'(1) << cont_left[3:0];
+    flit_start = start_in >= 5'(FLIT_WORDS) ? POSITIONS'(1) << FLIT_WORDS : POSITIONS'(1) << start_in[3:0];
   end
 
   always_ff @(posedge clk) begin
@@ -335,7 +324,7 @@ module lce_unpacker
     else if (!head_done)
       walk_from <= {1'b0, resume_at};
     else
-      walk_from <= cont_valid_next ? cont_resume : start_resume;
+      walk_from <= cont_valid_next ? cont_start : flit_start;
   end
 
   // ENTRY TARGETS
@@ -394,7 +383,7 @@ module lce_unpacker
   // DRAIN TO THE SLICES
   logic [SLICES-1:0]                        drain_busy;
   logic [SLICES-1:0][CHUNK_INDEX_BITS-1:0]  drain_chunk;
-  logic [SLICES-1:0][1:0]                   drain_credit;
+  logic [SLICES-1:0][CREDIT_BITS-1:0]       drain_credit;
   logic [SLICES-1:0]                        drain_start;
   logic [SLICES-1:0]                        drain_read;
   logic [SLICES-1:0]                        drain_last;
@@ -415,7 +404,7 @@ module lce_unpacker
 
       length = entry_length[s][read_entry[s]];
       chunk = drain_busy[s] ? drain_chunk[s] : '0;
-      drain_start[s] = ~drain_busy[s] & entry_whole[s][read_entry[s]] & drain_credit[s] != 2'd0;
+      drain_start[s] = ~drain_busy[s] & entry_whole[s][read_entry[s]] & drain_credit[s] != '0;
       drain_read[s] = drain_start[s] | drain_busy[s];
       drain_last[s] = drain_read[s] & 5'(LANES) * 5'(chunk) + 5'(LANES) >= length;
       rotate = entry_offset[s][read_entry[s]] + 4'(LANES * chunk);
@@ -434,10 +423,14 @@ module lce_unpacker
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
-      stage1_first[s] <= drain_start[s];
-      stage1_data[s] <= drain_word[s];
-      stage2_first[s] <= stage1_first[s];
-      stage2_data[s] <= stage1_data[s];
+      if (drain_read[s]) begin
+        stage1_first[s] <= drain_start[s];
+        stage1_data[s] <= drain_word[s];
+      end
+      if (stage1_valid[s]) begin
+        stage2_first[s] <= stage1_first[s];
+        stage2_data[s] <= stage1_data[s];
+      end
     end
   end
 
@@ -452,7 +445,7 @@ module lce_unpacker
       stage1_valid <= drain_read;
       stage2_valid <= stage1_valid;
       for (int s = 0; s < SLICES; s++) begin
-        drain_credit[s] <= drain_credit[s] + 2'(slice_credit[s]) - 2'(drain_start[s]);
+        drain_credit[s] <= drain_credit[s] + CREDIT_BITS'(slice_credit[s]) - CREDIT_BITS'(drain_start[s]);
         if (drain_read[s]) begin
           drain_busy[s] <= ~drain_last[s];
           drain_chunk[s] <= drain_last[s] ? '0 : (drain_busy[s] ? drain_chunk[s] : '0) + 1'b1;

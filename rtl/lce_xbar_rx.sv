@@ -35,7 +35,7 @@ module lce_xbar_rx
   logic [SLICES-1:0]                                  read_entry;
   logic [SLICES-1:0][CHUNK_INDEX_BITS-1:0]            write_chunk;
   logic [SLICES-1:0][CHUNK_INDEX_BITS-1:0]            chunk_index;
-  logic [SLICES-1:0]                                  moving;          // second beat of the head line leaves now
+  logic [SLICES-1:0]                                  slice_second;    // the head line's second half leaves now
   logic [SLICES-1:0]                                  last_arriving;   // the head line's last chunk is at the input now
   logic [SLICES-1:0]                                  request;
   logic [SLICES-1:0][1:0]                             request_port;
@@ -47,13 +47,13 @@ module lce_xbar_rx
       chunk_index[s] = slice_first[s] ? '0 : write_chunk[s];
       last_arriving[s] = ~queue_full[s][read_entry[s]] & read_entry[s] == write_entry[s]
                        & write_chunk[s] == CHUNK_INDEX_BITS'(CHUNKS - 1);
-      request[s] = (queue_full[s][read_entry[s]] | last_arriving[s]) & ~moving[s];
+      request[s] = (queue_full[s][read_entry[s]] | last_arriving[s]) & ~slice_second[s];
       head_header[s] = queue_header[s][read_entry[s]];
       if (last_arriving[s])
         head_header[s][MSG_HDR_BITS-1 -: CHUNK_HDR_BITS] = slice_header[s*CHUNK_HDR_BITS +: CHUNK_HDR_BITS];
       request_port[s] = head_header[s][47:46];
       for (int k = 0; k < HALF_CHUNKS; k++)
-        half_data[s][k*CHUNK_BITS +: CHUNK_BITS] = queue_data[s][read_entry[s]][moving[s] ? k + HALF_CHUNKS : k];
+        half_data[s][k*CHUNK_BITS +: CHUNK_BITS] = queue_data[s][read_entry[s]][slice_second[s] ? k + HALF_CHUNKS : k];
     end
   end
 
@@ -68,9 +68,9 @@ module lce_xbar_rx
   end
 
   // PORT ARBITERS
-  logic [PORTS-1:0]             stream_busy;
+  logic [PORTS-1:0]             port_second;     // the stream carries a line's second half now
   logic [PORTS-1:0][SLICES-1:0] stream_slice;
-  logic [PORTS-1:0][SLICES-1:0] priority_mask;   // slices at and above the round-robin pointer
+  logic [PORTS-1:0][SLICES-1:0] priority_mask;   // slices after the last one granted
   logic [PORTS-1:0][SLICES-1:0] want;
   logic [PORTS-1:0][SLICES-1:0] grant;
   logic [PORTS-1:0][SLICES-1:0] select;
@@ -90,12 +90,12 @@ module lce_xbar_rx
         grant[p] = upper & (~upper + 1'b1);
       else
         grant[p] = want[p] & (~want[p] + 1'b1);
-      if (stream_busy[p] | ~stream_open[p])
+      if (port_second[p] | ~stream_open[p])
         grant[p] = '0;
 
-      select[p] = stream_busy[p] ? stream_slice[p] : grant[p];
+      select[p] = port_second[p] ? stream_slice[p] : grant[p];
       granted = granted | grant[p];
-      finished = finished | ({SLICES{stream_busy[p]}} & stream_slice[p]);
+      finished = finished | ({SLICES{port_second[p]}} & stream_slice[p]);
     end
   end
 
@@ -111,16 +111,20 @@ module lce_xbar_rx
         beat = beat | ({BEAT_BITS{select[p][s]}} & half_data[s]);
         header = header | ({MSG_HDR_BITS{select[p][s]}} & head_header[s]);
       end
-      stream_data[p*BEAT_BITS +: BEAT_BITS] <= beat;
-      stream_header[p*MSG_HDR_BITS +: MSG_HDR_BITS] <= header;
-      stream_first[p] <= ~stream_busy[p];
-      if (|grant[p])
+      if (|select[p]) begin
+        stream_data[p*BEAT_BITS +: BEAT_BITS] <= beat;
+        stream_first[p] <= ~port_second[p];
+      end
+      if (|grant[p]) begin
+        stream_header[p*MSG_HDR_BITS +: MSG_HDR_BITS] <= header;
         stream_slice[p] <= grant[p];
+      end
     end
   end
 
-  // Merge credits go back at the grant: the entry frees one cycle later, before any new chunk can reach it.
-  logic [1:0] initial_credits;
+  // MERGE CREDITS AND QUEUE POINTERS
+  // A credit goes back at the grant: the entry frees one cycle later, before any new chunk can reach it.
+  logic [$clog2(MERGE_LINE_CREDITS+1)-1:0] initial_credits;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -128,12 +132,12 @@ module lce_xbar_rx
       write_entry <= '0;
       read_entry <= '0;
       write_chunk <= '0;
-      moving <= '0;
+      slice_second <= '0;
       stream_valid <= '0;
-      stream_busy <= '0;
+      port_second <= '0;
       priority_mask <= '1;
       slice_credit <= '0;
-      initial_credits <= 2'(MERGE_LINE_CREDITS);
+      initial_credits <= $bits(initial_credits)'(MERGE_LINE_CREDITS);
     end else begin
       for (int s = 0; s < SLICES; s++) begin
         if (slice_valid[s]) begin
@@ -148,15 +152,15 @@ module lce_xbar_rx
           read_entry[s] <= ~read_entry[s];
         end
       end
-      moving <= granted;
+      slice_second <= granted;
       for (int p = 0; p < PORTS; p++) begin
         stream_valid[p] <= |select[p];
-        stream_busy[p] <= |grant[p];
+        port_second[p] <= |grant[p];
         if (|grant[p])
           priority_mask[p] <= ~(grant[p] | (grant[p] - 1'b1));
       end
-      slice_credit <= granted | {SLICES{initial_credits != 2'd0}};
-      if (initial_credits != 2'd0)
+      slice_credit <= granted | {SLICES{initial_credits != '0}};
+      if (initial_credits != '0)
         initial_credits <= initial_credits - 1'b1;
     end
   end

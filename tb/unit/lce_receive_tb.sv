@@ -405,14 +405,9 @@ module lce_receive_tb;
   logic last_back;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      flush_release <= 1'b0;
-    end else begin
-      flush_release <= 1'b0;
-      if (flush_seen) begin
-        flushes_seen++;
-        last_back = flush_seen_back;
-      end
+    if (rst_n && flush_seen) begin
+      flushes_seen++;
+      last_back = flush_seen_back;
     end
   end
 
@@ -435,6 +430,7 @@ module lce_receive_tb;
     @(posedge clk);
     flush_release <= 1'b1;
     @(posedge clk);
+    flush_release <= 1'b0;
   endtask
 
   task automatic wait_idle(int limit);
@@ -516,6 +512,7 @@ module lce_receive_tb;
     end
     rst_n = 1'b0;
     open = 1'b0;
+    flush_release = 1'b0;
     pack_data = '0;
     repeat (5) @(posedge clk);
     check(!link_rx_ready && mesh_rx_valid == '0, "ready or valid high during reset");
