@@ -118,9 +118,6 @@ module lce_packer
     logic                  queued_valid;
     logic                  head_load;
     logic [4:0]            head_left;        // words of the frame after this chunk
-    logic [SEQ_BITS-1:0]   next_seq;
-    logic [WORD_BITS-1:0]  next_word;
-    logic [4:0]            next_left;
     logic [SEQ_BITS-1:0]   follow_seq;
     logic [WORD_BITS-1:0]  follow_word;
     logic [4:0]            follow_left;
@@ -154,15 +151,10 @@ module lce_packer
     assign head_load = !head_valid[slice] || take[slice];
     assign queue_used[slice] = count != '0;
 
-    // position of the chunk that follows the head in its frame
-    always_comb begin
-      {follow_seq, follow_word} = {next_seq, next_word};
-      follow_left = next_left;
-      if (take[slice]) begin
-        {follow_seq, follow_word} = {head_seq[slice], head_word[slice]} + (SEQ_BITS+WORD_BITS)'(LANES);
-        follow_left = head_left;
-      end
-    end
+    // The head keeps the last chunk that it loaded, so the next chunk of the same frame
+    // follows it whether it comes at once or after the queue ran empty.
+    assign {follow_seq, follow_word} = {head_seq[slice], head_word[slice]} + (SEQ_BITS+WORD_BITS)'(LANES);
+    assign follow_left = head_left;
 
     assign load_seq = queued.first ? queued.seq : follow_seq;
     assign load_word = queued.first ? queued.word : follow_word;
@@ -177,9 +169,6 @@ module lce_packer
         read_select <= (DEPTH-1)'(1);
         write_select <= (DEPTH-1)'(1);
         count <= '0;
-        next_seq <= '0;
-        next_word <= '0;
-        next_left <= '0;
       end else begin
         if (head_load) begin
           head_valid[slice] <= queued_valid;
@@ -192,8 +181,6 @@ module lce_packer
           write_select <= {write_select[DEPTH-3:0], write_select[DEPTH-2]};
         end
         count <= count + INDEX_BITS'(a_valid[slice]) - INDEX_BITS'(head_load && queued_valid);
-        {next_seq, next_word} <= {follow_seq, follow_word};
-        next_left <= follow_left;
       end
     end
 
@@ -203,7 +190,7 @@ module lce_packer
           queue[entry] <= arriving;
         end
       end
-      if (head_load) begin
+      if (head_load && queued_valid) begin
         head_seq[slice] <= load_seq;
         head_word[slice] <= load_word;
         head_left <= load_left - 5'(load_words);

@@ -18,6 +18,9 @@ module lce_transmit_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     rst_n_before <= rst_n;
+    if (cycle > 60000) begin
+      $fatal(1, "lce_transmit_tb: FAIL, still running after %0d cycles", cycle);
+    end
   end
 
   // DEVICE UNDER TEST
@@ -94,7 +97,7 @@ module lce_transmit_tb;
     logic [3:0]       code;
     length = int'(line_data[tag][LINE_BITS-1 -: 7]);
     code = length == 64 ? ENC_RAW : length == 0 ? ENC_ZERO : ENC_B8D1;
-    frame = {line_data[tag][LINE_BITS-1:0], line_header[tag], 2'b00, 7'(length), 3'(slice), code};
+    frame = (19*32)'({line_data[tag], line_header[tag], 2'b00, 7'(length), 3'(slice), code});
     for (int bit_index = 0; bit_index < 19 * 32; bit_index++) begin
       if (bit_index >= 80 + 8 * length || bit_index >= 32 * frame_words_of(length)) begin
         frame[bit_index] = 1'b0;
@@ -124,7 +127,7 @@ module lce_transmit_tb;
       line_data[tag][32*word +: 32] = $urandom;
     end
     line_data[tag][LINE_BITS-1 -: 7] = 7'(length);
-    address = {$urandom, $urandom};
+    address = 46'({$urandom, $urandom});
     groups = {2'b00, address};
     hash = 3'b000;
     for (int group = 0; group < 16; group++) begin
