@@ -5,7 +5,7 @@ module lce_receive_tb;
 
   localparam int MAX_WORDS = 19;
   localparam int SLICE_DELAY = 9;      // first input chunk to first output chunk of a slice stand-in
-  localparam int TOP_LATENCY = 7;      // receive cycles of the top in the latency budget
+  localparam int TOP_LATENCY = 7;      // receive cycles spent in the top
 
   // CLOCK, RESET AND CYCLE COUNT
   logic clk = 1'b0;
