@@ -283,10 +283,15 @@ supplies the word of a hit. The mirror therefore sees exactly the order of
 the far end's transmit bank, whatever encodings follow one another.
 
 The receive crossbar merges the eight slices into the four egress ports,
-picked by message header bits 47:46. Each egress port assembles two lines at
-once from two merge streams and sends them as two beats on valid/credit,
-beat 0 with the header. Lines of one slice leave in order. Lines of different
-slices may pass each other under contention.
+picked by message header bits 47:46. Each slice's lines first enter a merge
+queue of two lines in the receive crossbar. The port of a line is known only
+from its third chunk, so each egress port takes its lines from the queues
+over one merge stream of half a line a cycle (256 data bits and the header),
+which carries a line every two cycles, the rate of the port. The egress port
+sends each line as two beats on valid/credit, beat 0 with the header. Lines
+of one slice leave in order. Lines of different slices may pass each other
+under contention. The four ports together carry two lines a cycle when the
+lines are spread evenly over them.
 
 Dictionary
 ----------
