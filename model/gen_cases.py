@@ -156,9 +156,22 @@ class CaseBuilder:
         again[0], again[4], again[8], again[12] = q, r, p, q
         return self.add(line_from_words(again), DICTIONARY)
 
-    def add_way1_after_base_delta(self, raw_first=False):
+    def add_split_same_set_lane(self):
+        """Lane 0 sees P, S, Q with P and Q in one set and S in another, so
+        only the older pending write holds P. Lane 1 sees X, Y, Y of one set."""
+        rng = self.rng
+        set_number = rng.randrange(1, 127)
+        p, q, x, y = (word_of_set(rng, set_number) for _ in range(4))
+        words = [rng.getrandbits(32) for _ in range(16)]
+        words[0], words[4], words[8] = p, word_of_set(rng, set_number + 1), q
+        words[1], words[5], words[9] = x, y, y
+        encoded = self.add(line_from_words(words))
+        assert encoded.dictionary_payload[:2] == (1 << 9).to_bytes(2, "little")
+        return encoded
+
+    def add_hit_after_base_delta(self, raw_first=False, way=1):
         """Set S of lane 0 holds (X, Y); line A writes W with word 12, and
-        line B then hits X in way 1 with its word 0."""
+        line B then hits X in way 1 with its word 0 (or W in way 0)."""
         rng = self.rng
         set_number = rng.randrange(1, 128)
         x, y, w = (word_of_set(rng, set_number) for _ in range(3))
@@ -193,9 +206,11 @@ class CaseBuilder:
         self.add(line_a, code_a)
         assert self.dictionary.banks[0].rows[set_number] == [w, x]
 
-        words_b = [x] + words_a[1:]
+        words_b = [x if way else w] + words_a[1:]
+        if not way:
+            words_b[4] = rng.getrandbits(32)     # keeps B off the base-plus-delta codes
         encoded = self.add(line_from_words(words_b), DICTIONARY)
-        assert encoded.payload[2] == 0x80 | set_number
+        assert encoded.payload[2] == (0x80 if way else 0) | set_number
         return encoded
 
 
@@ -203,6 +218,9 @@ def build_encodings(seed=2):
     rng = random.Random(seed)
     builder = CaseBuilder(rng)
     pool = [rng.getrandbits(32) for _ in range(6)]
+
+    # First line after the clear walk, in the set that the walk writes last.
+    builder.add(line_from_words([word_of_set(rng, 127) for _ in range(16)]), RAW)
 
     # Every encoding several times.
     for _ in range(3):
@@ -246,9 +264,12 @@ def build_encodings(seed=2):
     # Same-set words in one lane, and way-1 hits across lines.
     for _ in range(3):
         builder.add_same_set_lane()
-    builder.add_way1_after_base_delta()
-    builder.add_way1_after_base_delta()
-    builder.add_way1_after_base_delta(raw_first=True)
+        builder.add_split_same_set_lane()
+    builder.add_hit_after_base_delta()
+    builder.add_hit_after_base_delta()
+    builder.add_hit_after_base_delta(raw_first=True)
+    builder.add_hit_after_base_delta(way=0)
+    builder.add_hit_after_base_delta(raw_first=True, way=0)
 
     # Zero words hit in way 0 of a set that still holds its cleared zeros.
     builder.add(zero_pool_line(pool))
@@ -347,8 +368,9 @@ def build_far_end(seed=3):
     for slice_number in (2, 6):
         builder = CaseBuilder(rng)
         builder.dictionary = copy.deepcopy(far.transmitter.dictionaries[slice_number])
-        builder.add_way1_after_base_delta()
-        builder.add_way1_after_base_delta(raw_first=True)
+        builder.add_hit_after_base_delta()
+        builder.add_hit_after_base_delta(raw_first=True)
+        builder.add_hit_after_base_delta(way=0)
         for line, _, encoded in builder.records:
             far.send(line, slice_number, encoded.code)
     far.transmitter.close()
@@ -358,6 +380,7 @@ def build_far_end(seed=3):
     far.send(line_from_words([word_of_set(rng, 0) for _ in range(16)]), 4)
     far.transmitter.flush()
     far.collect()
+    far.send(line_from_words([word_of_set(rng, 127) for _ in range(16)]), 4, RAW)
     far.send(zero_pool_line(pool[1:]), 4)
     far.send(zero_pool_line(pool[1:]), 4, DICTIONARY)
 
@@ -372,6 +395,7 @@ def build_far_end(seed=3):
     far.lines += far.receiver.receive(cut[0])
     far.transmitter.reset()
     far.collect()
+    far.send(line_from_words([word_of_set(rng, 127) for _ in range(16)]), 1, RAW)
     far.send(zero_pool_line(pool[2:]), 1)
     far.send(zero_pool_line(pool[2:]), 1, DICTIONARY)
     for _ in range(12):
