@@ -264,6 +264,7 @@ module lce_tx_frame
       read_index <= '0;
       credits <= '0;
       out_valid <= 1'b0;
+      out_words <= '0;
     end else begin
       if (finish) begin
         sending <= 1'b0;
@@ -273,12 +274,14 @@ module lce_tx_frame
       read_index <= chunk_select + 1'b1;
       credits <= credits + CREDIT_BITS'(out_credit) - (start ? CREDIT_BITS'(head_chunks) : '0);
       out_valid <= start || sending;
+      if (start) begin
+        out_words <= head_words;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     out_first <= !sending;
-    out_words <= head_words;
     out_data <= head_frame[CHUNK_BITS*chunk_select +: CHUNK_BITS];
   end
 

@@ -133,6 +133,14 @@ module lce_dict_lane_tb;
       @(negedge clk);
     end
     clear_active = 1'b0;
+
+    // the set of the walk's last write, in the first cycle after the walk
+    lookup_valid = 1'b1;
+    lookup_by_code = 1'b0;
+    lookup_word = word_in_set(7'(SETS - 1));
+    expected.push_back(apply(lookup_word, 7'(SETS - 1)));
+    @(negedge clk);
+    lookup_valid = 1'b0;
   endtask
 
   // CHECK

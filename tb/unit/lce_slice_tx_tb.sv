@@ -454,6 +454,9 @@ module lce_slice_tx_tb;
     int walk;
     clear_banks();
     repeat (4) @(negedge clk);
+    if ($isunknown({clearing, busy, tx_in_credit, tx_out_valid, tx_out_first, tx_out_words, hit_count, miss_count})) begin
+      fail("control output unknown in reset");
+    end
     rst_n = 1'b1;
 
     // walk after reset, then the line credits
