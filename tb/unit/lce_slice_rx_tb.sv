@@ -258,6 +258,10 @@ module lce_slice_rx_tb;
 
   logic [31:0] pool [16];
 
+  // reference model records: line 511:0, header 575:512, encoding 583:576, frame words 599:592, frame from 600
+  logic [1279:0] cases [128];
+  int            model_lines;
+
   function automatic logic [511:0] pool_line(int reuse);
     logic [511:0] line;
     for (int i = 0; i < 16; i++) begin
@@ -443,6 +447,29 @@ module lce_slice_rx_tb;
       errors++;
     end
 
+    // frames of the reference model, from cleared banks
+    $readmemh("tests/cases/encodings.hex", cases);
+    if ($isunknown(cases[0])) begin
+      $error("tests/cases/encodings.hex not read");
+      errors++;
+    end
+    for (int r = 0; r < $size(cases) && !(&cases[r]); r++) begin
+      frame_t frame;
+      int     words;
+      words = int'(cases[r][599:592]);
+      frame.chunks = (words + LANES - 1) / LANES;
+      frame.encoding = cases[r][579:576];
+      for (int c = 0; c < FRAME_CHUNKS; c++) frame.chunk[c] = cases[r][600 + CHUNK_BITS*c +: CHUNK_BITS];
+      for (int i = 0; i < 16; i++) void'(far_lookup(i % LANES, cases[r][32*i +: 32]));
+      frames.push_back(frame);
+      expected.push_back('{cases[r][511:0], cases[r][575:512]});
+      encoding_seen[frame.encoding]++;
+      model_lines++;
+    end
+    drive_frames();
+    wait_idle();
+    check_counts("reference frames");
+
     // one line of each encoding, uncontended
     single('0, ENC_ZERO, 8);
     single({8{random_word(), random_word()}}, ENC_REPEAT, 9);
@@ -554,6 +581,7 @@ module lce_slice_rx_tb;
     wait_idle();
     check_counts("after reset");
 
+    $display("reference model frames %0d", model_lines);
     $display("lines %0d, mirror hits %0d, misses %0d, encodings zero %0d repeat %0d bdi %0d dict %0d raw %0d",
              lines_checked, rx_hits, rx_misses, encoding_seen[ENC_ZERO], encoding_seen[ENC_REPEAT],
              encoding_seen[ENC_B8D1] + encoding_seen[ENC_B8D2] + encoding_seen[ENC_B8D4]
