@@ -180,7 +180,7 @@ def test_mirror_reads_hit_after_earlier_line_updates():
     b = encode_line(line_b, transmit)
     assert b.code == DICTIONARY
     assert b.payload[2] == 0x81
-    assert transmit.banks[0].rows[1] == [w, x]    # word 12 swapped back
+    assert transmit.banks[0].rows[1] == [w, x]    # its word 12 hits W in way 1
 
     assert decode_line(a.code, a.payload, mirror) == line_a
     assert decode_line(b.code, b.payload, mirror) == line_b
