@@ -326,11 +326,14 @@ whatever encoding is sent, word by word in increasing word order within a
 lane and line by line in the order of the slice. A lane forwards its last two
 pending writes by set index, because the next word of the lane reads its set
 before the previous write lands. A read of the row written in the same cycle
-is undefined and never used.
+is undefined and never used. The two forwarded writes are the one in flight
+and the one that lands at the edge of the read, and the younger wins when
+both hold the set. A way-0 hit writes nothing.
 
 After reset and after a flush every bank is cleared by a 128-cycle walk that
 writes zeros under the full mask. A cleared set holds two zero words, so a
-zero word hits in way 0.
+zero word hits in way 0. No word enters a lane in the last cycle of a walk;
+the first may enter in the cycle after it.
 
 Flush
 -----
@@ -365,6 +368,15 @@ A receiver that sees a flush flit:
 
 Holding the link until the egress ports are empty keeps lines of one address
 in order when an enable change moves the address to another slice.
+
+An ordinary flush never cuts a frame, because the packer sends its partial
+flit, tail included, before the flush flit. A frame is cut only when the far
+end is reset between its flits, and the flush flit that follows then carries
+the flush-back bit. Lines are lost only at a reset: those in the reset end's
+open flit, the frame that the reset cuts, and flits in flight towards the
+reset end. A receiver may get back in step on a flush flit that the far end
+sent before the receiver's own reset. That is correct, and the flush that
+answers the flush-back request is then redundant but harmless.
 
 Reset
 -----
