@@ -19,6 +19,8 @@ module lce_slice_rx_tb;
   logic [2:0]                hit_count;
   logic [2:0]                miss_count;
 
+  int errors;
+
   always #5 clk = ~clk;
 
   lce_slice_rx dut (.*);
@@ -312,7 +314,6 @@ module lce_slice_rx_tb;
   int  out_returns [$];    // cycles at which a consumed line frees its slot
   int  stall_max = 0;
   int  lines_checked;
-  int  errors;
   int  latency_max;
   int  latency_min;
   int  collected;
@@ -377,7 +378,10 @@ module lce_slice_rx_tb;
   int rx_misses;
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      rx_hits <= 0;
+      rx_misses <= 0;
+    end else begin
       rx_hits <= rx_hits + int'(hit_count);
       rx_misses <= rx_misses + int'(miss_count);
     end
@@ -400,8 +404,6 @@ module lce_slice_rx_tb;
     far_clear();
     far_hits = 0;
     far_misses = 0;
-    rx_hits = 0;
-    rx_misses = 0;
     frames_sent = 0;
     frames.delete();
     expected.delete();
