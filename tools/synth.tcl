@@ -19,16 +19,17 @@ set_register_policy keep
 set_keep_registers
 
 # RTL
-# Synchronizers stay modules of their own, so that no logic joins their stages
-# and the scan swap can find and skip them. Only modules that the level
-# instantiates can be kept.
+# Synchronizers and channel stations stay modules of their own, so that no
+# logic joins the synchronizer stages, and the layout finds both by instance.
+# Only modules that the level instantiates can be kept.
+set kept_modules {lce_sync lce_reset_sync lce_chan_station}
 set sources ""
 foreach file $::env(RTL_FILES) {
     set channel [open $file]
     append sources [read $channel]
     close $channel
 }
-foreach module {lce_sync lce_reset_sync} {
+foreach module $kept_modules {
     if {[regexp "\\m$module\\s+\\w+\\s*\\(" $sources]} { set_keep_hierarchy $module }
 }
 set_memory_limit 200000
@@ -37,11 +38,13 @@ foreach box $::env(BLACKBOXES) { read_rtl -blackbox $box }
 read_rtl -top $design {*}$::env(RTL_FILES)
 link_design $design
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
-set synchronizers [open $out_dir/synchronizers.txt w]
-foreach cell [get_cells -hierarchical -filter {ref_name == lce_sync || ref_name == lce_reset_sync} *] {
-    puts $synchronizers [get_full_name $cell]
+set modules [open $out_dir/modules.txt w]
+foreach module $kept_modules {
+    foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $module" *] {
+        puts $modules "$module [get_full_name $cell]"
+    }
 }
-close $synchronizers
+close $modules
 
 # SYNTHESIS
 synthesize -stages $out_dir/stages
