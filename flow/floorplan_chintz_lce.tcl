@@ -34,6 +34,49 @@ for {set number 0} {$number < 8} {incr number} {
     if {$number < 7} { set first_row [expr {$first_row - [lindex $gap_rows $number]}] }
 }
 
+# CHANNEL STATIONS
+# Each station is fenced into one of the two wide gaps of the column: the
+# station that takes chan_in into the northern gap, the other into the
+# southern one. The fences admit other cells too.
+set boxes [lsort -real -decreasing -index 1 [lmap number [dict keys $slices] {
+    set box [[dict get $slices $number] getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]]
+set gaps {}
+for {set index 0} {$index < 7} {incr index} {
+    set upper [lindex $boxes $index]
+    set lower [lindex $boxes [expr {$index + 1}]]
+    if {[lindex $upper 1] - [lindex $lower 3] > [ord::microns_to_dbu 5]} {
+        lappend gaps [list [lindex $upper 0] [lindex $lower 3] [lindex $upper 2] [lindex $upper 1]]
+    }
+}
+set stations {}
+set file [open $::env(MODULES)]
+foreach {module instance} [read $file] {
+    if {$module eq "lce_chan_station"} { lappend stations $instance }
+}
+close $file
+if {[llength $gaps] != 2 || [llength $stations] != 2} { error "found [llength $gaps] station gaps and [llength $stations] stations" }
+set members {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach station $stations {
+        if {[string first "$station." $name] == 0} { dict lappend members $station $inst }
+    }
+}
+foreach station $stations {
+    set gap [lindex $gaps 1]
+    foreach inst [dict get $members $station] {
+        set data [$inst findITerm D]
+        if {$data ne "NULL" && [$data getNet] ne "NULL" && [string match chan_in* [[$data getNet] getName]]} { set gap [lindex $gaps 0] }
+    }
+    set region [odb::dbRegion_create $block $station]
+    odb::dbBox_create $region {*}$gap
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region $station]
+    foreach inst [dict get $members $station] { $group addInst $inst }
+}
+
 # TAPS
 # The 1.89 um gaps lose all their rows to the 1.08 um halo and stay routing
 # channels for the wires between the strips; the station gaps keep 29 rows.

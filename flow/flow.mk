@@ -61,7 +61,7 @@ FLOW_SCRIPTS = flow/read_libraries.tcl
 SLICE = $(BUILD)/lce_slice
 SLICE_SDC = constraints/lce_slice_func.sdc
 SLICE_ENV = DESIGN=lce_slice SDC_FILE=$(SLICE_SDC) MACRO_LIBS="$(SRAM_LIB)" MACRO_LEFS="$(SRAM_LEF)" \
-            SYNCHRONIZERS=$(SLICE)/synth/synchronizers.txt
+            MODULES=$(SLICE)/synth/modules.txt
 
 .PHONY: synth-lce_slice floorplan-lce_slice place-lce_slice abstract-lce_slice
 synth-lce_slice:
@@ -69,7 +69,7 @@ synth-lce_slice:
 	    env $(SLICE_ENV) STAGE_DIR=$(SLICE)/synth RTL_FILES="$(RTL_FILES_lce_slice)" BLACKBOXES="" RESETS=rst_n $(SYNTH))
 
 floorplan-lce_slice: synth-lce_slice
-	$(call run_stage,$(SLICE)/floorplan,$(SLICE)/synth/lce_slice.v $(SLICE)/synth/synchronizers.txt $(SLICE_SDC) \
+	$(call run_stage,$(SLICE)/floorplan,$(SLICE)/synth/lce_slice.v $(SLICE)/synth/modules.txt $(SLICE_SDC) \
 	    $(FLOW_SCRIPTS) flow/floorplan.tcl flow/settings_lce_slice.tcl \
 	    flow/floorplan_lce_slice.tcl flow/pdn_lce_slice.tcl flow/pins_lce_slice.tcl flow/scan_swap.tcl,\
 	    env $(SLICE_ENV) STAGE_DIR=$(SLICE)/floorplan NETLIST=$(SLICE)/synth/lce_slice.v $(LAYOUT) flow/floorplan.tcl)
@@ -94,7 +94,7 @@ abstract-lce_slice: place-lce_slice
 TOP = $(BUILD)/chintz_lce
 TOP_SDC = constraints/chintz_lce_func.sdc
 TOP_ENV = DESIGN=chintz_lce SDC_FILE=$(TOP_SDC) MACRO_LIBS="$(SLICE_VIEWS)/lce_slice_slow.lib" \
-          MACRO_LEFS="$(SLICE_VIEWS)/lce_slice.lef" SYNCHRONIZERS=$(TOP)/synth/synchronizers.txt
+          MACRO_LEFS="$(SLICE_VIEWS)/lce_slice.lef" MODULES=$(TOP)/synth/modules.txt
 
 .PHONY: synth-chintz_lce floorplan-chintz_lce place-chintz_lce
 synth-chintz_lce: abstract-lce_slice
@@ -104,7 +104,7 @@ synth-chintz_lce: abstract-lce_slice
 	    RESETS="rst_n cfg_rst_n" $(SYNTH))
 
 floorplan-chintz_lce: synth-chintz_lce
-	$(call run_stage,$(TOP)/floorplan,$(TOP)/synth/chintz_lce.v $(TOP)/synth/synchronizers.txt $(TOP_SDC) \
+	$(call run_stage,$(TOP)/floorplan,$(TOP)/synth/chintz_lce.v $(TOP)/synth/modules.txt $(TOP_SDC) \
 	    $(SLICE_VIEWS)/lce_slice_slow.lib $(SLICE_VIEWS)/lce_slice.lef $(FLOW_SCRIPTS) flow/floorplan.tcl \
 	    flow/settings_chintz_lce.tcl flow/floorplan_chintz_lce.tcl flow/pdn_chintz_lce.tcl flow/pins_chintz_lce.tcl \
 	    flow/scan_swap.tcl,\
@@ -121,12 +121,12 @@ place-chintz_lce: floorplan-chintz_lce
 check-floorplan-lce_slice: place-lce_slice
 	python3 scripts/check_floorplan.py lce_slice $(SLICE)/place/lce_slice.def \
 	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)) \
-	    --settings flow/settings_lce_slice.tcl --synchronizers $(SLICE)/synth/synchronizers.txt
+	    --settings flow/settings_lce_slice.tcl --modules $(SLICE)/synth/modules.txt
 
 check-floorplan-chintz_lce: place-chintz_lce
 	python3 scripts/check_floorplan.py chintz_lce $(TOP)/place/chintz_lce.def \
 	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(SLICE_VIEWS)/lce_slice.lef) \
-	    --settings flow/settings_chintz_lce.tcl --synchronizers $(TOP)/synth/synchronizers.txt
+	    --settings flow/settings_chintz_lce.tcl --modules $(TOP)/synth/modules.txt
 
 check-floorplan: check-floorplan-lce_slice check-floorplan-chintz_lce
 

@@ -13,8 +13,30 @@ global_placement -density $place_density
 source flow/scan_stitch.tcl
 
 # PORT BUFFERS
-# Every port that switches gets a buffer of its own beside the pin.
+# Every port that switches gets a buffer of its own. A port buffer joins the
+# fence of the cells it serves, so that the channel's buffers stay with their
+# stations rather than beside pins that stand over a slice.
 buffer_ports
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set port_net [$bterm getNet]
+    if {$port_net eq "NULL" || [$port_net isSpecial]} { continue }
+    foreach iterm [$port_net getITerms] {
+        set buffer [$iterm getInst]
+        if {![string match {BUF*} [[$buffer getMaster] getName]] || [$buffer getGroup] ne "NULL"} { continue }
+        foreach pin [$buffer getITerms] {
+            set net [$pin getNet]
+            if {$net eq "NULL" || $net eq $port_net || [$net isSpecial]} { continue }
+            foreach peer [$net getITerms] {
+                set group [[$peer getInst] getGroup]
+                if {$group ne "NULL"} {
+                    $group addInst $buffer
+                    break
+                }
+            }
+        }
+    }
+}
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -incremental -timing_driven -density $place_density

@@ -6,8 +6,11 @@
 # stitched after the first placement.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set file [open $::env(SYNCHRONIZERS)]
-set synchronizers [split [string trim [read $file]] "\n"]
+set synchronizers {}
+set file [open $::env(MODULES)]
+foreach {module instance} [read $file] {
+    if {$module in {lce_sync lce_reset_sync}} { lappend synchronizers $instance }
+}
 close $file
 set scan_enable [$block findNet scan_en]
 set swapped 0
@@ -24,7 +27,9 @@ foreach inst [$block getInsts] {
         incr kept
         continue
     }
-    # The scan flop has two more pins, so it replaces the flop under the same name.
+    # The scan flop has two more pins, so it replaces the flop under the same
+    # name and in the same fence.
+    set group [$inst getGroup]
     set connections {}
     foreach iterm [$inst getITerms] {
         lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
@@ -35,6 +40,7 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL"} { [$scan_flop findITerm $pin] connect $net }
     }
     [$scan_flop findITerm SE] connect $scan_enable
+    if {$group ne "NULL"} { $group addInst $scan_flop }
     incr swapped
 }
 puts "Scan swap: $swapped flops swapped, $kept synchronizer stages kept"

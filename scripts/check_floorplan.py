@@ -461,14 +461,14 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--settings", required=True)
-    parser.add_argument("--synchronizers", required=True)
+    parser.add_argument("--modules", required=True, help="kept module instances from synthesis")
     args = parser.parse_args()
 
     macros = read_lef(args.lef)
     design = read_def(args.def_file)
     settings = read_settings(args.settings)
-    with open(args.synchronizers) as handle:
-        synchronizers = [line.strip() for line in handle if line.strip()]
+    with open(args.modules) as handle:
+        synchronizers = [line.split()[1] for line in handle if line.split()[:1] in (["lce_sync"], ["lce_reset_sync"])]
 
     report = Report()
     print(f"Floorplan and scan of {args.level} in {args.def_file}")
