@@ -50,6 +50,8 @@ module lce_transmit
   logic [STREAMS*CHUNK_HDR_BITS-1:0] stream_header;
   logic [STREAMS-1:0]                stream_grant;
   logic [PORTS-1:0]                  ingress_busy;
+  logic [PORTS-1:0]                  mesh_credit;
+  logic                              link_valid;
   logic                              xbar_busy;
   logic                              packer_busy;
 
@@ -61,7 +63,7 @@ module lce_transmit
       .mesh_valid     (mesh_tx_valid[port]),
       .mesh_data      (mesh_tx_data[BEAT_BITS*port +: BEAT_BITS]),
       .mesh_header    (mesh_tx_header[MSG_HDR_BITS*port +: MSG_HDR_BITS]),
-      .mesh_credit    (mesh_tx_credit[port]),
+      .mesh_credit    (mesh_credit[port]),
       .slice_enable   (slice_enable),
       .open           (open),
       .hold           (hold),
@@ -102,7 +104,7 @@ module lce_transmit
     .slice_words    (slice_tx_out_words),
     .slice_data     (slice_tx_out_data),
     .slice_credit   (slice_tx_out_credit),
-    .link_valid     (link_tx_valid),
+    .link_valid     (link_valid),
     .link_ready     (link_tx_ready),
     .link_data      (link_tx_data),
     .link_start     (link_tx_start),
@@ -111,6 +113,12 @@ module lce_transmit
     .flush_back     (flush_back),
     .flush_sent     (flush_sent)
   );
+
+  // RESET GATING
+  // The credit and valid flops clear only at the first edge of the reset, so both outputs
+  // are also gated with it to be low in the cycle in which it arrives.
+  assign mesh_tx_credit = mesh_credit & {PORTS{rst_n}};
+  assign link_tx_valid = link_valid && rst_n;
 
   // Only meaningful while hold is high, because a grant can still start in a cycle with hold low.
   assign drained = !(|ingress_busy) && !xbar_busy && !packer_busy;

@@ -9,15 +9,12 @@ module lce_transmit_tb;
   // CLOCK AND RESET
   logic clk = 1'b0;
   logic rst_n = 1'b0;
-  logic rst_n_before = 1'b0;      // rst_n in the cycle before
   int   cycle = 0;
 
   always #1 clk = !clk;
 
-  // Outputs must be low from the first clock edge with rst_n low.
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    rst_n_before <= rst_n;
     if (cycle > 60000) begin
       $fatal(1, "lce_transmit_tb: FAIL, still running after %0d cycles", cycle);
     end
@@ -151,7 +148,7 @@ module lce_transmit_tb;
       if (!rst_n) begin
         mesh_credits[port] = 0;
         mesh_second[port] = 1'b0;
-        if (mesh_tx_credit[port] && !rst_n_before) begin
+        if (mesh_tx_credit[port]) begin
           fail("mesh credit during reset");
         end
       end else begin
@@ -455,7 +452,7 @@ module lce_transmit_tb;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      if (link_tx_valid && !rst_n_before) begin
+      if (link_tx_valid) begin
         fail("link valid during reset");
       end
       held_valid <= 1'b0;
