@@ -137,6 +137,25 @@ module lce_slice_rx
     endcase
   end
 
+  // CLEAR WALK
+  logic                walk_active;
+  logic [SET_BITS-1:0] walk_set;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_active <= 1'b1;
+      walk_set <= '0;
+    end else if (clear_q) begin
+      walk_active <= 1'b1;
+      walk_set <= '0;
+    end else if (walk_active) begin
+      walk_active <= walk_set != SET_BITS'(SETS - 1);
+      walk_set <= walk_set + 1'b1;
+    end
+  end
+
+  assign clearing = walk_active;
+
   // MIRROR FEED
   // A line holds the mirror for CHUNKS cycles. A short frame that completes while the line
   // ahead still feeds the mirror waits in its slots. No later frame can overwrite them,
@@ -151,8 +170,10 @@ module lce_slice_rx
   logic [LANES-1:0]            feed_by_code [CHUNKS];
   logic [CHUNK_HDR_BITS-1:0]   feed_header  [CHUNKS];
 
+  // A frame that completes during a clear walk also waits, so no word reaches a lane
+  // before the walk has ended.
   assign feed_free = !feed_active || feed_chunk == CHUNK_INDEX_BITS'(CHUNKS - 1);
-  assign rebuild = (frame_done || frame_waiting) && feed_free;
+  assign rebuild = (frame_done || frame_waiting) && feed_free && !walk_active;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -160,7 +181,7 @@ module lce_slice_rx
       feed_active <= 1'b0;
       feed_chunk <= '0;
     end else begin
-      frame_waiting <= (frame_done || frame_waiting) && !feed_free;
+      frame_waiting <= (frame_done || frame_waiting) && !rebuild;
       if (rebuild) begin
         feed_active <= 1'b1;
         feed_chunk <= '0;
@@ -184,25 +205,6 @@ module lce_slice_rx
       end
     end
   end
-
-  // CLEAR WALK
-  logic                walk_active;
-  logic [SET_BITS-1:0] walk_set;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      walk_active <= 1'b1;
-      walk_set <= '0;
-    end else if (clear_q) begin
-      walk_active <= 1'b1;
-      walk_set <= '0;
-    end else if (walk_active) begin
-      walk_active <= walk_set != SET_BITS'(SETS - 1);
-      walk_set <= walk_set + 1'b1;
-    end
-  end
-
-  assign clearing = walk_active;
 
   // MIRROR LANES
   logic [LANES-1:0]      result_valid;

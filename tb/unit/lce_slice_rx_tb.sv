@@ -554,6 +554,10 @@ module lce_slice_rx_tb;
       $error("clear did not start a walk");
       errors++;
     end
+
+    // a frame that arrives during the walk waits for its end
+    send_line(pool_line(50));
+    drive_frames();
     while (clearing) @(posedge clk);
     for (int n = 0; n < 100; n++) send_line(pool_line(90));
     send_line('0, ENC_DICT);
