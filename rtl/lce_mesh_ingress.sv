@@ -52,6 +52,7 @@ module lce_mesh_ingress
   // LINE BUFFER
   logic [LINE_BITS-1:0]    line_data [ENTRIES];
   logic [MSG_HDR_BITS-1:0] line_header [ENTRIES];
+  logic [2:0]              line_hash [ENTRIES];   // slice before the enables
   logic [ENTRIES-1:0]      entry_valid;
   logic [ENTRIES-1:0]      entry_complete;     // beat 1 written
   logic [ENTRIES-1:0]      entry_granted;
@@ -76,6 +77,7 @@ module lce_mesh_ingress
     if (allocate) begin
       line_data[free_entry][BEAT_BITS-1:0] <= mesh_data;
       line_header[free_entry] <= mesh_header;
+      line_hash[free_entry] <= address_hash(mesh_header[45:0]);
     end
     if (mesh_valid && beat_phase) begin
       line_data[fill_entry][LINE_BITS-1:BEAT_BITS] <= mesh_data;
@@ -111,7 +113,7 @@ module lce_mesh_ingress
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      entry_slice[entry] = next_enabled(address_hash(line_header[entry][45:0]), slice_enable);
+      entry_slice[entry] = next_enabled(line_hash[entry], slice_enable);
       waiting[entry] = entry_valid[entry] && !entry_granted[entry];
     end
     for (int entry = 0; entry < ENTRIES; entry++) begin

@@ -67,24 +67,29 @@ module lce_packer
   end
 
   // WORD OFFSETS
-  // Frames that arrive in one cycle take their offsets in increasing slice order.
-  logic [SEQ_BITS-1:0]  alloc_seq;
-  logic [WORD_BITS-1:0] alloc_word;
-  logic [SLICES-1:0]    arrival;
-  logic                 any_arrival;
-  logic [7:0]           offset [SLICES+1];  // from word 0 of the allocation flit
+  // Frames that arrive in one cycle take their offsets in increasing slice order. Each
+  // position is written as its own sum, so that synthesis builds one adder tree for it
+  // instead of a chain of shared partial sums.
+  localparam int POSITION_BITS = SEQ_BITS + WORD_BITS;
+
+  logic [SEQ_BITS-1:0]      alloc_seq;
+  logic [WORD_BITS-1:0]     alloc_word;
+  logic [SLICES-1:0]        arrival;
+  logic                     any_arrival;
+  logic [4:0]               length [SLICES];
+  logic [POSITION_BITS-1:0] position [SLICES+1];   // flit and word of each arriving frame
 
   assign arrival = a_valid & a_first;
   assign any_arrival = |arrival;
 
   always_comb begin
-    offset[0] = 8'(alloc_word);
     for (int slice = 0; slice < SLICES; slice++) begin
-      offset[slice + 1] = arrival[slice] ? 8'(a_words[slice]) : 8'd0;
+      length[slice] = arrival[slice] ? a_words[slice] : 5'd0;
     end
-    for (int span = 1; span <= SLICES; span = span * 2) begin
-      for (int slice = SLICES; slice >= span; slice--) begin
-        offset[slice] = offset[slice] + offset[slice - span];
+    for (int slice = 0; slice <= SLICES; slice++) begin
+      position[slice] = {alloc_seq, alloc_word};
+      for (int earlier = 0; earlier < slice; earlier++) begin
+        position[slice] = position[slice] + POSITION_BITS'(length[earlier]);
       end
     end
   end
@@ -131,8 +136,7 @@ module lce_packer
     always_comb begin
       arriving.first = a_first[slice];
       arriving.words = a_words[slice];
-      arriving.seq = alloc_seq + SEQ_BITS'(offset[slice][7:WORD_BITS]);
-      arriving.word = offset[slice][WORD_BITS-1:0];
+      {arriving.seq, arriving.word} = position[slice];
       arriving.data = a_data[slice];
       if (a_first[slice]) begin
         arriving.data[6:4] = 3'(slice);
@@ -321,8 +325,7 @@ module lce_packer
       alloc_seq <= '0;
       alloc_word <= '0;
     end else if (any_arrival) begin
-      alloc_seq <= alloc_seq + SEQ_BITS'(offset[SLICES][7:WORD_BITS]);
-      alloc_word <= offset[SLICES][WORD_BITS-1:0];
+      {alloc_seq, alloc_word} <= position[SLICES];
     end else if (partial_close) begin
       alloc_seq <= alloc_seq + 1'b1;
       alloc_word <= '0;
