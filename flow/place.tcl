@@ -18,6 +18,13 @@ source flow/scan_stitch.tcl
 # stations rather than beside pins that stand over a slice.
 buffer_ports
 set block [ord::get_db_block]
+# buffer_ports passes over inputs under case analysis, so the scan controls get
+# theirs by hand.
+foreach port {scan_en scan_mode} {
+    if {[$block findBTerm $port] ne "NULL"} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $port -buffer_name ${port}_input -net_name ${port}_buffered
+    }
+}
 foreach bterm [$block getBTerms] {
     set port_net [$bterm getNet]
     if {$port_net eq "NULL" || [$port_net isSpecial]} { continue }
@@ -41,7 +48,9 @@ foreach bterm [$block getBTerms] {
 # TIMING-DRIVEN PLACEMENT
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
-repair_design
+# The scan enable reaches every flop, and its tree is built here although the
+# functional mode holds it constant.
+repair_design -case_ports
 detailed_placement
 check_placement
 
