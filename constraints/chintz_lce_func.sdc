@@ -74,8 +74,17 @@ set_output_delay {*}$outside_cfg -max 2200 $reg_outputs
 set_output_delay {*}$outside_cfg -min 0 $reg_outputs
 
 # SCAN PORTS
-# With scan_en held low no scan input is ever sampled and no scan output is
-# read, and the chains run from the south-west corner across the whole die, so
-# their pins are timed in the shift mode alone.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# Here scan_en holds every scan multiplexer on its data input, so nothing that
+# the scan pins carry is sampled. Each pin gets no outside delay, on the clock
+# of its chain, so that every port is timed and the chain wires between the
+# south-west corner and the farthest slice stay within a cycle.
+set clk_scan_inputs {}
+set clk_scan_outputs {}
+for {set chain 0} {$chain < 35} {incr chain} {
+    lappend clk_scan_inputs "scan_in\[$chain\]"
+    lappend clk_scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$outside 0 [get_ports $clk_scan_inputs]
+set_output_delay {*}$outside 0 [get_ports $clk_scan_outputs]
+set_input_delay {*}$outside_cfg 0 [get_ports {scan_in[35]}]
+set_output_delay {*}$outside_cfg 0 [get_ports {scan_out[35]}]
