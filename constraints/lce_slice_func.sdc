@@ -9,9 +9,9 @@
 # 450 um of M5 repeated by BUFx12f every 90 to 150 um (about 228 ps) come to
 # 285 ps, so inputs get 300 ps outside the slice. On the way out the same wire
 # and the top flop's setup (23 ps) come to about 251 ps, so outputs also get
-# 300 ps. Either way the slice keeps 418.7 ps for an input buffer, the wire to
-# its edge register and clock-to-output, which take about 100 ps. The top side
-# of a real crossing is shorter, because the crossbar, packer and receive buffer
+# 300 ps. Either way the slice keeps 418.7 ps for its port buffer, the wire to
+# its edge register and that register's clock-to-output or setup. The top side
+# of most crossings is shorter, because the crossbar, packer and receive buffer
 # registers stand beside the slice they serve. Hold is taken from 0 ps on both
 # sides.
 set port_budget 300
