@@ -30,9 +30,11 @@ Clocks and resets
 
 - ``clk`` enters at the middle of the west edge and ``cfg_clk`` at the
   south-west corner. They are asynchronous to each other.
-- ``rst_n`` and ``cfg_rst_n`` may be asserted and released at any time; both
-  edges are synchronized inside. Outputs change only at ``clk`` or
-  ``cfg_clk`` edges.
+- ``rst_n`` and ``cfg_rst_n`` may be asserted and released at any time, for
+  at least eight cycles of their clock; both edges are synchronized inside.
+  Outputs change only at ``clk`` or ``cfg_clk`` edges, and the port outputs
+  of the ``clk`` domain fall by the fourth edge after ``rst_n`` falls. The
+  neighbours ignore them while ``rst_n`` is low.
 - Port timing is given against the mean clock arrival at the port
   registers: mesh ports 330 ps, link ports 300 ps, through channel 370 ps
   and register port 2.2 ns, in each direction.

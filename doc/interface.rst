@@ -19,7 +19,8 @@ Clocks, resets and modes
      - 1.35 GHz (740.7 ps) in ``func``, 200 MHz in ``shift``
    * - ``rst_n``
      - in
-     - reset of the ``clk`` domain, active low, synchronized on both edges
+     - reset of the ``clk`` domain, active low, synchronized on both edges;
+       held low for at least eight ``clk`` cycles
    * - ``cfg_clk``
      - in
      - 200 MHz, asynchronous to ``clk``
@@ -77,6 +78,9 @@ Port ``p`` (0 to 3) uses bit ``p`` of the valid and credit vectors, bits
    * - ``mesh_rx_credit[3:0]``
      - in
      - one pulse for each line the mesh stop can take again
+
+The outputs of a port fall by the fourth ``clk`` edge after ``rst_n`` falls,
+so a mesh stop ignores them while ``rst_n`` is low.
 
 Transmit
    The mesh stop sends a line only while it holds a credit, as beat 0 then

@@ -387,10 +387,14 @@ edges. Every flop uses a synchronous reset, because ASAP7's scan flops have
 none other. In scan mode the synchronizers are bypassed.
 
 Reset of ``clk`` alone
-   Lines in flight are lost. Outputs ``link_tx_valid``, ``link_rx_ready``,
-   ``mesh_tx_credit`` and ``mesh_rx_valid`` are low from the first clock edge
-   of the internal reset, up to two cycles after ``rst_n`` falls, until the
-   clear walk after release has ended. No port accepts a transfer while the
+   ``rst_n`` is held low for at least eight ``clk`` cycles. Lines in flight
+   are lost. The synchronizer takes two edges, and one more register stage
+   carries the reset to each region of the block, so the outputs
+   ``link_tx_valid``, ``link_rx_ready``, ``mesh_tx_credit`` and
+   ``mesh_rx_valid`` are low from the fourth ``clk`` edge after ``rst_n``
+   falls until the clear walk after release has ended. Until then they may
+   still carry a transfer, so the neighbours ignore them while ``rst_n`` is
+   low. No port accepts a transfer while the
    logic behind it is in reset or clearing. Credit counters start at zero.
    After the walk each ingress port returns four credits. The first flit is
    a flush flit with the flush-back bit set. The receiver discards data
