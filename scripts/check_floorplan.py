@@ -373,7 +373,9 @@ def check_chains(report, level, design, macros, synchronizers):
         return design["components"][component][0]
 
     def is_buffer(component):
-        return master(component).startswith(("BUF", "INV", "HB"))
+        pins = macros.get(master(component), {}).get("pins", {})
+        directions = [direction for direction in pins.values() if direction in ("INPUT", "OUTPUT")]
+        return sorted(directions) == ["INPUT", "OUTPUT"]
 
     def clock_source(component):
         net = pin_net.get((component, "CLK"))
@@ -385,8 +387,13 @@ def check_chains(report, level, design, macros, synchronizers):
             driver = drivers.get(net)
             if driver is None:
                 return None
-            through = "CLK" if (driver[0], "CLK") in pin_net else "A"
-            net = pin_net.get((driver[0], through))
+            if (driver[0], "CLK") in pin_net:
+                net = pin_net.get((driver[0], "CLK"))
+            elif is_buffer(driver[0]):
+                inputs = [name for name, direction in macros[master(driver[0])]["pins"].items() if direction == "INPUT"]
+                net = pin_net.get((driver[0], inputs[0]))
+            else:
+                return None
         return None
 
     def next_stage(net):
@@ -402,8 +409,9 @@ def check_chains(report, level, design, macros, synchronizers):
             for component, pin in sinks.get(current, []):
                 if pin == "SI" or pin.startswith("scan_in"):
                     found.append((component, pin))
-                elif is_buffer(component) and pin == "A":
-                    queue.append(output_net.get((component, "Y")))
+                elif is_buffer(component):
+                    output = [name for name, direction in macros[master(component)]["pins"].items() if direction == "OUTPUT"]
+                    queue.append(output_net.get((component, output[0])))
         return found
 
     flops = {name for name, (m, _) in design["components"].items() if m.startswith("SDFH")}
@@ -436,7 +444,8 @@ def check_chains(report, level, design, macros, synchronizers):
             members.append(component)
             stages = next_stage(output_net.get((component, "QN")))
         if end != f"scan_out[{chain}]":
-            problems.append(f"chain {chain} ends at {end or stages[:2]}")
+            last = members[-1] if members else f"scan_in[{chain}]"
+            problems.append(f"chain {chain} stops after {len(members)} stages, behind {last}, at {end or stages[:2]}")
         clocks = {clock_source(member) for member in members if member in flops}
         if clock != "slice" and clocks != {clock}:
             problems.append(f"chain {chain} is clocked by {sorted(map(str, clocks))}, not {clock}")
