@@ -75,16 +75,21 @@ set_output_delay {*}$outside_cfg -min 0 $reg_outputs
 
 # SCAN PORTS
 # Here scan_en holds every scan multiplexer on its data input, so nothing that
-# the scan pins carry is sampled. Each pin gets no outside delay, on the clock
-# of its chain, so that every port is timed and the chain wires between the
-# south-west corner and the farthest slice stay within a cycle.
+# the scan pins carry is sampled. Each pin still gets a nominal 100 ps outside
+# the die, on the clock of its chain, so that every port is timed and the chain
+# wires between the south-west corner and the farthest slice stay within a
+# cycle.
 set clk_scan_inputs {}
 set clk_scan_outputs {}
 for {set chain 0} {$chain < 35} {incr chain} {
     lappend clk_scan_inputs "scan_in\[$chain\]"
     lappend clk_scan_outputs "scan_out\[$chain\]"
 }
-set_input_delay {*}$outside 0 [get_ports $clk_scan_inputs]
-set_output_delay {*}$outside 0 [get_ports $clk_scan_outputs]
-set_input_delay {*}$outside_cfg 0 [get_ports {scan_in[35]}]
-set_output_delay {*}$outside_cfg 0 [get_ports {scan_out[35]}]
+set_input_delay {*}$outside -max 100 [get_ports $clk_scan_inputs]
+set_input_delay {*}$outside -min 0 [get_ports $clk_scan_inputs]
+set_output_delay {*}$outside -max 100 [get_ports $clk_scan_outputs]
+set_output_delay {*}$outside -min 0 [get_ports $clk_scan_outputs]
+set_input_delay {*}$outside_cfg -max 100 [get_ports {scan_in[35]}]
+set_input_delay {*}$outside_cfg -min 0 [get_ports {scan_in[35]}]
+set_output_delay {*}$outside_cfg -max 100 [get_ports {scan_out[35]}]
+set_output_delay {*}$outside_cfg -min 0 [get_ports {scan_out[35]}]

@@ -14,4 +14,7 @@ foreach bterm [$block getBTerms] {
 set_io_pin_constraint -pin_names $east_pins -region right:*
 set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact $west_pins clk] -region left:*
 set_io_pin_constraint -pin_names clk -region left:31.4-33.4
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
+# Six tracks between pins spread the 340 west pins over the whole edge (393
+# places on M4 and M6), so that the top's wires reach them without crowding
+# at either end.
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 6 -min_distance_in_tracks
