@@ -7,7 +7,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # DICTIONARY BANKS
 # The banks sit in one row across the middle, on a height that is a whole
 # number of rows and of M4 tracks, so that their pins land on tracks. Each
-# half holds two pairs, and a pair turns its pin edges towards a shared channel
+# half holds two pairs, and a pair turns its pin edges towards a common channel
 # of lane logic: the west bank of a pair is mirrored (pins east) and the east
 # bank is not (pins west). Transmit banks fill the west half, receive banks the
 # east half, and lanes go west to east within a half.
