@@ -33,6 +33,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the first placement"
 
+# PORT BUDGETS
+# Scan pins are held by case analysis in the functional mode, and carry a
+# nominal delay there so that no port is left without one.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

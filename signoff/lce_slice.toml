@@ -26,3 +26,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the first placement"
+
+# PORT BUDGETS
+# Derived from the top in constraints/lce_slice_func.sdc: every boundary path is
+# a register at each side and at most 450 um of top-level wire.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.2]
+output_ns = [0.0, 2.2]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
