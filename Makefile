@@ -4,7 +4,7 @@ LEVELS := lce_slice chintz_lce
 SIGNOFF ?= signoff
 JOBS ?= 4
 
-.PHONY: all test ci bench mutants coverage early model cases place route signoff clean
+.PHONY: all test ci bench mutants coverage early check-flow signoff clean
 
 all: place
 
@@ -39,10 +39,14 @@ signoff:
 	$(SIGNOFF) run signoff/lce_slice.toml -j $(JOBS)
 	$(SIGNOFF) run signoff/chintz_lce.toml -j $(JOBS)
 
+# FLOW SLACK AGAINST THE OPEN ITEMS
+check-flow: place
+	python3 scripts/check_flow.py lce_slice/place chintz_lce/place
+
 # CI
 test: ci
 
-ci: bench model-test place early check-floorplan
+ci: bench model-test place early check-floorplan check-flow
 
 clean:
 	rm -rf build/*
