@@ -39,7 +39,7 @@ package lce_pkg;
   // CREDITS AND BUFFERS AT THE SLICE BOUNDARY
   localparam int TX_LINE_CREDITS = 4;           // lines a slice takes from the transmit crossbar
   localparam int PACK_CHUNK_CREDITS = 8;        // chunks of a slice's input queue in the packer
-  localparam int RX_LINE_CREDITS = 2;           // lines a slice takes from its receive buffer
+  localparam int RX_LINE_CREDITS = 4;           // lines a slice takes from its receive buffer
   localparam int MERGE_LINE_CREDITS = 2;        // lines of a slice's queue in the receive crossbar
   localparam int MESH_CREDITS = 4;              // ingress line buffer entries per mesh port
 

@@ -25,7 +25,8 @@ module lce_slice_rx
 
   localparam int SLOT_BITS = $clog2(FRAME_CHUNKS);
   localparam int CHUNK_INDEX_BITS = $clog2(CHUNKS);
-  localparam int BUFFER_CHUNKS = RX_LINE_CREDITS * CHUNKS;
+  localparam int OUT_LINES = 2;                  // lines between the feed and the output
+  localparam int BUFFER_CHUNKS = OUT_LINES * CHUNKS;
   localparam int BUFFER_BITS = $clog2(BUFFER_CHUNKS);
 
   // PORT REGISTERS
@@ -156,33 +157,96 @@ module lce_slice_rx
 
   assign clearing = walk_active;
 
+  // LINE QUEUE
+  // A frame that cannot enter the mirror feed waits here as its rebuilt line, so the frame
+  // register is free for the next frame. The frame register is the last of the
+  // RX_LINE_CREDITS frame slots, and it holds its frame only while the queue is full.
+  localparam int QUEUE_LINES = RX_LINE_CREDITS - 1;
+  localparam int QUEUE_BITS = QUEUE_LINES > 1 ? $clog2(QUEUE_LINES) : 1;
+  localparam int QUEUE_COUNT_BITS = $clog2(QUEUE_LINES + 1);
+
+  logic [LINE_BITS-1:0]    queue_words   [QUEUE_LINES];
+  logic [15:0]             queue_by_code [QUEUE_LINES];
+  logic [MSG_HDR_BITS-1:0] queue_header  [QUEUE_LINES];
+  logic [QUEUE_BITS-1:0]   queue_write_pointer;
+  logic [QUEUE_BITS-1:0]   queue_read_pointer;
+  logic [QUEUE_COUNT_BITS-1:0] queue_count;
+  logic                    queue_empty;
+  logic                    queue_full;
+  logic                    queue_push;
+  logic                    frame_ready;
+  logic                    frame_waiting;
+
+  assign queue_empty = queue_count == '0;
+  assign queue_full = queue_count == QUEUE_COUNT_BITS'(QUEUE_LINES);
+
+  for (genvar q = 0; q < QUEUE_LINES; q++) begin : gen_queue
+    always_ff @(posedge clk) begin
+      if (queue_push && queue_write_pointer == QUEUE_BITS'(q)) begin
+        queue_words[q] <= line_words;
+        queue_by_code[q] <= line_by_code;
+        queue_header[q] <= message_header;
+      end
+    end
+  end
+
   // MIRROR FEED
-  // A line holds the mirror for CHUNKS cycles. A short frame that completes while the line
-  // ahead still feeds the mirror waits in its slots. No later frame can overwrite them,
-  // because with RX_LINE_CREDITS lines in the half the next one needs a credit that only
-  // the line ahead returns when it leaves.
-  logic                        frame_waiting;
+  // A line holds the feed for CHUNKS cycles. It enters only when the output buffer is sure
+  // to take it, counting every line between the feed and the output, so the fixed-depth
+  // mirror stage never stalls. A frame that completes during a clear walk waits, so no
+  // word reaches a lane before the walk has ended.
+  localparam int HELD_BITS = $clog2(OUT_LINES + 1);
+
   logic                        feed_active;
   logic [CHUNK_INDEX_BITS-1:0] feed_chunk;
   logic                        feed_free;
-  logic                        rebuild;
+  logic [HELD_BITS-1:0]        lines_held;     // lines fed and not yet sent
+  logic                        load;
+  logic                        load_direct;
+  logic                        load_queue;
+  logic                        line_end;
   logic [CHUNK_BITS-1:0]       feed_words   [CHUNKS];
   logic [LANES-1:0]            feed_by_code [CHUNKS];
   logic [CHUNK_HDR_BITS-1:0]   feed_header  [CHUNKS];
+  logic [LINE_BITS-1:0]        head_words;
+  logic [15:0]                 head_by_code;
+  logic [MSG_HDR_BITS-1:0]     head_header;
 
-  // A frame that completes during a clear walk also waits, so no word reaches a lane
-  // before the walk has ended.
+  assign frame_ready = frame_done || frame_waiting;
   assign feed_free = !feed_active || feed_chunk == CHUNK_INDEX_BITS'(CHUNKS - 1);
-  assign rebuild = (frame_done || frame_waiting) && feed_free && !walk_active;
+  assign load = feed_free && lines_held != HELD_BITS'(OUT_LINES) && !walk_active && (frame_ready || !queue_empty);
+  assign load_direct = load && queue_empty;
+  assign load_queue = load && !queue_empty;
+  assign queue_push = frame_ready && !load_direct && (!queue_full || load_queue);
+
+  assign head_words = queue_words[queue_read_pointer];
+  assign head_by_code = queue_by_code[queue_read_pointer];
+  assign head_header = queue_header[queue_read_pointer];
+
+  function automatic logic [QUEUE_BITS-1:0] queue_next(input logic [QUEUE_BITS-1:0] pointer);
+    queue_next = pointer == QUEUE_BITS'(QUEUE_LINES - 1) ? '0 : pointer + 1'b1;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_waiting <= 1'b0;
+      queue_write_pointer <= '0;
+      queue_read_pointer <= '0;
+      queue_count <= '0;
+      lines_held <= '0;
       feed_active <= 1'b0;
       feed_chunk <= '0;
     end else begin
-      frame_waiting <= (frame_done || frame_waiting) && !rebuild;
-      if (rebuild) begin
+      frame_waiting <= frame_ready && !load_direct && !queue_push;
+      if (queue_push) begin
+        queue_write_pointer <= queue_next(queue_write_pointer);
+      end
+      if (load_queue) begin
+        queue_read_pointer <= queue_next(queue_read_pointer);
+      end
+      queue_count <= queue_count + QUEUE_COUNT_BITS'(queue_push) - QUEUE_COUNT_BITS'(load_queue);
+      lines_held <= lines_held + HELD_BITS'(load) - HELD_BITS'(line_end);
+      if (load) begin
         feed_active <= 1'b1;
         feed_chunk <= '0;
       end else if (feed_active) begin
@@ -192,12 +256,18 @@ module lce_slice_rx
     end
   end
 
+  // The rebuilt line takes the first branch, so that it passes only the last multiplexer,
+  // because it arrives late.
   for (genvar c = 0; c < CHUNKS; c++) begin : gen_feed
     always_ff @(posedge clk) begin
-      if (rebuild) begin
+      if (load_direct) begin
         feed_words[c] <= line_words[CHUNK_BITS*c +: CHUNK_BITS];
         feed_by_code[c] <= line_by_code[LANES*c +: LANES];
         feed_header[c] <= message_header[CHUNK_HDR_BITS*c +: CHUNK_HDR_BITS];
+      end else if (load_queue) begin
+        feed_words[c] <= head_words[CHUNK_BITS*c +: CHUNK_BITS];
+        feed_by_code[c] <= head_by_code[LANES*c +: LANES];
+        feed_header[c] <= head_header[CHUNK_HDR_BITS*c +: CHUNK_HDR_BITS];
       end else if (c < CHUNKS - 1) begin
         feed_words[c] <= feed_words[(c + 1) % CHUNKS];
         feed_by_code[c] <= feed_by_code[(c + 1) % CHUNKS];
@@ -285,7 +355,6 @@ module lce_slice_rx
   logic                        chunk_ready;
   logic                        send;
   logic                        line_start;
-  logic                        line_end;
 
   assign buffer_empty = data_pointer == read_pointer;
   assign chunk_ready = !buffer_empty || result_valid[0];
@@ -327,7 +396,8 @@ module lce_slice_rx
   end
 
   // INPUT CREDITS
-  // Credits are held back during a walk, so the first ones leave once the walk after reset ends.
+  // A frame's credit goes back when it enters the mirror feed. Credits are held back during
+  // a walk, so the first ones leave once the walk after reset ends.
   localparam int IN_CREDIT_BITS = $clog2(RX_LINE_CREDITS + 1);
 
   logic [IN_CREDIT_BITS-1:0] credits_owed;
@@ -340,7 +410,7 @@ module lce_slice_rx
       credits_owed <= IN_CREDIT_BITS'(RX_LINE_CREDITS);
       rx_in_credit <= 1'b0;
     end else begin
-      credits_owed <= credits_owed + IN_CREDIT_BITS'(line_end) - IN_CREDIT_BITS'(credit_return);
+      credits_owed <= credits_owed + IN_CREDIT_BITS'(load) - IN_CREDIT_BITS'(credit_return);
       rx_in_credit <= credit_return;
     end
   end
@@ -350,9 +420,16 @@ module lce_slice_rx
     if (!rst_n) begin
       busy <= 1'b0;
     end else begin
-      busy <= rx_in_valid || chunk_valid || frame_waiting || feed_active
+      busy <= rx_in_valid || chunk_valid || frame_waiting || !queue_empty || feed_active
               || header_pointer != read_pointer || rx_out_valid;
     end
   end
+
+  // SLOT AND BUFFER CHECKS
+  slot_free: assert property (@(posedge clk) disable iff (!rst_n)
+    rx_in_valid |-> !frame_waiting);
+
+  buffer_room: assert property (@(posedge clk) disable iff (!rst_n)
+    (BUFFER_BITS + 1)'(header_pointer - read_pointer) <= (BUFFER_BITS + 1)'(BUFFER_CHUNKS));
 
 endmodule

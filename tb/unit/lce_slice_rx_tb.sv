@@ -308,6 +308,56 @@ module lce_slice_rx_tb;
     driving = 1'b0;
   endtask
 
+  // SUSTAINED DRIVER
+  // The sender models the top's credit loop: a credit pulse at the port in cycle t reaches
+  // the top's counter in cycle t + 1, and the frame that spends it reaches the port three
+  // cycles later. Frames follow each other without a gap while credits last. The driver
+  // works on the falling edge, so it reads each cycle's values once they have settled.
+  localparam int CREDIT_LOOP = 4;
+
+  task automatic drive_sustained();
+    frame_t frame;
+    int     credit_ready [$];
+    int     top_credits;
+    int     chunk;
+    bit     in_frame;
+    driving = 1'b1;
+    chunk = 0;
+    in_frame = 1'b0;
+    @(negedge clk);
+    top_credits = in_credits - frames_sent;
+    while (frames.size() != 0 || in_frame) begin
+      if (rx_in_credit) credit_ready.push_back(cycle + CREDIT_LOOP);
+      while (credit_ready.size() != 0 && credit_ready[0] <= cycle) begin
+        void'(credit_ready.pop_front());
+        top_credits++;
+      end
+      if (!in_frame && frames.size() != 0 && top_credits != 0) begin
+        frame = frames.pop_front();
+        top_credits--;
+        frames_sent++;
+        in_frame = 1'b1;
+        chunk = 0;
+      end
+      if (in_frame) begin
+        rx_in_valid <= 1'b1;
+        rx_in_first <= chunk == 0;
+        rx_in_data <= frame.chunk[chunk];
+        chunk++;
+        in_frame = chunk != frame.chunks;
+      end else begin
+        rx_in_valid <= 1'b0;
+        rx_in_first <= 1'b0;
+        rx_in_data <= 'x;
+      end
+      @(negedge clk);
+    end
+    rx_in_valid <= 1'b0;
+    rx_in_first <= 1'b0;
+    rx_in_data <= 'x;
+    driving = 1'b0;
+  endtask
+
   // OUTPUT CREDITS AND MONITOR
   int  out_credits;        // credit pulses given since reset
   int  out_started;        // lines started since reset
@@ -387,6 +437,13 @@ module lce_slice_rx_tb;
     end
   end
 
+  // Cycles in which every frame slot is taken, the last frame waiting in the frame register.
+  int slots_full;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.frame_waiting) slots_full++;
+  end
+
   // SEQUENCES
   task automatic wait_idle();
     while (driving || expected.size() != 0 || busy) @(posedge clk);
@@ -437,11 +494,48 @@ module lce_slice_rx_tb;
     end
   endtask
 
+  // Lines a cycle at the output over a window that opens once the half is full.
+  localparam int RATE_WARMUP = 60;
+  localparam int RATE_WINDOW = 400;
+
+  task automatic sustained_rate(string name, int chunks, real expect_rate);
+    int  first;
+    int  last;
+    real rate;
+    foreach (frames[f]) begin
+      if (frames[f].chunks != chunks) begin
+        $error("%s: frame %0d has %0d chunks", name, f, frames[f].chunks);
+        errors++;
+      end
+    end
+    fork
+      drive_sustained();
+      begin
+        repeat (RATE_WARMUP) @(negedge clk);
+        first = lines_checked;
+        repeat (RATE_WINDOW) @(negedge clk);
+        last = lines_checked;
+        if (frames.size() == 0) begin
+          $error("%s: the frames ran out inside the window", name);
+          errors++;
+        end
+      end
+    join
+    wait_idle();
+    rate = real'(last - first) / real'(RATE_WINDOW);
+    $display("sustained rate, %s: %0.3f lines a cycle over %0d cycles", name, rate, RATE_WINDOW);
+    if (rate < expect_rate) begin
+      $error("%s: %0.3f lines a cycle, expected at least %0.3f", name, rate, expect_rate);
+      errors++;
+    end
+  endtask
+
   initial begin
     logic [511:0] line;
     logic [511:0] other;
     logic [31:0]  w;
     logic [6:0]   set;
+    int           walk_credits;
 
     start_after_reset();
     if (in_credits != RX_LINE_CREDITS) begin
@@ -524,10 +618,29 @@ module lce_slice_rx_tb;
     wait_idle();
     check_counts("way-1 hits");
 
+    // sustained rate with frames of two chunks, some of them dictionary hits on the line before
+    for (int n = 0; n < 150; n++) begin
+      case (n % 5)
+        0: line = {8{random_word(), random_word()}};
+        1: line = bdi_line(8, 1);
+        2: line = bdi_line(8, 2);
+        3: line = bdi_line(4, 1);
+        default: line[31:0] = line[159:128];
+      endcase
+      send_line(line);
+    end
+    sustained_rate("frames of 2 chunks", 2, 0.25);
+
+    // and with raw frames, which the input port holds to one frame every five cycles
+    for (int n = 0; n < 120; n++) send_line(random_line(), ENC_RAW);
+    sustained_rate("raw frames of 5 chunks", FRAME_CHUNKS, 1.0 / FRAME_CHUNKS);
+    check_counts("sustained rate");
+
     // random traffic with output stalls
     gap_max = 2;
     stall_max = 12;
     for (int n = 0; n < 600; n++) begin
+      if (n % 50 == 0) for (int i = 0; i < 16; i++) pool[i] = word_in_set(7'($urandom_range(3)));
       case ($urandom_range(9))
         0: send_line('0);
         1: send_line({8{random_word(), random_word()}});
@@ -537,7 +650,6 @@ module lce_slice_rx_tb;
         5: send_line(random_line());
         default: send_line(pool_line($urandom_range(100)));
       endcase
-      if (n % 50 == 0) for (int i = 0; i < 16; i++) pool[i] = word_in_set(7'($urandom_range(3)));
       if (frames.size() > 20) drive_frames();
     end
     drive_frames();
@@ -555,10 +667,18 @@ module lce_slice_rx_tb;
       errors++;
     end
 
-    // a frame that arrives during the walk waits for its end
+    // frames that arrive during the walk wait for its end, and their credits with them
+    send_line(pool_line(50));
+    send_line(random_line(), ENC_RAW);
+    send_line('0, ENC_ZERO);
     send_line(pool_line(50));
     drive_frames();
+    walk_credits = in_credits;
     while (clearing) @(posedge clk);
+    if (in_credits != walk_credits) begin
+      $error("credit returned during the clear walk");
+      errors++;
+    end
     for (int n = 0; n < 100; n++) send_line(pool_line(90));
     send_line('0, ENC_DICT);
     drive_frames();
@@ -587,7 +707,12 @@ module lce_slice_rx_tb;
     wait_idle();
     check_counts("after reset");
 
-    $display("reference model frames %0d", model_lines);
+    if (slots_full == 0) begin
+      $error("the frame slots were never all taken");
+      errors++;
+    end
+
+    $display("reference model frames %0d, cycles with every frame slot taken %0d", model_lines, slots_full);
     $display("lines %0d, mirror hits %0d, misses %0d, encodings zero %0d repeat %0d bdi %0d dict %0d raw %0d",
              lines_checked, rx_hits, rx_misses, encoding_seen[ENC_ZERO], encoding_seen[ENC_REPEAT],
              encoding_seen[ENC_B8D1] + encoding_seen[ENC_B8D2] + encoding_seen[ENC_B8D4]
