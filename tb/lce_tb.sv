@@ -247,6 +247,8 @@ module lce_tb;
       if (reset_edges == 0) begin
         reset_cycle = cycle;
         mark_in_flight_lost();
+        enables_pending = 8'hFF;
+        enables_pending_valid = 1'b1;
       end
       reset_edges += 1;
       release_edges = 0;
@@ -303,13 +305,12 @@ module lce_tb;
   end
 
   // SCOREBOARD
+  // Tags run through 16 bits, far more than a run sends.
   function automatic header_t retag(header_t header);
     header_t renamed;
     renamed = header;
-    do begin
-      renamed[63:48] = next_tag;
-      next_tag += 16'd1;
-    end while (records.exists(renamed));
+    renamed[63:48] = next_tag;
+    next_tag += 16'd1;
     return renamed;
   endfunction
 
@@ -336,21 +337,49 @@ module lce_tb;
 
   source_t source_queue [PORTS][$];
 
+  typedef struct {
+    line_t   line;
+    header_t header;
+    int      port;
+  } submission_t;
+
+  // Lines wait here for the mesh stops' process, which makes their records.
+  submission_t submissions [$];
+  frame_t reference_frames [header_t];
+
   function automatic void send_line(int port, line_t line, header_t header);
+    submission_t submission;
+    submission.line = line;
+    submission.header = header;
+    submission.port = port;
+    submissions.push_back(submission);
+    outstanding += 1;
+  endfunction
+
+  function automatic void accept_submissions();
+    submission_t submission;
     record_t record;
     source_t source;
-    if (records.exists(header)) begin
-      fail($sformatf("bench: header %016h is already in flight", header));
-      return;
+    while (submissions.size() > 0) begin
+      submission = submissions.pop_front();
+      if (records.exists(submission.header)) begin
+        fail($sformatf("bench: header %016h is already in flight", submission.header));
+        outstanding -= 1;
+        continue;
+      end
+      record = new_record(submission.line, submission.header, submission.port);
+      record.arrival = port_sequence[submission.port];
+      if (reference_frames.exists(submission.header)) begin
+        record.has_expected = 1'b1;
+        record.expected = reference_frames[submission.header];
+        reference_frames.delete(submission.header);
+      end
+      port_sequence[submission.port] += 1;
+      records[submission.header] = record;
+      source.line = submission.line;
+      source.header = submission.header;
+      source_queue[submission.port].push_back(source);
     end
-    record = new_record(line, header, port);
-    record.arrival = port_sequence[port];
-    port_sequence[port] += 1;
-    records[header] = record;
-    outstanding += 1;
-    source.line = line;
-    source.header = header;
-    source_queue[port].push_back(source);
   endfunction
 
   function automatic header_t send_new(int port, line_t line, int slice, int egress);
@@ -362,7 +391,7 @@ module lce_tb;
 
   function automatic int queued_lines();
     int total;
-    total = 0;
+    total = submissions.size() + far_commands.size();
     for (int p = 0; p < PORTS; p++) begin
       total += source_queue[p].size();
     end
@@ -512,6 +541,7 @@ module lce_tb;
     logic [PORTS-1:0] valid;
     logic [PORTS*BEAT_BITS-1:0] data;
     logic [PORTS*MSG_HDR_BITS-1:0] header;
+    accept_submissions();
     valid = '0;
     data = {PORTS*BEAT_BITS/32{32'(cycle) ^ 32'h5A5A_0F0F}};
     header = {PORTS*MSG_HDR_BITS/32{32'(cycle) ^ 32'h0F0F_A5A5}};
@@ -683,7 +713,7 @@ module lce_tb;
   always @(posedge clk) begin : link_transmit_monitor
     if (!rst_n && reset_edges == 0) begin
       tx_expect_reset_flush = 1'b1;
-      tx_reset_cut = tx_reset_cut | tx_parser.active;
+      tx_reset_cut = 1'b1;
     end
     if (link_tx_valid && !tx_valid_last) begin
       tx_flit_first = cycle;
@@ -698,7 +728,7 @@ module lce_tb;
     tx_waiting_flit.data = link_tx_data;
     tx_waiting_flit.start = link_tx_start;
     tx_waiting_flit.flush = link_tx_flush;
-    if (link_tx_valid && link_tx_ready) begin
+    if (link_tx_valid && link_tx_ready && rst_n) begin
       transmit_flit(link_tx_data, link_tx_start, link_tx_flush, tx_flit_first);
       tx_valid_last = 1'b0;
     end else begin
@@ -848,7 +878,9 @@ module lce_tb;
   int cfg_reset_edges;
 
   always @(posedge cfg_clk) begin : register_monitor
-    if (reg_ack && !ack_last) begin
+    if (!cfg_rst_n) begin
+      ack_last = 1'b0;
+    end else if (reg_ack && !ack_last) begin
       if (!reg_req) begin
         fail("reg_ack rose without a request");
       end
@@ -860,7 +892,7 @@ module lce_tb;
     end else if (reg_ack && (reg_rdata != ack_rdata || reg_error != ack_error)) begin
       fail("reg_rdata or reg_error changed while reg_ack was high");
     end
-    ack_last = reg_ack;
+    ack_last = reg_ack && cfg_rst_n;
     cfg_reset_edges = cfg_rst_n ? 0 : cfg_reset_edges + 1;
     if (cfg_reset_edges >= 4 && reg_ack) begin
       fail("reg_ack high in a reset of cfg_clk");
@@ -876,73 +908,113 @@ module lce_tb;
     reg_wdata = wdata;
   endtask
 
-  task automatic register_access(input logic write, input logic [15:0] address, input logic [31:0] wdata,
-                                 output logic [31:0] rdata, output logic error_flag);
-    int waited;
+  typedef enum int {EXPECT_VALUE_BACK, EXPECT_VALUE, EXPECT_DONE, EXPECT_ERROR} register_expect_t;
+
+  typedef struct {
+    logic             write;
+    logic [15:0]      address;
+    logic [31:0]      data;
+    register_expect_t expect_kind;
+    logic [31:0]      expected;
+  } register_request_t;
+
+  register_request_t register_requests [$];
+  int register_issued;
+  int register_served;
+  logic [31:0] register_rdata [int];
+
+  // One process performs and checks every access, so the handshake is compiled once.
+  initial begin : register_master
+    register_request_t request;
     logic raised_in_reset;
-    if (write && address == REG_ENABLE && wdata[7:0] != '0) begin
-      enables_pending = wdata[7:0];
-      enables_pending_valid = 1'b1;
-    end
-    @(posedge cfg_clk);
-    drive_request(1'b1, write, address, wdata);
-    raised_in_reset = clk_domain_resetting();
-    waited = 0;
-    do begin
+    logic [31:0] rdata;
+    logic error_flag;
+    int waited;
+    forever begin
       @(posedge cfg_clk);
-      waited += 1;
-    end while (reg_ack !== 1'b1 && waited < REGISTER_TIMEOUT);
-    rdata = reg_rdata;
-    error_flag = reg_error;
-    if (reg_ack !== 1'b1) begin
-      fail($sformatf("register %04h: no acknowledge", address));
-      error_flag = 1'b1;
-    end else if (raised_in_reset && cycle < release_cycle + WALK_CYCLES) begin
-      fail($sformatf("register %04h: acknowledged before the clear walk after reset", address));
+      if (register_requests.size() == 0) begin
+        continue;
+      end
+      request = register_requests.pop_front();
+      if (request.write && request.address == REG_ENABLE && request.data[7:0] != '0) begin
+        enables_pending = request.data[7:0];
+        enables_pending_valid = 1'b1;
+      end
+      drive_request(1'b1, request.write, request.address, request.data);
+      raised_in_reset = clk_domain_resetting();
+      waited = 0;
+      do begin
+        @(posedge cfg_clk);
+        waited += 1;
+      end while (reg_ack !== 1'b1 && waited < REGISTER_TIMEOUT);
+      rdata = reg_rdata;
+      error_flag = reg_error;
+      if (reg_ack !== 1'b1) begin
+        fail($sformatf("register %04h: no acknowledge", request.address));
+      end else if (raised_in_reset && cycle < release_cycle + WALK_CYCLES) begin
+        fail($sformatf("register %04h: acknowledged before the clear walk after reset", request.address));
+      end
+      drive_request(1'b0, request.write, request.address, request.data);
+      waited = 0;
+      do begin
+        @(posedge cfg_clk);
+        waited += 1;
+      end while (reg_ack !== 1'b0 && waited < REGISTER_TIMEOUT);
+      if (reg_ack !== 1'b0) begin
+        fail($sformatf("register %04h: acknowledge did not fall", request.address));
+      end
+
+      // outcome
+      if (request.expect_kind == EXPECT_ERROR) begin
+        if (!error_flag) begin
+          fail($sformatf("register %04h: %s without an error", request.address, request.write ? "write" : "read"));
+        end
+      end else if (error_flag) begin
+        fail($sformatf("register %04h: %s gave an error", request.address, request.write ? "write" : "read"));
+      end else if (request.expect_kind == EXPECT_VALUE && rdata != request.expected) begin
+        fail($sformatf("register %04h reads %08h, expected %08h", request.address, rdata, request.expected));
+      end
+      register_rdata[register_served] = rdata;
+      register_served += 1;
     end
-    drive_request(1'b0, write, address, wdata);
-    waited = 0;
-    do begin
+  end
+
+  task automatic register_access(input logic write, input logic [15:0] address, input logic [31:0] data,
+                                 input register_expect_t expect_kind, input logic [31:0] expected, output logic [31:0] rdata);
+    register_request_t request;
+    int ticket;
+    request.write = write;
+    request.address = address;
+    request.data = data;
+    request.expect_kind = expect_kind;
+    request.expected = expected;
+    ticket = register_issued;
+    register_issued += 1;
+    register_requests.push_back(request);
+    while (register_served <= ticket) begin
       @(posedge cfg_clk);
-      waited += 1;
-    end while (reg_ack !== 1'b0 && waited < REGISTER_TIMEOUT);
-    if (reg_ack !== 1'b0) begin
-      fail($sformatf("register %04h: acknowledge did not fall", address));
     end
+    rdata = register_rdata[ticket];
+    register_rdata.delete(ticket);
   endtask
 
   task automatic register_read(input logic [15:0] address, output logic [31:0] value);
-    logic error_flag;
-    register_access(1'b0, address, '0, value, error_flag);
-    if (error_flag) begin
-      fail($sformatf("register %04h: read gave an error", address));
-    end
+    register_access(1'b0, address, '0, EXPECT_VALUE_BACK, '0, value);
   endtask
 
   task automatic register_check(input logic [15:0] address, input logic [31:0] expected);
     logic [31:0] value;
-    register_read(address, value);
-    if (value != expected) begin
-      fail($sformatf("register %04h reads %08h, expected %08h", address, value, expected));
-    end
+    register_access(1'b0, address, '0, EXPECT_VALUE, expected, value);
   endtask
 
-  task automatic register_write(input logic [15:0] address, input logic [31:0] value);
-    logic [31:0] rdata;
-    logic error_flag;
-    register_access(1'b1, address, value, rdata, error_flag);
-    if (error_flag) begin
-      fail($sformatf("register %04h: write of %08h gave an error", address, value));
-    end
+  task automatic register_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] value;
+    register_access(1'b1, address, data, EXPECT_DONE, '0, value);
   endtask
 
-  task automatic register_refused(input logic write, input logic [15:0] address, input logic [31:0] value);
-    logic [31:0] rdata;
-    logic error_flag;
-    register_access(write, address, value, rdata, error_flag);
-    if (!error_flag) begin
-      fail($sformatf("register %04h: %s without an error", address, write ? "write" : "read"));
-    end
+  task automatic register_refused(input logic write, input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] value;
+    register_access(write, address, data, EXPECT_ERROR, '0, value);
   endtask
 
   // Waits for an enable change to reach its drain point.
@@ -986,7 +1058,7 @@ module lce_tb;
   endfunction
 
   // Sends the first `words` words of a frame, or all of it when `words` is negative.
-  function automatic header_t far_send(line_t line, int slice, int egress, int words);
+  function automatic header_t far_encode(line_t line, int slice, int egress, int words);
     frame_info_t info;
     record_t record;
     header_t header;
@@ -1001,9 +1073,6 @@ module lce_tb;
     far_link_count[slice] += 1;
     record.dropped = words >= 0;
     records[header] = record;
-    if (!record.dropped) begin
-      outstanding += 1;
-    end
     count = (words >= 0) ? words : int'(info.words);
     for (int i = 0; i < count; i++) begin
       if (i == 0 && far_start == NO_START) begin
@@ -1034,34 +1103,85 @@ module lce_tb;
   function automatic void far_fill_to(int words);
     while (far_words.size() != words) begin
       if ((words - far_words.size() + FLIT_WORDS) % FLIT_WORDS % 3 == 0) begin
-        void'(far_send('0, 7, 0, -1));
+        void'(far_encode('0, 7, 0, -1));
       end else begin
-        void'(far_send(make_line(ENC_REPEAT), 7, 0, -1));
+        void'(far_encode(make_line(ENC_REPEAT), 7, 0, -1));
       end
     end
   endfunction
+
+  typedef enum int {FAR_LINE, FAR_CLOSE, FAR_FLUSH, FAR_FILL} far_kind_t;
+
+  typedef struct {
+    far_kind_t kind;
+    line_t     line;
+    int        slice;
+    int        egress;
+    int        words;
+  } far_command_t;
+
+  // The far end's transmitter works through its commands at each clock edge.
+  far_command_t far_commands [$];
+
+  function automatic void far_send(line_t line, int slice, int egress, int words);
+    far_command_t command;
+    command.kind = FAR_LINE;
+    command.line = line;
+    command.slice = slice;
+    command.egress = egress;
+    command.words = words;
+    far_commands.push_back(command);
+    outstanding += int'(words < 0);
+  endfunction
+
+  function automatic void far_order(far_kind_t kind, int value);
+    far_command_t command;
+    command.kind = kind;
+    command.line = '0;
+    command.slice = 0;
+    command.egress = 0;
+    command.words = value;
+    far_commands.push_back(command);
+  endfunction
+
+  always @(posedge clk) begin : far_end_transmitter
+    far_command_t command;
+    while (far_commands.size() > 0) begin
+      command = far_commands.pop_front();
+      case (command.kind)
+        FAR_LINE: void'(far_encode(command.line, command.slice, command.egress, command.words));
+        FAR_CLOSE: far_close();
+        FAR_FLUSH: far_flush(command.words != 0);
+        default: far_fill_to(command.words);
+      endcase
+    end
+  end
 
   // WAITING
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
   endtask
 
+  function automatic void drain_failed(int limit);
+    fail($sformatf("%0d lines not delivered after %0d cycles, %0d not yet sent", outstanding, limit, queued_lines()));
+    foreach (records[key]) begin
+      if (!records[key].lost && !records[key].dropped) begin
+        $display("  waiting: header %016h port %0d first beat %0d at link %b slice %0d code %0d",
+                 key, records[key].port, records[key].first_beat, records[key].at_link, records[key].slice, records[key].code);
+        break;
+      end
+    end
+  endfunction
+
   task automatic wait_drain(int limit);
     int waited;
     waited = 0;
-    while ((outstanding > 0 || queued_lines() > 0) && waited < limit) begin
+    while (outstanding > 0 && waited < limit) begin
       @(posedge clk);
       waited += 1;
     end
-    if (outstanding > 0 || queued_lines() > 0) begin
-      fail($sformatf("%0d lines not delivered and %0d not sent after %0d cycles", outstanding, queued_lines(), limit));
-      foreach (records[key]) begin
-        if (!records[key].lost && !records[key].dropped) begin
-          $display("  waiting: header %016h port %0d first beat %0d at link %b slice %0d code %0d",
-                   key, records[key].port, records[key].first_beat, records[key].at_link, records[key].slice, records[key].code);
-          break;
-        end
-      end
+    if (outstanding > 0) begin
+      drain_failed(limit);
     end
   endtask
 
@@ -1147,42 +1267,6 @@ module lce_tb;
     end
   endfunction
 
-  // Words of every lane fall into set 0, where a cleared bank holds zeros.
-  function automatic line_t set_zero_line();
-    line_t line;
-    logic [31:0] word;
-    for (int lane = 0; lane < LANES; lane++) begin
-      word = word_in_set(7'd0) | 32'h0001_0000;
-      word[6:0] = set_hash({word[31:7], 7'd0});
-      for (int i = lane; i < 16; i += LANES) begin
-        line[32*i +: 32] = word;
-      end
-    end
-    return line;
-  endfunction
-
-  // Zero words in half the places: they hit only in a cleared set 0.
-  function automatic line_t zero_hit_line();
-    line_t line;
-    line = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      line[32*(lane+4) +: 32] = $urandom() | 32'h0100_0000;
-      line[32*(lane+12) +: 32] = line[32*(lane+4) +: 32];
-    end
-    return line;
-  endfunction
-
-  function automatic line_t elements_line(int size, logic [63:0] deltas [$]);
-    line_t line;
-    logic [63:0] base;
-    base = {$urandom(), $urandom()} & size_mask(size);
-    line = place_element('0, size, 0, base);
-    for (int j = 1; j < 64 / size; j++) begin
-      line = place_element(line, size, j, (base + deltas[(j - 1) % deltas.size()]) & size_mask(size));
-    end
-    return line;
-  endfunction
-
   // Sends a line to a slice that only this port feeds, so the bench's copy of its dictionary stays exact.
   dict_t tracked [SLICES];
 
@@ -1191,99 +1275,6 @@ module lce_tb;
     info = encode_line(tracked[slice], line, '0);
     void'(send_new(port, line, slice, int'($urandom_range(PORTS - 1))));
     return int'(info.code);
-  endfunction
-
-  // Base-plus-delta with 8-byte elements ties with a dictionary payload of 10 hits and 6 misses (36 bytes).
-  function automatic line_t tie_b8d4_line();
-    line_t line;
-    logic [31:0] high;
-    logic [31:0] low [4];
-    high = $urandom();
-    for (int i = 0; i < 4; i++) begin
-      low[i] = $urandom() & 32'h7FFF_FFFF;
-    end
-    for (int j = 0; j < 8; j++) begin
-      line[64*j+32 +: 32] = high;
-    end
-    for (int j = 0; j < 8; j += 2) begin
-      line[64*j +: 32] = low[0];
-    end
-    line[64*1 +: 32] = low[1];
-    line[64*3 +: 32] = low[2];
-    line[64*5 +: 32] = low[3];
-    line[64*7 +: 32] = low[1];
-    return line;
-  endfunction
-
-  // Base-plus-delta with 2-byte elements ties with a dictionary payload of 11 hits and 5 misses (33 bytes).
-  function automatic line_t tie_b2d1_line();
-    line_t line;
-    logic [15:0] base;
-    logic [31:0] word [5];
-    base = 16'($urandom());
-    for (int k = 0; k < 5; k++) begin
-      word[k] = {base + 16'(2 * k + 1), base + 16'(2 * k)};
-    end
-    for (int i = 0; i < 16; i++) begin
-      line[32*i +: 32] = word[i % 4];
-    end
-    line[32*15 +: 32] = word[4];
-    return line;
-  endfunction
-
-  // A base-plus-delta or raw line that moves word X of lane 0 to way 1, then a dictionary line that hits it there.
-  function automatic logic way1_case(ref dict_t model, input logic raw_middle, output line_t first,
-                                     output line_t middle, output line_t last);
-    dict_t trial;
-    frame_info_t info;
-    logic [31:0] x;
-    logic [31:0] w;
-    logic [6:0] set;
-    logic [63:0] base;
-    logic [63:0] delta;
-    x = $urandom();
-    set = set_hash(x);
-    first = make_line(ENC_RAW);
-    first[31:0] = x;
-    do begin
-      w = word_in_set(set);
-    end while (w == x);
-    if (raw_middle) begin
-      middle = make_line(ENC_RAW);
-      middle[32*12 +: 32] = w;
-    end else begin
-      delta = sign_extend(64'($urandom()), 1);
-      base = {$urandom(), w - delta[31:0]};
-      middle = place_element('0, 8, 0, base);
-      for (int j = 1; j < 8; j++) begin
-        middle = place_element(middle, 8, j, base + ((j == 6) ? delta : sign_extend(64'($urandom()), 1)));
-      end
-    end
-    last = first;
-    trial = model;
-    void'(encode_line(trial, first, '0));
-    info = encode_line(trial, middle, '0);
-    if (info.code != (raw_middle ? ENC_RAW : ENC_B8D1) || trial[int'(set)] != {x, w}) begin
-      return 1'b0;
-    end
-    info = encode_line(trial, last, '0);
-    return info.code == ENC_DICT && info.bits[80] && info.bits[96 +: 8] == {1'b1, set};
-  endfunction
-
-  function automatic line_t pool_line();
-    line_t line;
-    logic [31:0] pool [3];
-    logic [6:0] set;
-    for (int lane = 0; lane < LANES; lane++) begin
-      set = 7'($urandom());
-      for (int k = 0; k < 3; k++) begin
-        pool[k] = word_in_set(set);
-      end
-      for (int i = lane; i < 16; i += LANES) begin
-        line[32*i +: 32] = pool[$urandom_range(2)];
-      end
-    end
-    return line;
   endfunction
 
   function automatic void reset_window();
@@ -1319,7 +1310,7 @@ module lce_tb;
         void'(send_new(p, make_line(code), (2 * p + k) % SLICES, (p + k) % PORTS));
       end
     end
-    while (queued_lines() == PORTS * lines_per_port) begin
+    while (queued_lines() >= PORTS * lines_per_port) begin
       @(posedge clk);
     end
     window_start = cycle + warmup;
@@ -1378,7 +1369,7 @@ module lce_tb;
       end
       header = send_new(port, line, slice, (port + index) % PORTS);
       waited = 0;
-      while (records.exists(header) && waited < 400) begin
+      while ((submissions.size() > 0 || records.exists(header)) && waited < 400) begin
         @(posedge clk);
         waited += 1;
       end
@@ -1445,9 +1436,8 @@ module lce_tb;
       if (route_slice(header, 8'hFF) != 3'd0) begin
         fail($sformatf("tests/cases/encodings.hex: case %0d does not hash to slice 0", i));
       end
+      reference_frames[header] = expected;
       send_line(0, line, header);
-      records[header].has_expected = 1'b1;
-      records[header].expected = expected;
     end
     $display("encodings: %0d reference cases", count);
     wait_drain(40 * count + 500);
@@ -1710,6 +1700,7 @@ module lce_tb;
     end
     wait_drain(1000);
     first = send_new(0, make_line(ENC_RAW), 3, 1);
+    wait_cycles(2);
     waited = 0;
     while (records.exists(first) && !records[first].at_link && waited < 400) begin
       @(posedge clk);
@@ -1768,9 +1759,11 @@ module lce_tb;
     send_random(150);
     wait_cycles(100);
 
-    // fill the ingress and egress buffers: the mesh stops return no egress credits
+    // fill the egress buffers, then the link and the ingress buffers behind it
     egress_hold = '1;
     send_random(200);
+    wait_cycles(120);
+    link_rx_block = 1'b1;
     waited = 0;
     while (waited < 600 && (stop_credits[0] + stop_credits[1] + stop_credits[2] + stop_credits[3] > 0
                             || source_queue[0].size() == 0 || source_queue[1].size() == 0)) begin
@@ -1784,13 +1777,13 @@ module lce_tb;
 
     // reset between clock edges; two ports count their credits before sending
     count = tx_flush_count;
+    $display("reset_clk: %0d flits on the link model at the reset", link_queue.size());
     @(posedge clk);
     #(0.37 * period_ns);
     rst_n = 1'b0;
     egress_hold = '0;
+    link_rx_block = 1'b0;
     stop_pause = 4'b1100;
-    enables_force = 8'hFF;
-    enables_pending_valid = 1'b0;
     wait_cycles(12);
     #(0.58 * period_ns);
     rst_n = 1'b1;
@@ -2027,17 +2020,16 @@ module lce_tb;
   task automatic run_far_end();
     int count;
     int waited;
-    header_t cut;
     logic [31:0] value;
 
     // data flits before the first flush flit are discarded and counted
     for (int i = 0; i < 12; i++) begin
-      void'(far_send(make_line(pick_code()), int'($urandom_range(SLICES - 1)), int'($urandom_range(PORTS - 1)), -1));
+      far_send(make_line(pick_code()), int'($urandom_range(SLICES - 1)), int'($urandom_range(PORTS - 1)), -1);
     end
-    far_close();
+    far_order(FAR_CLOSE, 0);
 
     // answer the design's flush-back, then traffic both ways
-    far_flush(1'b0);
+    far_order(FAR_FLUSH, 0);
     waited = 0;
     while (rx_flush_count == 0 && waited < 600) begin
       @(posedge clk);
@@ -2045,23 +2037,23 @@ module lce_tb;
     end
     send_random(100);
     for (int i = 0; i < 60; i++) begin
-      void'(far_send(make_line(pick_code()), int'($urandom_range(SLICES - 1)), int'($urandom_range(PORTS - 1)), -1));
+      far_send(make_line(pick_code()), int'($urandom_range(SLICES - 1)), int'($urandom_range(PORTS - 1)), -1);
     end
-    far_close();
+    far_order(FAR_CLOSE, 0);
     wait_drain(4000);
     register_check(REG_RX_DISCARD, rx_discard_expected);
     $display("far_end: %0d data flits discarded before the first flush flit", rx_discard_expected);
 
     // the far end resets and asks for a flush back
     for (int s = 0; s < SLICES; s++) begin
-      void'(far_send(set_zero_line(), s, int'($urandom_range(PORTS - 1)), -1));
+      far_send(set_zero_line(), s, int'($urandom_range(PORTS - 1)), -1);
     end
     count = tx_flush_clear_count;
-    far_flush(1'b1);
+    far_order(FAR_FLUSH, 1);
     for (int s = 0; s < SLICES; s++) begin
-      void'(far_send(zero_hit_line(), s, int'($urandom_range(PORTS - 1)), -1));
+      far_send(zero_hit_line(), s, int'($urandom_range(PORTS - 1)), -1);
     end
-    far_close();
+    far_order(FAR_CLOSE, 0);
     waited = 0;
     while (tx_flush_clear_count == count && waited < 1000) begin
       @(posedge clk);
@@ -2073,17 +2065,17 @@ module lce_tb;
     wait_drain(3000);
 
     // the far end resets between the two flits of a raw frame
-    void'(far_send(set_zero_line(), 1, 0, -1));
-    far_close();
-    far_fill_to(13);
-    cut = far_send(make_line(ENC_RAW), 1, 2, 3);
+    far_send(set_zero_line(), 1, 0, -1);
+    far_order(FAR_CLOSE, 0);
+    far_order(FAR_FILL, 13);
+    far_send(make_line(ENC_RAW), 1, 2, 3);
     count = tx_flush_clear_count;
-    far_flush(1'b1);
-    void'(far_send(zero_hit_line(), 1, 3, -1));
+    far_order(FAR_FLUSH, 1);
+    far_send(zero_hit_line(), 1, 3, -1);
     for (int i = 0; i < 20; i++) begin
-      void'(far_send(make_line(pick_code()), int'($urandom_range(SLICES - 1)), int'($urandom_range(PORTS - 1)), -1));
+      far_send(make_line(pick_code()), int'($urandom_range(SLICES - 1)), int'($urandom_range(PORTS - 1)), -1);
     end
-    far_close();
+    far_order(FAR_CLOSE, 0);
     send_random(60);
     waited = 0;
     while (tx_flush_clear_count == count && waited < 1000) begin
@@ -2143,7 +2135,108 @@ module lce_tb;
     forget_lost();
   endtask
 
+
+  // Each run has a process of its own, which keeps the compiled processes small.
+  initial begin : workload_process
+    wait (started);
+    if (test_name == "workload") begin
+      run_workload();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : latency_process
+    wait (started);
+    if (test_name == "latency") begin
+      run_latency();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : encodings_process
+    wait (started);
+    if (test_name == "encodings") begin
+      run_encodings();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : collisions_process
+    wait (started);
+    if (test_name == "collisions") begin
+      run_collisions();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : flush_process
+    wait (started);
+    if (test_name == "flush") begin
+      run_flush();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : enables_process
+    wait (started);
+    if (test_name == "enables") begin
+      run_enables();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : backpressure_process
+    wait (started);
+    if (test_name == "backpressure") begin
+      run_backpressure();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : reset_clk_process
+    wait (started);
+    if (test_name == "reset_clk") begin
+      run_reset_clk();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : reset_cfg_process
+    wait (started);
+    if (test_name == "reset_cfg") begin
+      run_reset_cfg();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : far_end_process
+    wait (started);
+    if (test_name == "far_end") begin
+      run_far_end();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : registers_process
+    wait (started);
+    if (test_name == "registers") begin
+      run_registers();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : order_process
+    wait (started);
+    if (test_name == "order") begin
+      run_order();
+      run_done = 1'b1;
+    end
+  end
+
   // MAIN
+  logic started;
+  logic run_done;
+
   initial begin : main
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.7407;
@@ -2161,6 +2254,10 @@ module lce_tb;
 
     errors = 0;
     finished = 1'b0;
+    started = 1'b0;
+    run_done = 1'b0;
+    register_issued = 0;
+    register_served = 0;
     cycle = 0;
     cycle_limit = 30000;
     outstanding = 0;
@@ -2267,19 +2364,10 @@ module lce_tb;
     endcase
 
     start_engine();
+    started = 1'b1;
     case (test_name)
-      "workload": run_workload();
-      "latency": run_latency();
-      "encodings": run_encodings();
-      "collisions": run_collisions();
-      "flush": run_flush();
-      "enables": run_enables();
-      "backpressure": run_backpressure();
-      "reset_clk": run_reset_clk();
-      "reset_cfg": run_reset_cfg();
-      "far_end": run_far_end();
-      "registers": run_registers();
-      "order": run_order();
+      "workload", "latency", "encodings", "collisions", "flush", "enables", "backpressure", "reset_clk", "reset_cfg",
+      "far_end", "registers", "order": wait (run_done);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drain(3000);

@@ -36,6 +36,7 @@ package lce_tb_pkg;
 
   // ROUTING
   function automatic logic [2:0] address_slice(header_t header);
+    /* verilator no_inline_task */
     logic [47:0] address;
     logic [2:0] slice;
     address = {2'b00, header[45:0]};
@@ -47,6 +48,7 @@ package lce_tb_pkg;
   endfunction
 
   function automatic logic [2:0] route_slice(header_t header, logic [7:0] enables);
+    /* verilator no_inline_task */
     logic [2:0] slice;
     slice = address_slice(header);
     for (int step = 0; step < SLICES; step++) begin
@@ -59,6 +61,7 @@ package lce_tb_pkg;
   endfunction
 
   function automatic header_t make_header(logic [15:0] tag, logic [1:0] egress, logic [2:0] slice);
+    /* verilator no_inline_task */
     header_t header;
     header = {tag, egress, $urandom(), 14'($urandom())};
     header[2:0] = header[2:0] ^ address_slice(header) ^ slice;
@@ -67,6 +70,7 @@ package lce_tb_pkg;
 
   // BASE-PLUS-DELTA
   function automatic int bdi_size(int code);
+    /* verilator no_inline_task */
     case (code)
       ENC_B4D1, ENC_B4D2: return 4;
       ENC_B2D1: return 2;
@@ -75,6 +79,7 @@ package lce_tb_pkg;
   endfunction
 
   function automatic int bdi_delta(int code);
+    /* verilator no_inline_task */
     case (code)
       ENC_B8D2, ENC_B4D2: return 2;
       ENC_B8D4: return 4;
@@ -83,6 +88,7 @@ package lce_tb_pkg;
   endfunction
 
   function automatic int bdi_length(int code);
+    /* verilator no_inline_task */
     if (code == ENC_ZERO) begin
       return 0;
     end
@@ -93,16 +99,19 @@ package lce_tb_pkg;
   endfunction
 
   function automatic logic [63:0] size_mask(int size);
+    /* verilator no_inline_task */
     return (size == 8) ? '1 : (64'd1 << (8 * size)) - 64'd1;
   endfunction
 
   function automatic logic [63:0] element(line_t line, int size, int index);
+    /* verilator no_inline_task */
     logic [LINE_BITS+63:0] padded;
     padded = {64'd0, line};
     return padded[8*size*index +: 64] & size_mask(size);
   endfunction
 
   function automatic line_t place_element(line_t line, int size, int index, logic [63:0] value);
+    /* verilator no_inline_task */
     for (int b = 0; b < size; b++) begin
       line[8*(size*index+b) +: 8] = value[8*b +: 8];
     end
@@ -110,6 +119,7 @@ package lce_tb_pkg;
   endfunction
 
   function automatic logic [63:0] sign_extend(logic [63:0] value, int bytes);
+    /* verilator no_inline_task */
     logic [63:0] low;
     low = size_mask(bytes);
     value = value & low;
@@ -120,10 +130,12 @@ package lce_tb_pkg;
   endfunction
 
   function automatic logic delta_fits(logic [63:0] difference, int size, int delta);
+    /* verilator no_inline_task */
     return ((sign_extend(difference, delta) ^ difference) & size_mask(size)) == '0;
   endfunction
 
   function automatic logic bdi_applies(line_t line, int code);
+    /* verilator no_inline_task */
     logic [63:0] base;
     int size;
     if (code == ENC_ZERO) begin
@@ -148,6 +160,7 @@ package lce_tb_pkg;
   endfunction
 
   function automatic payload_t bdi_payload(line_t line, int code);
+    /* verilator no_inline_task */
     payload_t payload;
     logic [63:0] base;
     logic [63:0] difference;
@@ -175,6 +188,7 @@ package lce_tb_pkg;
   endfunction
 
   function automatic line_t bdi_rebuild(payload_t payload, int code);
+    /* verilator no_inline_task */
     line_t line;
     logic [63:0] base;
     logic [63:0] difference;
@@ -200,6 +214,7 @@ package lce_tb_pkg;
 
   // DICTIONARY
   function automatic void dict_clear(ref dict_t dict);
+    /* verilator no_inline_task */
     for (int row = 0; row < LANES * SETS; row++) begin
       dict[row] = '0;
     end
@@ -208,6 +223,7 @@ package lce_tb_pkg;
   // Looks one word up in its lane and applies the replacement rule.
   function automatic void dict_lookup(ref dict_t dict, input int lane, input logic [31:0] word,
                                       output logic hit, output logic way, output logic [6:0] set);
+    /* verilator no_inline_task */
     int row;
     set = set_hash(word);
     row = lane * SETS + int'(set);
@@ -222,6 +238,7 @@ package lce_tb_pkg;
   endfunction
 
   function automatic int dict_update_line(ref dict_t dict, input line_t line);
+    /* verilator no_inline_task */
     logic hit;
     logic way;
     logic [6:0] set;
@@ -236,6 +253,7 @@ package lce_tb_pkg;
 
   function automatic void dict_encode(ref dict_t dict, input line_t line, output payload_t payload,
                                       output int length, output int hits);
+    /* verilator no_inline_task */
     logic hit;
     logic way;
     logic [6:0] set;
@@ -263,15 +281,18 @@ package lce_tb_pkg;
 
   // FRAMES
   function automatic int frame_length_words(int length);
+    /* verilator no_inline_task */
     return (111 + 8 * length) / 32;
   endfunction
 
   function automatic logic [15:0] line_header(int code, logic [2:0] slice, int length, logic flush_back);
+    /* verilator no_inline_task */
     return {1'b0, flush_back, 7'(length), slice, 4'(code)};
   endfunction
 
   // Encodes a line as the selector would and applies it to the slice's dictionary.
   function automatic frame_info_t encode_line(ref dict_t dict, input line_t line, input header_t header);
+    /* verilator no_inline_task */
     frame_info_t info;
     payload_t dict_payload;
     payload_t payload;
@@ -319,6 +340,7 @@ package lce_tb_pkg;
   // Rebuilds a line from its frame through the slice's mirror; returns an empty string when the frame reads well.
   function automatic string decode_frame(ref dict_t dict, input frame_t bits, output line_t line,
                                          output header_t header, output int hits);
+    /* verilator no_inline_task */
     payload_t payload;
     logic hit;
     logic way;
@@ -376,6 +398,7 @@ package lce_tb_pkg;
 
   // FLITS
   function automatic logic [31:0] flit_word(logic [FLIT_BITS-1:0] data, int index);
+    /* verilator no_inline_task */
     return data[32*index +: 32];
   endfunction
 
@@ -383,6 +406,7 @@ package lce_tb_pkg;
   function automatic string parse_flit(ref parser_t parser, ref parsed_frame_t frames[$],
                                        input logic [FLIT_BITS-1:0] data, input logic [4:0] start,
                                        input longint cycle);
+    /* verilator no_inline_task */
     parsed_frame_t frame;
     logic [15:0] header;
     int position;
@@ -461,6 +485,7 @@ package lce_tb_pkg;
   endfunction
 
   function automatic string check_flush_flit(logic [FLIT_BITS-1:0] data, logic [4:0] start);
+    /* verilator no_inline_task */
     if (start != 5'd0) begin
       return $sformatf("flush flit with start %0d", start);
     end
@@ -472,6 +497,7 @@ package lce_tb_pkg;
 
   // LINE GENERATORS
   function automatic logic [31:0] word_in_set(logic [6:0] set);
+    /* verilator no_inline_task */
     logic [31:0] word;
     word = $urandom();
     word[6:0] = '0;
@@ -481,6 +507,7 @@ package lce_tb_pkg;
 
   // A signed value of at most `bytes` bytes that does not fit in `smaller` bytes.
   function automatic logic [63:0] random_delta(int bytes, int smaller);
+    /* verilator no_inline_task */
     logic [63:0] value;
     value = sign_extend({$urandom(), $urandom()}, bytes);
     if (smaller > 0) begin
@@ -492,6 +519,7 @@ package lce_tb_pkg;
   endfunction
 
   function automatic line_t make_bdi_line(int code);
+    /* verilator no_inline_task */
     line_t line;
     logic [63:0] base;
     logic [63:0] delta;
@@ -519,6 +547,7 @@ package lce_tb_pkg;
 
   // Each lane repeats one or two words, so the dictionary wins over raw.
   function automatic line_t make_dict_line();
+    /* verilator no_inline_task */
     line_t line;
     logic [31:0] choice [2];
     for (int lane = 0; lane < LANES; lane++) begin
@@ -532,6 +561,7 @@ package lce_tb_pkg;
   endfunction
 
   function automatic line_t make_line(int code);
+    /* verilator no_inline_task */
     line_t line;
     logic [63:0] repeated;
     case (code)
@@ -548,6 +578,142 @@ package lce_tb_pkg;
       end
       default: line = make_bdi_line(code);
     endcase
+    return line;
+  endfunction
+
+  // Words of every lane fall into set 0, where a cleared bank holds zeros.
+  function automatic line_t set_zero_line();
+    /* verilator no_inline_task */
+    line_t line;
+    logic [31:0] word;
+    for (int lane = 0; lane < LANES; lane++) begin
+      word = word_in_set(7'd0) | 32'h0001_0000;
+      word[6:0] = set_hash({word[31:7], 7'd0});
+      for (int i = lane; i < 16; i += LANES) begin
+        line[32*i +: 32] = word;
+      end
+    end
+    return line;
+  endfunction
+
+  // Zero words in half the places: they hit only in a cleared set 0.
+  function automatic line_t zero_hit_line();
+    /* verilator no_inline_task */
+    line_t line;
+    line = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      line[32*(lane+4) +: 32] = $urandom() | 32'h0100_0000;
+      line[32*(lane+12) +: 32] = line[32*(lane+4) +: 32];
+    end
+    return line;
+  endfunction
+
+  function automatic line_t elements_line(int size, logic [63:0] deltas [$]);
+    /* verilator no_inline_task */
+    line_t line;
+    logic [63:0] base;
+    base = {$urandom(), $urandom()} & size_mask(size);
+    line = place_element('0, size, 0, base);
+    for (int j = 1; j < 64 / size; j++) begin
+      line = place_element(line, size, j, (base + deltas[(j - 1) % deltas.size()]) & size_mask(size));
+    end
+    return line;
+  endfunction
+
+  // Base-plus-delta with 8-byte elements ties with a dictionary payload of 10 hits and 6 misses (36 bytes).
+  function automatic line_t tie_b8d4_line();
+    /* verilator no_inline_task */
+    line_t line;
+    logic [31:0] high;
+    logic [31:0] low [4];
+    high = $urandom();
+    for (int i = 0; i < 4; i++) begin
+      low[i] = $urandom() & 32'h7FFF_FFFF;
+    end
+    for (int j = 0; j < 8; j++) begin
+      line[64*j+32 +: 32] = high;
+    end
+    for (int j = 0; j < 8; j += 2) begin
+      line[64*j +: 32] = low[0];
+    end
+    line[64*1 +: 32] = low[1];
+    line[64*3 +: 32] = low[2];
+    line[64*5 +: 32] = low[3];
+    line[64*7 +: 32] = low[1];
+    return line;
+  endfunction
+
+  // Base-plus-delta with 2-byte elements ties with a dictionary payload of 11 hits and 5 misses (33 bytes).
+  function automatic line_t tie_b2d1_line();
+    /* verilator no_inline_task */
+    line_t line;
+    logic [15:0] base;
+    logic [31:0] word [5];
+    base = 16'($urandom());
+    for (int k = 0; k < 5; k++) begin
+      word[k] = {base + 16'(2 * k + 1), base + 16'(2 * k)};
+    end
+    for (int i = 0; i < 16; i++) begin
+      line[32*i +: 32] = word[i % 4];
+    end
+    line[32*15 +: 32] = word[4];
+    return line;
+  endfunction
+
+  // A base-plus-delta or raw line that moves word X of lane 0 to way 1, then a dictionary line that hits it there.
+  function automatic logic way1_case(ref dict_t model, input logic raw_middle, output line_t first,
+                                     output line_t middle, output line_t last);
+    /* verilator no_inline_task */
+    dict_t trial;
+    frame_info_t info;
+    logic [31:0] x;
+    logic [31:0] w;
+    logic [6:0] set;
+    logic [63:0] base;
+    logic [63:0] delta;
+    x = $urandom();
+    set = set_hash(x);
+    first = make_line(ENC_RAW);
+    first[31:0] = x;
+    do begin
+      w = word_in_set(set);
+    end while (w == x);
+    if (raw_middle) begin
+      middle = make_line(ENC_RAW);
+      middle[32*12 +: 32] = w;
+    end else begin
+      delta = sign_extend(64'($urandom()), 1);
+      base = {$urandom(), w - delta[31:0]};
+      middle = place_element('0, 8, 0, base);
+      for (int j = 1; j < 8; j++) begin
+        middle = place_element(middle, 8, j, base + ((j == 6) ? delta : sign_extend(64'($urandom()), 1)));
+      end
+    end
+    last = first;
+    trial = model;
+    void'(encode_line(trial, first, '0));
+    info = encode_line(trial, middle, '0);
+    if (info.code != (raw_middle ? ENC_RAW : ENC_B8D1) || trial[int'(set)] != {x, w}) begin
+      return 1'b0;
+    end
+    info = encode_line(trial, last, '0);
+    return info.code == ENC_DICT && info.bits[80] && info.bits[96 +: 8] == {1'b1, set};
+  endfunction
+
+  function automatic line_t pool_line();
+    /* verilator no_inline_task */
+    line_t line;
+    logic [31:0] pool [3];
+    logic [6:0] set;
+    for (int lane = 0; lane < LANES; lane++) begin
+      set = 7'($urandom());
+      for (int k = 0; k < 3; k++) begin
+        pool[k] = word_in_set(set);
+      end
+      for (int i = lane; i < 16; i += LANES) begin
+        line[32*i +: 32] = pool[$urandom_range(2)];
+      end
+    end
     return line;
   endfunction
 
