@@ -796,6 +796,7 @@ module lce_tb;
   int rx_flush_count;
   int rx_flush_back_count;
   header_t hold_lines [$];                      // lines that must leave before link_rx_ready rises
+  longint hold_from;
 
   always @(posedge clk) begin : link_receive_monitor
     if (!rst_n) begin
@@ -812,7 +813,7 @@ module lce_tb;
     while (hold_lines.size() > 0 && !records.exists(hold_lines[0])) begin
       void'(hold_lines.pop_front());
     end
-    if (hold_lines.size() > 0 && link_rx_ready) begin
+    if (hold_lines.size() > 0 && link_rx_ready && cycle > hold_from) begin
       fail($sformatf("link_rx_ready rose after a flush flit while line %016h was still inside", hold_lines[0]));
       hold_lines.delete();
     end
@@ -839,6 +840,7 @@ module lce_tb;
           hold_lines.push_back(key);
         end
       end
+      hold_from = cycle + 1;
       return;
     end
     if (!rx_synchronized) begin
@@ -1632,7 +1634,17 @@ module lce_tb;
     count = tx_flush_count;
     register_write(REG_FLUSH, 32'd1);
     register_write(REG_ENABLE, 32'h3C);
+    register_read(REG_STATUS, value);
+    if (value[1:0] != 2'b11) begin
+      fail($sformatf("STATUS %08h while a flush and an enable change wait for the link", value));
+    end
+    register_check(REG_ENABLE, 32'hFF);
     link_tx_block = 1'b0;
+    wait_flush_count(count + 1, 800);
+    register_read(REG_STATUS, value);
+    if (!value[2] || !value[4]) begin
+      fail($sformatf("STATUS %08h shows no clear walk or receive flush just after a flush flit", value));
+    end
     wait_drain(3000);
     wait_cycles(300);
     if (tx_flush_count != count + 1) begin

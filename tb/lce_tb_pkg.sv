@@ -34,6 +34,9 @@ package lce_tb_pkg;
     longint first_cycle;                        // flit that holds the first word
   } parsed_frame_t;
 
+  // Every function below carries a metacomment that keeps Verilator from inlining it at each call,
+  // which had made the bench's processes too large to compile in reasonable time.
+
   // ROUTING
   function automatic logic [2:0] address_slice(header_t header);
     /* verilator no_inline_task */
