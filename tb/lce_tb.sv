@@ -209,7 +209,9 @@ module lce_tb;
   initial begin : clock_generator
     realtime next_edge;
     clk = 1'b0;
-    wait (period_ns > 0.0);
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.7407;
+    end
     next_edge = 0.0;
     forever begin
       next_edge = next_edge + period_ns / 2.0;
@@ -2149,8 +2151,11 @@ module lce_tb;
 
 
   // Each run has a process of its own, which keeps the compiled processes small.
+  event engine_started;
+  logic run_done;
+
   initial begin : workload_process
-    wait (started);
+    @(engine_started);
     if (test_name == "workload") begin
       run_workload();
       run_done = 1'b1;
@@ -2158,7 +2163,7 @@ module lce_tb;
   end
 
   initial begin : latency_process
-    wait (started);
+    @(engine_started);
     if (test_name == "latency") begin
       run_latency();
       run_done = 1'b1;
@@ -2166,7 +2171,7 @@ module lce_tb;
   end
 
   initial begin : encodings_process
-    wait (started);
+    @(engine_started);
     if (test_name == "encodings") begin
       run_encodings();
       run_done = 1'b1;
@@ -2174,7 +2179,7 @@ module lce_tb;
   end
 
   initial begin : collisions_process
-    wait (started);
+    @(engine_started);
     if (test_name == "collisions") begin
       run_collisions();
       run_done = 1'b1;
@@ -2182,7 +2187,7 @@ module lce_tb;
   end
 
   initial begin : flush_process
-    wait (started);
+    @(engine_started);
     if (test_name == "flush") begin
       run_flush();
       run_done = 1'b1;
@@ -2190,7 +2195,7 @@ module lce_tb;
   end
 
   initial begin : enables_process
-    wait (started);
+    @(engine_started);
     if (test_name == "enables") begin
       run_enables();
       run_done = 1'b1;
@@ -2198,7 +2203,7 @@ module lce_tb;
   end
 
   initial begin : backpressure_process
-    wait (started);
+    @(engine_started);
     if (test_name == "backpressure") begin
       run_backpressure();
       run_done = 1'b1;
@@ -2206,7 +2211,7 @@ module lce_tb;
   end
 
   initial begin : reset_clk_process
-    wait (started);
+    @(engine_started);
     if (test_name == "reset_clk") begin
       run_reset_clk();
       run_done = 1'b1;
@@ -2214,7 +2219,7 @@ module lce_tb;
   end
 
   initial begin : reset_cfg_process
-    wait (started);
+    @(engine_started);
     if (test_name == "reset_cfg") begin
       run_reset_cfg();
       run_done = 1'b1;
@@ -2222,7 +2227,7 @@ module lce_tb;
   end
 
   initial begin : far_end_process
-    wait (started);
+    @(engine_started);
     if (test_name == "far_end") begin
       run_far_end();
       run_done = 1'b1;
@@ -2230,7 +2235,7 @@ module lce_tb;
   end
 
   initial begin : registers_process
-    wait (started);
+    @(engine_started);
     if (test_name == "registers") begin
       run_registers();
       run_done = 1'b1;
@@ -2238,7 +2243,7 @@ module lce_tb;
   end
 
   initial begin : order_process
-    wait (started);
+    @(engine_started);
     if (test_name == "order") begin
       run_order();
       run_done = 1'b1;
@@ -2246,9 +2251,6 @@ module lce_tb;
   end
 
   // MAIN
-  logic started;
-  logic run_done;
-
   initial begin : main
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.7407;
@@ -2266,7 +2268,6 @@ module lce_tb;
 
     errors = 0;
     finished = 1'b0;
-    started = 1'b0;
     run_done = 1'b0;
     register_issued = 0;
     register_served = 0;
@@ -2376,7 +2377,7 @@ module lce_tb;
     endcase
 
     start_engine();
-    started = 1'b1;
+    -> engine_started;
     case (test_name)
       "workload", "latency", "encodings", "collisions", "flush", "enables", "backpressure", "reset_clk", "reset_cfg",
       "far_end", "registers", "order": wait (run_done);
