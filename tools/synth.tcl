@@ -9,7 +9,8 @@ foreach lib $::env(SLOW_LIBS) { read_liberty $lib }
 foreach lib $::env(MACRO_LIBS) { read_liberty $lib }
 foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] { read_lef $lef }
 # DFFHQx4 has no scan twin, so every register must map to a flop that the scan swap can replace.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+# Clock gates stay low threshold.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG*_ASAP7_75t_SL}
 
 # DESIGN RULES
 # Registers keep their names and polarity so that the equivalence and
@@ -17,6 +18,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
+
+# CLOCK GATING
+# Register enables become the library's clock gates wherever their sets are
+# large enough to pay. Their test enables are tied low here and moved to
+# scan_en by the scan swap.
+set_clock_gating
 
 # RTL
 # Synchronizers and channel stations stay modules of their own, so that no
@@ -48,6 +55,7 @@ close $modules
 
 # SYNTHESIS
 synthesize -stages $out_dir/stages
+write_hints $out_dir/hints
 write_netlist -flat $out_dir/$design.v
 report_cell_usage > $out_dir/cells.rpt
 report_checks -path_count 5 > $out_dir/timing.rpt
