@@ -44,3 +44,38 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 puts "Scan swap: $swapped flops swapped, $kept synchronizer stages kept"
+
+# CLOCK GATES
+# Synthesis ties the test enable of the clock gates that it infers low. Every
+# gate takes scan_en there instead, so that shift mode clocks every flop. Tie
+# cells left without a load go.
+set tied {}
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    incr gates
+    if {$net eq $scan_enable} { continue }
+    if {$net ne "NULL"} {
+        $test_enable disconnect
+        if {$net ni $tied} { lappend tied $net }
+    }
+    $test_enable connect $scan_enable
+}
+set ties 0
+foreach net $tied {
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr loads }
+    }
+    if {$loads || [llength [$net getBTerms]]} { continue }
+    foreach driver $drivers {
+        if {![string match TIE* [[$driver getMaster] getName]]} { error "[$driver getName] drove the test enable of a clock gate" }
+        odb::dbInst_destroy $driver
+        incr ties
+    }
+    odb::dbNet_destroy $net
+}
+puts "Scan swap: $gates clock gates on scan_en, $ties tie cells removed"
