@@ -33,7 +33,8 @@ Clocks and resets
 - ``rst_n`` and ``cfg_rst_n`` may be asserted and released at any time, for
   at least eight cycles of their clock; both edges are synchronized inside.
   Outputs change only at ``clk`` or ``cfg_clk`` edges, and the port outputs
-  of the ``clk`` domain fall by the fourth edge after ``rst_n`` falls. The
+  of the ``clk`` domain change to low at the fourth edge after ``rst_n``
+  falls. The
   neighbours ignore them while ``rst_n`` is low.
 - Port timing is given against the mean clock arrival at the port
   registers: mesh ports 330 ps, link ports 300 ps, through channel 370 ps

@@ -79,8 +79,8 @@ Port ``p`` (0 to 3) uses bit ``p`` of the valid and credit vectors, bits
      - in
      - one pulse for each line the mesh stop can take again
 
-The outputs of a port fall by the fourth ``clk`` edge after ``rst_n`` falls,
-so a mesh stop ignores them while ``rst_n`` is low.
+The outputs of a port change to low at the fourth ``clk`` edge after
+``rst_n`` falls, so a mesh stop ignores them while ``rst_n`` is low.
 
 Transmit
    The mesh stop sends a line only while it holds a credit, as beat 0 then

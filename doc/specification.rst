@@ -391,8 +391,9 @@ Reset of ``clk`` alone
    are lost. The synchronizer takes two edges, and one more register stage
    carries the reset to each region of the block, so the outputs
    ``link_tx_valid``, ``link_rx_ready``, ``mesh_tx_credit`` and
-   ``mesh_rx_valid`` are low from the fourth ``clk`` edge after ``rst_n``
-   falls until the clear walk after release has ended. Until then they may
+   ``mesh_rx_valid`` change to low at the fourth ``clk`` edge after
+   ``rst_n`` falls, so they are sampled low from the fifth edge on, and stay
+   low until the clear walk after release has ended. Until then they may
    still carry a transfer, so the neighbours ignore them while ``rst_n`` is
    low. No port accepts a transfer while the
    logic behind it is in reset or clearing. Credit counters start at zero.
