@@ -521,8 +521,9 @@ depth as credit pulses once it can take lines.
      - the packer
    * - receive input (receive buffer to slice)
      - frame
-     - 2 frames
-     - the slice, after its clear walk
+     - 4 frames
+     - the slice, after its clear walk, and then as each frame enters the
+       mirror stage
    * - receive output (slice to receive crossbar)
      - line
      - 2 lines
