@@ -136,6 +136,7 @@ module lce_tb;
   logic [15:0] next_tag;
   int port_sequence [PORTS];
   int last_link_sequence [PORTS][SLICES];
+  logic [7:0] last_link_enables [PORTS][SLICES];  // enables in force when that line was sent
   int last_slice_order [SLICES][PORTS];
   int last_address_sequence [logic [47:0]];
   int slice_link_count [SLICES];
@@ -262,8 +263,8 @@ module lce_tb;
       release_edges += 1;
     end
 
-    // Outputs fall from the first edge of the synchronized reset and stay low through the clear walk.
-    if (reset_edges >= 4 || (release_edges > 0 && release_edges <= WALK_CYCLES)) begin
+    // Outputs change to low at the fourth edge, so they are sampled low from the fifth, and stay low through the clear walk.
+    if (reset_edges >= 5 || (release_edges > 0 && release_edges <= WALK_CYCLES)) begin
       if (link_tx_valid !== 1'b0 || link_rx_ready !== 1'b0 || mesh_tx_credit !== '0 || mesh_rx_valid !== '0) begin
         fail($sformatf("outputs not low %0d edges into reset or %0d after it: link_tx_valid %b link_rx_ready %b mesh_tx_credit %b mesh_rx_valid %b",
                        reset_edges, release_edges, link_tx_valid, link_rx_ready, mesh_tx_credit, mesh_rx_valid));
@@ -450,11 +451,17 @@ module lce_tb;
     if (slice != routed && slice != routed_pending) begin
       fail($sformatf("link transmit: line %016h went to slice %0d, not %0d", header, slice, routed));
     end
+
+    // A younger line may go first when the older one belonged to another slice under the enables of that time.
     if (records[header].arrival <= last_link_sequence[records[header].port][slice]) begin
-      fail($sformatf("link transmit: line %016h of port %0d passed a younger line of slice %0d",
-                     header, records[header].port, slice));
+      if (route_slice(header, last_link_enables[records[header].port][slice]) == slice) begin
+        fail($sformatf("link transmit: line %016h of port %0d passed a younger line of slice %0d",
+                       header, records[header].port, slice));
+      end
+    end else begin
+      last_link_sequence[records[header].port][slice] = records[header].arrival;
+      last_link_enables[records[header].port][slice] = enables_force;
     end
-    last_link_sequence[records[header].port][slice] = records[header].arrival;
 
     records[header].at_link = 1'b1;
     records[header].link_tx_cycle = last_cycle;
@@ -671,12 +678,13 @@ module lce_tb;
   int link_rx_gap_percent;
   logic link_rx_block;
 
+  // The link layer ignores link_tx_valid and link_rx_ready while rst_n is low, as the mesh stops do.
   always @(posedge clk) begin : link_model
     flit_t flit;
-    if (link_rx_valid && link_rx_ready) begin
+    if (link_rx_valid && link_rx_ready && rst_n) begin
       void'(link_queue.pop_front());
     end
-    if (link_loopback && link_tx_valid && link_tx_ready) begin
+    if (link_loopback && link_tx_valid && link_tx_ready && rst_n) begin
       flit.data = link_tx_data;
       flit.start = link_tx_start;
       flit.flush = link_tx_flush;
@@ -1214,12 +1222,17 @@ module lce_tb;
     end
   endfunction
 
-  task automatic assert_reset(real phase, int length);
+  // Holds rst_n low from `fall` of a cycle to `rise` of a cycle `length` edges later, both between edges.
+  task automatic assert_reset(real fall, int length, real rise);
+    if (real'(length) + rise - fall < 8.0) begin
+      fail($sformatf("bench: a reset of %0.2f cycles is shorter than the eight that the specification requires",
+                     real'(length) + rise - fall));
+    end
     @(posedge clk);
-    #(phase * period_ns);
+    #(fall * period_ns);
     rst_n = 1'b0;
     wait_cycles(length);
-    #(0.41 * period_ns);
+    #(rise * period_ns);
     rst_n = 1'b1;
   endtask
 
@@ -1569,6 +1582,14 @@ module lce_tb;
     wait_drain(3000);
   endtask
 
+  // Raw lines for one slice, more than its buffers and the packer's ring hold, so that a blocked link
+  // keeps granted lines inside the engine and a flush short of its drain point.
+  function automatic void back_up(int slice);
+    for (int i = 0; i < 24; i++) begin
+      void'(send_new(i % PORTS, make_line(ENC_RAW), slice, int'($urandom_range(PORTS - 1))));
+    end
+  endfunction
+
   task automatic run_flush();
     int count;
     line_t old_lines [SLICES];
@@ -1595,7 +1616,8 @@ module lce_tb;
 
     // two requests before the drain point make one flush
     link_tx_block = 1'b1;
-    send_random(24);
+    back_up(1);
+    send_random(12);
     wait_cycles(60);
     count = tx_flush_count;
     register_write(REG_FLUSH, 32'd1);
@@ -1631,7 +1653,8 @@ module lce_tb;
 
     // an enable change merged into a flush
     link_tx_block = 1'b1;
-    send_random(16);
+    back_up(6);
+    send_random(8);
     wait_cycles(40);
     count = tx_flush_count;
     register_write(REG_FLUSH, 32'd1);
@@ -1825,11 +1848,11 @@ module lce_tb;
     wait_drain(4000);
     forget_lost();
 
-    // a short reset in plain traffic
+    // a reset of the shortest length in plain traffic
     send_random(300);
     wait_cycles(90);
     count = tx_flush_count;
-    assert_reset(0.71, 3);
+    assert_reset(0.71, 8, 0.86);
     wait_flush_count(count + 2, 1500);
     send_random(150);
     wait_drain(4000);
@@ -1948,7 +1971,7 @@ module lce_tb;
 
     // reset clears the counters
     count = tx_flush_count;
-    assert_reset(0.52, 5);
+    assert_reset(0.52, 9, 0.18);
     wait_flush_count(count + 2, 1500);
     for (int s = 0; s < SLICES; s++) begin
       model_tx_hits[s] = 0;
@@ -2142,7 +2165,7 @@ module lce_tb;
     // The mesh stops leave reset before the engine; port 3 gives its egress credits late.
     egress_arm_delay[3] = 60;
     count = tx_flush_count;
-    assert_reset(0.55, 8);
+    assert_reset(0.55, 8, 0.62);
     wait_flush_count(count + 2, 1500);
     send_random(200);
     wait_drain(4000);
@@ -2296,6 +2319,7 @@ module lce_tb;
       engine_credits[p] = 0;
       for (int s = 0; s < SLICES; s++) begin
         last_link_sequence[p][s] = -1;
+        last_link_enables[p][s] = 8'hFF;
         last_slice_order[s][p] = -1;
       end
     end
