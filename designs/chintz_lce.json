@@ -90,8 +90,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/chintz_lce_func.sdc",
-      "constraints/chintz_lce_shift.sdc"
+      "constraints/chintz_lce_func.sdc"
     ]
   },
   "goal": {

@@ -78,8 +78,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/lce_slice_func.sdc",
-      "constraints/lce_slice_shift.sdc"
+      "constraints/lce_slice_func.sdc"
     ]
   },
   "goal": {
