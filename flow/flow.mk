@@ -11,6 +11,17 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 BUILD ?= build
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit
+CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# GDS STREAM
+# $(1) design, $(2) folder of its DEF, $(3) LEFs of its macros. Macros whose
+# masters have no layout stay empty cells, by GDS_ALLOW_EMPTY.
+stream_gds = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+        --output $(2)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(3) --reference-dir $(2) \
+    && GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" klayout -zz -rd design_name=$(1) -rd in_def=$(2)/$(1).def \
+        -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(2)/$(1).gds -rd tech_file=$(2)/klayout.lyt \
+        -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py
+GDS_ALLOW_EMPTY = fakeregfile_128x64
 
 # LIBRARIES
 # Low threshold first, then super-low; never regular alone.
@@ -63,7 +74,8 @@ SLICE_SDC = constraints/lce_slice_func.sdc
 SLICE_ENV = DESIGN=lce_slice SDC_FILE=$(SLICE_SDC) MACRO_LIBS="$(SRAM_LIB)" MACRO_LEFS="$(SRAM_LEF)" \
             MODULES=$(SLICE)/synth/modules.txt
 
-.PHONY: synth-lce_slice floorplan-lce_slice place-lce_slice abstract-lce_slice
+.PHONY: synth-lce_slice floorplan-lce_slice place-lce_slice cts-lce_slice route-lce_slice gds-lce_slice \
+        abstract-lce_slice final-lce_slice
 synth-lce_slice:
 	$(call run_stage,$(SLICE)/synth,$(RTL_FILES_lce_slice) $(SLICE_SDC) $(SRAM_LIB) tools/synth.tcl,\
 	    env $(SLICE_ENV) STAGE_DIR=$(SLICE)/synth RTL_FILES="$(RTL_FILES_lce_slice)" BLACKBOXES="" RESETS=rst_n $(SYNTH))
@@ -76,18 +88,44 @@ floorplan-lce_slice: synth-lce_slice
 
 place-lce_slice: floorplan-lce_slice
 	$(call run_stage,$(SLICE)/place,$(SLICE)/floorplan/lce_slice.odb $(SLICE_SDC) \
-	    $(FLOW_SCRIPTS) flow/settings_lce_slice.tcl flow/place.tcl flow/scan_stitch.tcl flow/picture.tcl,\
+	    $(FLOW_SCRIPTS) flow/settings_lce_slice.tcl flow/place.tcl flow/scan_stitch.tcl flow/reports.tcl flow/picture.tcl,\
 	    env $(SLICE_ENV) STAGE_DIR=$(SLICE)/place INPUT_DB=$(SLICE)/floorplan/lce_slice.odb $(LAYOUT) flow/place.tcl \
 	    && env $(SLICE_ENV) STAGE_DIR=$(SLICE)/place $(PICTURE) flow/picture.tcl)
 
+# Timing repair and hold repair see both corners at once.
+cts-lce_slice: place-lce_slice
+	$(call run_stage,$(SLICE)/cts,$(SLICE)/place/lce_slice.odb $(SLICE_SDC) \
+	    $(FLOW_SCRIPTS) flow/settings_lce_slice.tcl flow/cts.tcl flow/reports.tcl,\
+	    env $(SLICE_ENV) CORNERS="slow fast" STAGE_DIR=$(SLICE)/cts INPUT_DB=$(SLICE)/place/lce_slice.odb \
+	    $(LAYOUT) flow/cts.tcl)
+
+route-lce_slice: cts-lce_slice
+	$(call run_stage,$(SLICE)/route,$(SLICE)/cts/lce_slice.odb $(SLICE_SDC) \
+	    $(FLOW_SCRIPTS) flow/settings_lce_slice.tcl flow/route.tcl flow/reports.tcl,\
+	    env $(SLICE_ENV) CORNERS="slow fast" STAGE_DIR=$(SLICE)/route INPUT_DB=$(SLICE)/cts/lce_slice.odb \
+	    $(LAYOUT) flow/route.tcl)
+
+# The final stage writes the database, DEF, netlist and SPEF, and streams the
+# GDS from the DEF. The lyt names its LEFs from the DEF's folder, so it is
+# written there. The register file has no layout of its own.
+gds-lce_slice: route-lce_slice
+	$(call run_stage,$(SLICE)/final,$(SLICE)/route/lce_slice.odb $(SLICE_SDC) \
+	    $(FLOW_SCRIPTS) flow/final.tcl flow/reports.tcl flow/picture.tcl,\
+	    env $(SLICE_ENV) CORNERS="slow fast" STAGE_DIR=$(SLICE)/final INPUT_DB=$(SLICE)/route/lce_slice.odb \
+	        $(LAYOUT) flow/final.tcl \
+	    && $(call stream_gds,lce_slice,$(SLICE)/final,$(SRAM_LEF)) \
+	    && env $(SLICE_ENV) STAGE_DIR=$(SLICE)/final $(PICTURE) flow/picture.tcl)
+
 # The views of each corner come from a session of their own, because a session
 # with several corners gives every view the slow clock-to-output.
-abstract-lce_slice: place-lce_slice
-	$(call run_stage,$(SLICE)/abstract,$(SLICE)/place/lce_slice.odb $(SLICE_SDC) $(FLOW_SCRIPTS) flow/abstract.tcl,\
+abstract-lce_slice: gds-lce_slice
+	$(call run_stage,$(SLICE)/abstract,$(SLICE)/final/lce_slice.odb $(SLICE_SDC) $(FLOW_SCRIPTS) flow/abstract.tcl,\
 	    for corner in slow fast typical; do \
-	        env $(SLICE_ENV) STAGE_DIR=$(SLICE)/abstract INPUT_DB=$(SLICE)/place/lce_slice.odb CORNER=$$corner \
+	        env $(SLICE_ENV) STAGE_DIR=$(SLICE)/abstract INPUT_DB=$(SLICE)/final/lce_slice.odb CORNER=$$corner \
 	            $(LAYOUT) flow/abstract.tcl || exit 1; \
 	    done)
+
+final-lce_slice: gds-lce_slice abstract-lce_slice
 
 # CHINTZ_LCE
 # The top takes the slice as a block, by the slice's own LEF and slow view.
@@ -112,14 +150,15 @@ floorplan-chintz_lce: synth-chintz_lce
 
 place-chintz_lce: floorplan-chintz_lce
 	$(call run_stage,$(TOP)/place,$(TOP)/floorplan/chintz_lce.odb $(TOP_SDC) $(SLICE_VIEWS)/lce_slice_slow.lib \
-	    $(FLOW_SCRIPTS) flow/settings_chintz_lce.tcl flow/place.tcl flow/scan_stitch.tcl flow/picture.tcl,\
+	    $(FLOW_SCRIPTS) flow/settings_chintz_lce.tcl flow/place.tcl flow/scan_stitch.tcl flow/reports.tcl flow/picture.tcl,\
 	    env $(TOP_ENV) STAGE_DIR=$(TOP)/place INPUT_DB=$(TOP)/floorplan/chintz_lce.odb $(LAYOUT) flow/place.tcl \
 	    && env $(TOP_ENV) STAGE_DIR=$(TOP)/place $(PICTURE) flow/picture.tcl)
 
 # FLOORPLAN AND SCAN CHECKS
 .PHONY: check-floorplan-lce_slice check-floorplan-chintz_lce check-floorplan
-check-floorplan-lce_slice: place-lce_slice
-	python3 scripts/check_floorplan.py lce_slice $(SLICE)/place/lce_slice.def \
+# The slice is held to its utilization once routed, and so checked on its final DEF.
+check-floorplan-lce_slice: gds-lce_slice
+	python3 scripts/check_floorplan.py lce_slice $(SLICE)/final/lce_slice.def \
 	    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)) \
 	    --settings flow/settings_lce_slice.tcl --modules $(SLICE)/synth/modules.txt
 

@@ -13,8 +13,9 @@ foreach bterm [$block getBTerms] {
 }
 set_io_pin_constraint -pin_names $east_pins -region right:*
 set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact $west_pins clk] -region left:*
-set_io_pin_constraint -pin_names clk -region left:31.4-33.4
-# Six tracks between pins spread the 340 west pins over the whole edge (393
-# places on M4 and M6), so that the top's wires reach them without crowding
-# at either end.
+set middle [expr {[ord::dbu_to_microns [[$block getDieArea] yMax]] / 2}]
+set_io_pin_constraint -pin_names clk -region left:[expr {$middle - 1}]-[expr {$middle + 1}]
+# Six tracks between pins spread the 340 west pins over the whole edge (434
+# places on M4 and M6 at 71.55 um), so that the top's wires reach them without
+# crowding at either end.
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 6 -min_distance_in_tracks

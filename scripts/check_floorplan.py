@@ -7,7 +7,8 @@ import sys
 from collections import defaultdict
 
 # TARGETS
-SLICE_UTILIZATION_PCT = 63.0   # partition utilization
+SLICE_UTILIZATION_PCT = 63.0   # partition utilization, judged on the routed slice
+SLICE_UTILIZATION_SPAN = 2.0   # points either side that still count as the target
 CHANNEL_LIMIT_UM = 12.0        # channels between partitions
 SLVT_LIMIT_PCT = 35.0          # share of cells at each level
 TOP_LAYER = {"lce_slice": "M6", "chintz_lce": "M7"}
@@ -117,7 +118,10 @@ def read_def(path):
         design["pins"][plain(words[1])] = pin
     for words in sections["NETS"]:
         members = []
-        text = " ".join(words[2:])
+        # Connections come before the first '+'; the wiring after it holds
+        # coordinate pairs of the same shape.
+        connections = words[2:words.index("+")] if "+" in words else words[2:]
+        text = " ".join(connections)
         for component, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text):
             members.append((plain(component), plain(pin)))
         design["nets"][plain(words[1])] = members
@@ -193,15 +197,18 @@ def check_cells(report, level, design, macros):
         if macros[master]["class"].startswith("BLOCK"):
             block_area += width * height
             continue
+        if master.startswith(("FILLER", "DECAP")):
+            continue
         cell_area += width * height
-        if master.startswith(("TAPCELL", "FILLER", "DECAP")):
+        if master.startswith("TAPCELL"):
             continue
         cells += 1
         slvt += master.endswith("_SL")
     utilization = 100.0 * (cell_area + block_area) / core_area
     detail = f"{utilization:.1f}% of {core_area:.0f} um2 (cells {cell_area:.0f} um2, macros {block_area:.0f} um2)"
     if level == "lce_slice":
-        report.item("utilization", utilization >= SLICE_UTILIZATION_PCT, detail + f", planned {SLICE_UTILIZATION_PCT}%")
+        report.item("utilization", abs(utilization - SLICE_UTILIZATION_PCT) <= SLICE_UTILIZATION_SPAN,
+                    detail + f", planned {SLICE_UTILIZATION_PCT}% +/- {SLICE_UTILIZATION_SPAN}")
     else:
         report.item("utilization", True, detail)
     share = 100.0 * slvt / max(cells, 1)

@@ -1,0 +1,23 @@
+source flow/read_libraries.tcl
+set design $::env(DESIGN)
+read_db $::env(INPUT_DB)
+set stage $::env(STAGE_DIR)
+
+# VIEWS
+# The database and the DEF are written ahead of extraction, which drops the
+# router's patches.
+write_db $stage/$design.odb
+write_def $stage/$design.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $stage/$design.v
+
+# EXTRACTED TIMING
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $stage/$design.spef
+read_spef $stage/$design.spef
+source flow/reports.tcl
+report_clock_skew -digits 1 > $stage/skew.rpt
+report_clock_skew -hold -digits 1 >> $stage/skew.rpt
+detailed_route -check_only -output_drc $stage/drc.rpt
