@@ -16,28 +16,32 @@ Top level
    * - Item
      - Size or place (um, origin at the south-west corner)
    * - Die
-     - 344 x 550 (1.6:1, long side north-south)
-   * - West strip, x 1 to 67
+     - 380 x 608 (1.6:1, long side north-south)
+   * - West strip, x 1 to 86
      - mesh ingress and egress beside their pins, both crossbars, register
        block and scan ports at its south end
-   * - Slice column, x 67 to 285
-     - eight slices of 218 x 64.8, slice 0 at the north, gaps of 2
+   * - Slice column, x 86 to 304
+     - eight slices of 218 x 71.55, slice 0 at the north, gaps of 1.89
    * - Station gaps
-     - 10 between slices 1 and 2 (station A) and between slices 5 and 6
+     - 9.99 between slices 1 and 2 (station A) and between slices 5 and 6
        (station B)
-   * - East strip, x 285 to 343
+   * - East strip, x 304 to 379
      - packer and ring, unpacker and receive buffers, link registers
        beside the link pins
    * - Through channel
      - 600 wires on M7 over the slice column at x 135 to 215
 
-The column is 8 x 64.8 + 5 x 2 + 2 x 10 = 548.4 um tall, which leaves 0.8 um
-at each end of the 550 um die. Even slices are placed R0 and odd ones MX, so
-that neighbours share supply rails across their 2 um gap.
+The column is 8 x 71.55 + 5 x 1.89 + 2 x 9.99 = 601.83 um tall (2,229 rows
+of 0.27 um). The die height is the next multiple of 8 um that leaves about
+1 um at either end, 608 um, so that the width at 1.6:1 is a whole 380 um. The
+column stands in the middle, 2.97 um above the south edge. Beyond the 218 um
+column the core is 159.8 um wide, shared as 53% to the west strip (84.7 um)
+and 47% to the east strip (75.1 um). Even slices are placed R0 and odd ones
+MX, so that neighbours share supply rails across their 1.89 um gap.
 
 The west edge carries the mesh ports: 4 x 2 x (1 + 256 + 64 + 1) = 2,576
-signal pins. On M4 (48 nm pitch) and M6 (64 nm) the 550 um edge has about
-20,000 tracks, so the pins can spread along the whole edge on every seventh
+signal pins. On M4 (48 nm pitch) and M6 (64 nm) the 608 um edge has about
+22,000 tracks, so the pins can spread along the whole edge on every eighth
 track. The link ports (2 x (2 + 512 + 5 + 1) = 1,040 pins) take
 the east edge, the channel's 600 inputs the north edge and its 600 outputs
 the south edge, over the slice column. The register port and the scan pins
@@ -45,18 +49,19 @@ sit at the south-west corner.
 
 The west strip carries eight transmit streams and eight merge streams of
 about 145 bits each, about 2,300 vertical wires. At 60% use of M3, M5 and M7
-that needs about 60 um, so the strip is 66 um wide and M7 over the west end
-of the slices adds room.
+that needs about 60 um, which the 85 um strip holds beside the ingress and
+egress buffers, and M7 over the west end of the slices adds room.
 
 Slice
 -----
 
-The slice outline is 218 x 64.8 um (240 rows of 0.27 um), 14,126 um2. Its
-eight SRAMs take 8 x 8.36 x 33.6 = 2,247 um2. At the target utilization of
-63% the outline holds 8,899 um2, which leaves 6,652 um2 for cells. The first
-estimate of 5,800 um2 as synthesized then has 15% of room for scan, hold
-buffers at the SRAM inputs and repair, which grew cell area by 8 to 24% on
-other ASAP7 blocks.
+The slice outline is 218 x 71.55 um (265 rows of 0.27 um), and its rows cover
+15,567 um2. Its eight SRAMs take 8 x 8.36 x 33.6 = 2,247 um2. We size the
+height from the routed slice. Synthesis gives 5,890 um2 of cells, and scan,
+the clock tree, hold buffers, repair and taps bring that to 7,540 um2 once
+routed. With the SRAMs that is 9,790 um2, which at the target utilization of
+63% needs 15,540 um2 of rows, so the outline has 265 rows. The width stays
+218 um.
 
 The SRAMs sit in one row across the middle of the slice, transmit banks in
 the west half and receive banks in the east half, in pairs whose pin edges

@@ -1,17 +1,36 @@
 # DIE AND ROWS
-# 344 x 550 um, with 2029 rows between y 1.08 and 548.91. The slice column
-# fills the rows exactly: eight slices of 240 rows, gaps of 7 rows (1.89 um)
-# and two station gaps of 37 rows (9.99 um), so every slice edge lies on a row
-# edge.
-initialize_floorplan -die_area {0 0 344 550} -core_area {1.08 1.08 342.9 548.91} -site asap7sc7p5t
+# The slice column sets the die. Eight slices of the slice's own rows, gaps of
+# 7 rows (1.89 um) and two station gaps of 37 rows (9.99 um) fill the core's
+# rows exactly, so that every slice edge lies on a row edge. The die height is
+# the next multiple of 8 um that leaves about 1 um or more at either end, so that
+# the width is a whole number of microns at 1.6:1, and the column stands in its
+# middle on whole rows. The width beyond the column is shared between the
+# strips as planned, 53% west for the crossbar buses and 47% east.
+set site_width 0.054
+set row_height 0.27
+set margin 1.08
+set slice_master [[ord::get_db] findMaster lce_slice]
+set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
+set slice_rows [expr {round([ord::dbu_to_microns [$slice_master getHeight]] / $row_height)}]
+set gap_rows {7 37 7 7 7 37 7}
+set core_rows [expr {8 * $slice_rows + [tcl::mathop::+ {*}$gap_rows]}]
+set column_height [expr {$core_rows * $row_height}]
+set die_height [expr {8 * int(ceil(($column_height + 2 * $margin) / 8.0))}]
+set core_bottom [format %.3f [expr {$row_height * round(($die_height - $column_height) / 2 / $row_height)}]]
+set core_top [format %.3f [expr {$core_bottom + $column_height}]]
+set die_width [expr {$die_height * 5 / 8}]
+set core_right [format %.3f [expr {$site_width * floor(($die_width - $margin) / $site_width)}]]
+set strips [expr {$core_right - $margin - $slice_width}]
+set slice_x [format %.3f [expr {$margin + $site_width * round(0.53 * $strips / $site_width)}]]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list $margin $core_bottom $core_right $core_top] -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+puts "Die $die_width x $die_height um, $core_rows rows, slice column at x $slice_x"
 
 # SLICES
 # Slice 0 is at the north. Even slices are placed R0 and odd ones MX, so that
-# two neighbours face each other with the same rail. The column starts at
-# x 67.014, a whole number of sites, so the slices' rows line up with the
-# top's.
+# two neighbours face each other with the same rail. The column starts on a
+# whole number of sites, so the slices' rows line up with the top's.
 set block [ord::get_db_block]
 set slices {}
 foreach inst [$block getInsts] {
@@ -22,13 +41,11 @@ foreach inst [$block getInsts] {
     dict set slices $number $inst
 }
 if {[dict size $slices] != 8} { error "found [dict size $slices] slices, not 8" }
-set slice_x 67.014
-set gap_rows {7 37 7 7 7 37 7}
-set first_row 2029
+set first_row $core_rows
 for {set number 0} {$number < 8} {incr number} {
     set inst [dict get $slices $number]
-    set first_row [expr {$first_row - 240}]
-    set y [format %.3f [expr {1.08 + 0.27 * $first_row}]]
+    set first_row [expr {$first_row - $slice_rows}]
+    set y [format %.3f [expr {$core_bottom + $row_height * $first_row}]]
     place_macro -macro_name [$inst getName] -location [list $slice_x $y] -orientation [expr {$number % 2 ? "MX" : "R0"}] -exact
     $inst setPlacementStatus FIRM
     if {$number < 7} { set first_row [expr {$first_row - [lindex $gap_rows $number]}] }

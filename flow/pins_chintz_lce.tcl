@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
 
 # THROUGH CHANNEL
 # Bit i of chan_in on the north edge and bit i of chan_out on the south edge
@@ -26,14 +27,15 @@ set bits 600
 if {[llength $tracks] < $bits} { error "only [llength $tracks] free M7 tracks for $bits channel bits" }
 for {set bit 0} {$bit < $bits} {incr bit} {
     set x [lindex $tracks [expr {$bit * [llength $tracks] / $bits}]]
-    place_pin -pin_name "chan_in\[$bit\]" -layer M7 -location [list $x 550] -force_to_die_boundary
+    place_pin -pin_name "chan_in\[$bit\]" -layer M7 -location [list $x $die_height] -force_to_die_boundary
     place_pin -pin_name "chan_out\[$bit\]" -layer M7 -location [list $x 0] -force_to_die_boundary
 }
 
 # CLOCK AND RESET
 # The clock enters at the middle of the west edge, where the trunk starts.
-place_pin -pin_name clk -layer M4 -location {0 275} -force_to_die_boundary
-place_pin -pin_name rst_n -layer M4 -location {0 277} -force_to_die_boundary
+set middle [expr {$die_height / 2}]
+place_pin -pin_name clk -layer M4 -location [list 0 $middle] -force_to_die_boundary
+place_pin -pin_name rst_n -layer M4 -location [list 0 [expr {$middle + 2}]] -force_to_die_boundary
 
 # MESH, LINK, REGISTER AND SCAN PINS
 # Mesh pins fill the west edge above the south-west corner, link pins the east
@@ -52,7 +54,7 @@ foreach bterm [$block getBTerms] {
         {^scan_} { lappend scan_pins $name }
     }
 }
-set_io_pin_constraint -pin_names $mesh_pins -region left:70-549
+set_io_pin_constraint -pin_names $mesh_pins -region left:70-[expr {$die_height - 1}]
 set_io_pin_constraint -pin_names $link_pins -region right:*
 set_io_pin_constraint -pin_names $register_pins -region bottom:1-66
 set_io_pin_constraint -pin_names $scan_pins -region left:1-69
