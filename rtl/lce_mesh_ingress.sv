@@ -30,6 +30,15 @@ module lce_mesh_ingress
   localparam int CHUNK_INDEX_BITS = $clog2(CHUNKS);
   localparam logic [CHUNK_INDEX_BITS-1:0] LAST_CHUNK = CHUNK_INDEX_BITS'(CHUNKS - 1);
 
+  // RESET COPY
+  // The transmit reset reaches this port through one flop of its own, so the wire from
+  // the top's reset register ends here and the port's reset tree stays local.
+  logic port_rst_n;
+
+  always_ff @(posedge clk) begin
+    port_rst_n <= rst_n;
+  end
+
   // SLICE OF A LINE
   function automatic logic [2:0] address_hash(input logic [45:0] line_address);
     logic [47:0] address;
@@ -49,10 +58,27 @@ module lce_mesh_ingress
     end
   endfunction
 
+  // The enables change only while the ingress is held, so a local copy and its table of
+  // slices by hash may lag by two cycles. That keeps the wire from the control block out
+  // of the offer logic.
+  logic [SLICES-1:0] enable_copy;
+  logic [2:0]        slice_of_hash [SLICES];
+
+  always_ff @(posedge clk) begin
+    enable_copy <= slice_enable;
+    for (int hashed = 0; hashed < SLICES; hashed++) begin
+      slice_of_hash[hashed] <= next_enabled(3'(hashed), enable_copy);
+    end
+  end
+
   // LINE BUFFER
+  // The hash of a new line is registered once, straight from the port, and enters the
+  // buffer a cycle later, so the port's late header only passes the XOR tree.
   logic [LINE_BITS-1:0]    line_data [ENTRIES];
   logic [MSG_HDR_BITS-1:0] line_header [ENTRIES];
   logic [2:0]              line_hash [ENTRIES];   // slice before the enables
+  logic [2:0]              new_hash;
+  logic [ENTRIES-1:0]      new_entry;          // one-hot, the entry that new_hash belongs to
   logic [ENTRIES-1:0]      entry_valid;
   logic [ENTRIES-1:0]      entry_complete;     // beat 1 written
   logic [ENTRIES-1:0]      entry_granted;
@@ -74,13 +100,18 @@ module lce_mesh_ingress
   assign allocate = mesh_valid && !beat_phase;
 
   always_ff @(posedge clk) begin
+    new_hash <= address_hash(mesh_header[45:0]);
     if (allocate) begin
       line_data[free_entry][BEAT_BITS-1:0] <= mesh_data;
       line_header[free_entry] <= mesh_header;
-      line_hash[free_entry] <= address_hash(mesh_header[45:0]);
     end
     if (mesh_valid && beat_phase) begin
       line_data[fill_entry][LINE_BITS-1:BEAT_BITS] <= mesh_data;
+    end
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (new_entry[entry]) begin
+        line_hash[entry] <= new_hash;
+      end
     end
   end
 
@@ -92,35 +123,51 @@ module lce_mesh_ingress
   logic [2:0]                  offer_slice [2];
   logic [1:0]                  stream_done;        // last chunk read this cycle
 
+  // Each stream registers the chunk that it reads, so the crossbar selects among flops.
+  // The chunk of a cycle is therefore seen by the crossbar in the next one, as is the grant.
   for (genvar stream = 0; stream < 2; stream++) begin : g_stream_out
     assign stream_done[stream] = stream_sending[stream] && stream_chunk[stream] == LAST_CHUNK;
     assign stream_request[stream] = offer_valid[stream] && entry_complete[stream_entry[stream]];
     assign stream_slice[3*stream +: 3] = offer_slice[stream];
-    assign stream_data[CHUNK_BITS*stream +: CHUNK_BITS] =
-      line_data[stream_entry[stream]][CHUNK_BITS*stream_chunk[stream] +: CHUNK_BITS];
-    assign stream_header[CHUNK_HDR_BITS*stream +: CHUNK_HDR_BITS] =
-      line_header[stream_entry[stream]][CHUNK_HDR_BITS*stream_chunk[stream] +: CHUNK_HDR_BITS];
+
+    always_ff @(posedge clk) begin
+      stream_data[CHUNK_BITS*stream +: CHUNK_BITS] <=
+        line_data[stream_entry[stream]][CHUNK_BITS*stream_chunk[stream] +: CHUNK_BITS];
+      stream_header[CHUNK_HDR_BITS*stream +: CHUNK_HDR_BITS] <=
+        line_header[stream_entry[stream]][CHUNK_HDR_BITS*stream_chunk[stream] +: CHUNK_HDR_BITS];
+    end
   end
 
   assign busy = |stream_sending;
 
   // ELIGIBLE LINES
   // A line is offered only while no older waiting line of this buffer goes to the same
-  // slice, so lines of one port for one slice are granted in arrival order.
+  // slice, so lines of one port for one slice are granted in arrival order. The slices of
+  // the lines already in the buffer are registered, and only the newest line's slice is
+  // looked up in the cycle in which it is offered.
   logic [2:0]         entry_slice [ENTRIES];
+  logic [2:0]         new_slice;
   logic [ENTRIES-1:0] waiting;
   logic [ENTRIES-1:0] eligible;
 
+  assign new_slice = slice_of_hash[new_hash];
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      entry_slice[entry] <= new_entry[entry] ? new_slice : slice_of_hash[line_hash[entry]];
+    end
+  end
+
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      entry_slice[entry] = next_enabled(line_hash[entry], slice_enable);
       waiting[entry] = entry_valid[entry] && !entry_granted[entry];
     end
     for (int entry = 0; entry < ENTRIES; entry++) begin
+      logic [2:0] slice;
+      slice = new_entry[entry] ? new_slice : entry_slice[entry];
       eligible[entry] = waiting[entry];
       for (int other = 0; other < ENTRIES; other++) begin
-        if (other != entry && waiting[other] && older[other][entry]
-            && entry_slice[other] == entry_slice[entry]) begin
+        if (other != entry && waiting[other] && older[other][entry] && entry_slice[other] == slice) begin
           eligible[entry] = 1'b0;
         end
       end
@@ -128,17 +175,20 @@ module lce_mesh_ingress
   end
 
   // NEXT OFFERS
-  // Stream 0 picks first. Each stream leaves alone the entry that the other one holds,
-  // because that entry may be granted in this cycle.
-  function automatic logic [ENTRIES-1:0] oldest(input logic [ENTRIES-1:0] candidates,
-                                                input logic [ENTRIES*ENTRIES-1:0] age);
-    oldest = '0;
+  // Stream 0 picks first. Each stream leaves alone the entry that the other one holds.
+  // Stream 1 takes the oldest line left to it, or the second oldest where stream 0 takes
+  // the oldest, and both are found at once.
+  function automatic logic [ENTRIES-1:0] rank(input logic [ENTRIES-1:0] candidates, input int place);
+    rank = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      logic [ENTRIES-1:0] others;
-      others = candidates & ~(ENTRIES'(1) << entry);
-      if (candidates[entry] && (others & age[ENTRIES*entry +: ENTRIES]) == others) begin
-        oldest[entry] = 1'b1;
+      int ahead;
+      ahead = 0;
+      for (int other = 0; other < ENTRIES; other++) begin
+        if (other != entry && candidates[other] && older[other][entry]) begin
+          ahead++;
+        end
       end
+      rank[entry] = candidates[entry] && ahead == place;
     end
   endfunction
 
@@ -151,18 +201,17 @@ module lce_mesh_ingress
     end
   endfunction
 
-  logic [ENTRIES*ENTRIES-1:0] age;
-  logic [ENTRIES-1:0]         held [2];
-  logic [ENTRIES-1:0]         first_pick;
-  logic [ENTRIES-1:0]         second_pick;
-  logic [1:0]                 pick_found;
-  logic [ENTRY_BITS-1:0]      pick_entry [2];
-  logic                       stream0_free_next;
+  logic [ENTRIES-1:0]    held [2];
+  logic [ENTRIES-1:0]    first_pick;
+  logic [ENTRIES-1:0]    second_oldest;
+  logic [ENTRIES-1:0]    second_next;
+  logic [ENTRIES-1:0]    second_pick;
+  logic [1:0]            pick_found;
+  logic [ENTRY_BITS-1:0] pick_entry [2];
+  logic [2:0]            pick_slice [2];
+  logic [1:0]            repick;             // the stream takes its pick at this edge
 
   always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      age[ENTRIES*entry +: ENTRIES] = older[entry];
-    end
     for (int stream = 0; stream < 2; stream++) begin
       held[stream] = '0;
       if (offer_valid[stream] || stream_sending[stream]) begin
@@ -171,35 +220,58 @@ module lce_mesh_ingress
     end
   end
 
-  assign stream0_free_next = !stream_sending[0] || stream_done[0];
-  assign first_pick = oldest(eligible & ~held[1], age);
-  assign second_pick = oldest(eligible & ~held[0] & ~(stream0_free_next ? first_pick : '0), age);
+  for (genvar stream = 0; stream < 2; stream++) begin : g_repick
+    assign repick[stream] = (!offer_valid[stream] || hold) && (!stream_sending[stream] || stream_done[stream]);
+  end
+
+  assign first_pick = rank(eligible & ~held[1], 0);
+  assign second_oldest = rank(eligible & ~held[0], 0);
+  assign second_next = rank(eligible & ~held[0], 1);
+  assign second_pick = repick[0] && (first_pick & second_oldest) != '0 ? second_next : second_oldest;
   assign pick_found = {|second_pick, |first_pick};
   assign pick_entry[0] = entry_index(first_pick);
   assign pick_entry[1] = entry_index(second_pick);
 
+  always_comb begin
+    for (int stream = 0; stream < 2; stream++) begin
+      logic [ENTRIES-1:0] pick;
+      pick = stream == 0 ? first_pick : second_pick;
+      pick_slice[stream] = '0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (pick[entry]) begin
+          pick_slice[stream] = pick_slice[stream] | (new_entry[entry] ? new_slice : entry_slice[entry]);
+        end
+      end
+    end
+  end
+
   // STREAMS
+  // An offer stands until it is granted or the ingress is held, so the entry and slice
+  // registers load only while their stream is free and never wait for the grant.
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < 2; stream++) begin
-      if (!rst_n) begin
+      if (!port_rst_n) begin
         stream_sending[stream] <= 1'b0;
         stream_chunk[stream] <= '0;
         stream_entry[stream] <= '0;
         offer_valid[stream] <= 1'b0;
         offer_slice[stream] <= '0;
-      end else if (stream_grant[stream]) begin
-        stream_sending[stream] <= 1'b1;
-        stream_chunk[stream] <= CHUNK_INDEX_BITS'(1);
-        offer_valid[stream] <= 1'b0;
-      end else if (stream_sending[stream] && !stream_done[stream]) begin
-        stream_chunk[stream] <= stream_chunk[stream] + 1'b1;
       end else begin
-        stream_sending[stream] <= 1'b0;
-        stream_chunk[stream] <= '0;
-        offer_valid[stream] <= !hold && pick_found[stream];
-        if (pick_found[stream]) begin
+        if (stream_grant[stream]) begin
+          stream_sending[stream] <= 1'b1;
+          stream_chunk[stream] <= CHUNK_INDEX_BITS'(1);
+        end else if (stream_sending[stream]) begin
+          stream_sending[stream] <= !stream_done[stream];
+          stream_chunk[stream] <= stream_chunk[stream] + 1'b1;
+        end
+        if (stream_grant[stream]) begin
+          offer_valid[stream] <= 1'b0;
+        end else if (repick[stream]) begin
+          offer_valid[stream] <= !hold && pick_found[stream];
+        end
+        if (repick[stream] && pick_found[stream]) begin
           stream_entry[stream] <= pick_entry[stream];
-          offer_slice[stream] <= entry_slice[pick_entry[stream]];
+          offer_slice[stream] <= pick_slice[stream];
         end
       end
     end
@@ -207,10 +279,11 @@ module lce_mesh_ingress
 
   // ENTRY STATE
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       entry_valid <= '0;
       entry_complete <= '0;
       entry_granted <= '0;
+      new_entry <= '0;
       beat_phase <= 1'b0;
       fill_entry <= '0;
       for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -224,6 +297,7 @@ module lce_mesh_ingress
       if (mesh_valid) begin
         beat_phase <= !beat_phase;
       end
+      new_entry <= allocate ? ENTRIES'(1) << free_entry : '0;
       if (allocate) begin
         fill_entry <= free_entry;
         entry_valid[free_entry] <= 1'b1;
@@ -259,7 +333,7 @@ module lce_mesh_ingress
   assign credit_pulse = open && (credits_owed != '0 || stream_done != '0);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       credits_owed <= 3'(MESH_CREDITS);
       mesh_credit <= 1'b0;
     end else begin
