@@ -36,6 +36,7 @@ module lce_tb;
     logic       at_receiver;
     logic       lost;                           // in flight at a reset of clk
     logic       dropped;                        // never to be delivered
+    int         overtaken;                      // later lines of other ports that went first to its slice
     logic       has_expected;
     frame_t     expected;
     logic [2:0] slice;
@@ -140,6 +141,7 @@ module lce_tb;
   int last_slice_order [SLICES][PORTS];
   int last_address_sequence [logic [47:0]];
   int slice_link_count [SLICES];
+  logic fairness_check;                         // every port feeds one slice
 
   logic [7:0] enables_force;
   logic [7:0] enables_pending;
@@ -331,6 +333,7 @@ module lce_tb;
     record.at_receiver = 1'b0;
     record.lost = 1'b0;
     record.dropped = 1'b0;
+    record.overtaken = 0;
     record.has_expected = 1'b0;
     record.expected = '0;
     record.slice = '0;
@@ -401,6 +404,23 @@ module lce_tb;
     return total;
   endfunction
 
+  // ROUND ROBIN
+  // The arbiter visits the eight streams in turn, two of each port, so a line that waits for its slice
+  // lets at most two later lines of every other port go first; two more cover a line still being offered.
+  function automatic void check_fairness(header_t header, logic [2:0] slice);
+    foreach (records[key]) begin
+      if (records[key].port >= 0 && records[key].port != records[header].port && records[key].first_beat >= 0
+          && records[key].first_beat < records[header].first_beat && !records[key].at_link && !records[key].lost
+          && route_slice(key, enables_force) == slice) begin
+        records[key].overtaken += 1;
+        if (records[key].overtaken == 2 * PORTS + 1) begin
+          fail($sformatf("link transmit: %0d later lines of other ports went to slice %0d before line %016h of mesh port %0d",
+                         records[key].overtaken, slice, key, records[key].port));
+        end
+      end
+    end
+  endfunction
+
   // Checks a frame taken from the link against the model of its slice's dictionary and the line sent.
   function automatic void check_transmit_frame(parsed_frame_t frame, longint last_cycle);
     dict_t previous;
@@ -461,6 +481,10 @@ module lce_tb;
     end else begin
       last_link_sequence[records[header].port][slice] = records[header].arrival;
       last_link_enables[records[header].port][slice] = enables_force;
+    end
+
+    if (fairness_check) begin
+      check_fairness(header, slice);
     end
 
     records[header].at_link = 1'b1;
@@ -1574,12 +1598,14 @@ module lce_tb;
     wait_drain(3000);
 
     // every port into one slice, same-set words throughout
+    fairness_check = 1'b1;
     for (int i = 0; i < 24; i++) begin
       for (int p = 0; p < PORTS; p++) begin
         void'(send_new(p, pool_line(), 2, int'($urandom_range(PORTS - 1))));
       end
     end
     wait_drain(3000);
+    fairness_check = 1'b0;
   endtask
 
   // Raw lines for one slice, more than its buffers and the packer's ring hold, so that a blocked link
@@ -1770,13 +1796,23 @@ module lce_tb;
     egress_credit_percent = 100;
     stop_idle_percent = 0;
 
-    // back-to-back lines for one slice from every port
+    // back-to-back lines for one slice from every port, then every port into each slice in turn
+    fairness_check = 1'b1;
     for (int i = 0; i < 40; i++) begin
       for (int p = 0; p < PORTS; p++) begin
         void'(send_new(p, make_line((i % 3 == 0) ? ENC_REPEAT : ENC_B8D1), 5, int'($urandom_range(PORTS - 1))));
       end
     end
     wait_drain(3000);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < 12; i++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          void'(send_new(p, make_line(pick_code()), s, int'($urandom_range(PORTS - 1))));
+        end
+      end
+      wait_drain(1000);
+    end
+    fairness_check = 1'b0;
 
     // one egress port starved while the rest go on
     egress_hold[2] = 1'b1;
@@ -2302,6 +2338,7 @@ module lce_tb;
     enables_pending = 8'hFF;
     enables_pending_valid = 1'b0;
     latency_run = 1'b0;
+    fairness_check = 1'b0;
     reset_window();
     reset_edges = 0;
     release_edges = 0;
