@@ -1,0 +1,100 @@
+Runs
+====
+
+Each row is one run of the flow or of the testbench that decided something.
+Timing is at the slow corner with 5% derates and 22 ps of setup uncertainty,
+in picoseconds; TNS in nanoseconds. Hold is the flow's own figure. A blank
+means the stage did not give the figure. Records of the runs are beside this
+file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 1
+     - 8248cc0
+     - ``lce_slice``
+     - placement
+     - -4.9
+     - 0.0
+     - 0.0
+     -
+     -
+     - 8,934 (63%)
+     - ``first_placement.rst``
+   * - 1
+     - 8248cc0
+     - ``chintz_lce``
+     - placement
+     - -2,106.6
+     - -12,164
+     - 0.0
+     - 450,000 to 910,000 tracks (trial)
+     -
+     - 155,445 (83%)
+     - ``first_placement.rst``
+   * - 2
+     - 044c1d2
+     - both
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - slice 34,539 cells, top 154,180
+     - ``clock_gating.rst``
+   * - 3
+     - cd50bb2
+     - ``chintz_lce``
+     - testbench
+     -
+     -
+     -
+     -
+     -
+     - 1.952 / 1.948 lines a cycle
+     - ``receive_credits.rst``
+   * - 4
+     - 5daf99d
+     - ``lce_slice``
+     - placement
+     - 0.0
+     - 0.0
+     - 0.0
+     -
+     -
+     - 9,231 (65%)
+     - ``ci_5daf99d.rst``
+   * - 4
+     - 5daf99d
+     - ``chintz_lce``
+     - placement
+     - -1,463.8
+     - -1,651
+     - 0.0
+     -
+     -
+     - 148,893 (80%)
+     - ``ci_5daf99d.rst``
+   * - 5
+     - f121a76
+     - ``lce_slice``
+     - routed, GDS
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0 after detailed routing
+     - 0
+     - 9,791 (63%)
+     - ``slice_routed.rst``
