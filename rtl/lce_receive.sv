@@ -41,6 +41,16 @@ module lce_receive
   output logic                              drained
 );
 
+  // RESET COPY
+  // The crossbar and the egress ports take their own copy of the reset, one cycle later. The flops of
+  // mesh_rx_valid take the reset as it arrives, so that these outputs fall at the same edge as the
+  // rest of the block's port outputs.
+  logic crossbar_rst_n;
+
+  always_ff @(posedge clk) begin
+    crossbar_rst_n <= rst_n;
+  end
+
   // UNPACKER AND RECEIVE BUFFERS
   logic unpacker_empty;
 
@@ -75,7 +85,7 @@ module lce_receive
 
   lce_xbar_rx u_xbar_rx (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (crossbar_rst_n),
     .slice_valid   (slice_rx_out_valid),
     .slice_first   (slice_rx_out_first),
     .slice_data    (slice_rx_out_data),
@@ -95,7 +105,8 @@ module lce_receive
   for (genvar p = 0; p < PORTS; p++) begin : g_egress
     lce_mesh_egress u_egress (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_n         (crossbar_rst_n),
+      .port_rst_n    (rst_n),
       .stream_valid  (stream_valid[p]),
       .stream_first  (stream_first[p]),
       .stream_data   (stream_data[p*BEAT_BITS +: BEAT_BITS]),

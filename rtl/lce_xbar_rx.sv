@@ -1,4 +1,4 @@
-// Receive crossbar: per-slice merge queues and one merge stream to each mesh egress port.
+// Receive crossbar: per-slice merge queues, port arbiters and the merge of each port's stream.
 module lce_xbar_rx
   import lce_pkg::*;
 (
@@ -22,85 +22,150 @@ module lce_xbar_rx
   output logic                              empty
 );
 
+  localparam int ENTRIES = MERGE_LINE_CREDITS;
+  localparam int ENTRY_BITS = ENTRIES > 1 ? $clog2(ENTRIES) : 1;
   localparam int HALF_CHUNKS = CHUNKS / 2;
   localparam int CHUNK_INDEX_BITS = $clog2(CHUNKS);
+  localparam int PORT_CHUNK = 46 / CHUNK_HDR_BITS;   // chunk that carries header bits 47:46
+  localparam int PORT_BIT = 46 % CHUNK_HDR_BITS;
+
+  function automatic logic [ENTRY_BITS-1:0] next_entry(input logic [ENTRY_BITS-1:0] entry);
+    next_entry = entry == ENTRY_BITS'(ENTRIES - 1) ? '0 : entry + 1'b1;
+  endfunction
+
+  // CENTRAL GRANT REGISTERS
+  logic [PORTS-1:0][SLICES-1:0] grant_q;    // half 0 of the granted line is on the slice's bus now
+  logic [PORTS-1:0][SLICES-1:0] second_q;   // half 1 is on the bus now
+  logic [SLICES-1:0]            taken;      // the slice was granted in the previous cycle
+
+  always_comb begin
+    taken = '0;
+    for (int p = 0; p < PORTS; p++)
+      taken = taken | grant_q[p];
+  end
 
   // MERGE QUEUES
-  // A line is offered to its port once all but its last chunk are queued, since slices send the chunks
-  // of a line on consecutive cycles; the last header bits are then taken from the input.
-  logic [SLICES-1:0][1:0][CHUNKS-1:0][CHUNK_BITS-1:0] queue_data;
-  logic [SLICES-1:0][1:0][MSG_HDR_BITS-1:0]           queue_header;
-  logic [SLICES-1:0][1:0]                             queue_full;
-  logic [SLICES-1:0]                                  write_entry;
-  logic [SLICES-1:0]                                  read_entry;
-  logic [SLICES-1:0][CHUNK_INDEX_BITS-1:0]            write_chunk;
-  logic [SLICES-1:0][CHUNK_INDEX_BITS-1:0]            chunk_index;
-  logic [SLICES-1:0]                                  slice_second;    // the head line's second half leaves now
-  logic [SLICES-1:0]                                  last_arriving;   // the head line's last chunk is at the input now
-  logic [SLICES-1:0]                                  request;
-  logic [SLICES-1:0][1:0]                             request_port;
-  logic [SLICES-1:0][BEAT_BITS-1:0]                   half_data;
-  logic [SLICES-1:0][MSG_HDR_BITS-1:0]                head_header;
+  // Chunks are written into the slot that the write pointer names whenever that entry is free, valid
+  // or not, so the write enables come from registers alone; the pointer moves only with a valid chunk.
+  logic [SLICES-1:0][ENTRIES-1:0][CHUNKS-1:0][CHUNK_BITS-1:0]     queue_data;
+  logic [SLICES-1:0][ENTRIES-1:0][CHUNKS-1:0][CHUNK_HDR_BITS-1:0] queue_header;
+  logic [SLICES-1:0][ENTRIES-1:0]                                 queue_full;
+  logic [SLICES-1:0][ENTRY_BITS-1:0]                              write_entry;
+  logic [SLICES-1:0][CHUNK_INDEX_BITS-1:0]                        write_chunk;
+  logic [SLICES-1:0][ENTRY_BITS-1:0]                              read_entry;
+  logic [SLICES-1:0]                                              read_second;   // the bus carries half 1
+  logic [SLICES-1:0][ENTRIES-1:0][PORTS-1:0]                      request;       // one-hot port of each entry's line
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++)
+      for (int e = 0; e < ENTRIES; e++)
+        for (int k = 0; k < CHUNKS; k++)
+          if (write_entry[s] == ENTRY_BITS'(e) && write_chunk[s] == CHUNK_INDEX_BITS'(k) && !queue_full[s][e]) begin
+            queue_data[s][e][k] <= slice_data[s*CHUNK_BITS +: CHUNK_BITS];
+            queue_header[s][e][k] <= slice_header[s*CHUNK_HDR_BITS +: CHUNK_HDR_BITS];
+          end
+  end
+
+  // QUEUE CONTROL AND REQUESTS
+  // Each entry raises a request for its line's port when the chunk with the port arrives, and drops
+  // it when the line is taken. The arbiters keep their own pointer to each slice's oldest line.
+  logic [SLICES-1:0]                     port_arrives;
+  logic [SLICES-1:0]                     line_ends;
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      chunk_index[s] = slice_first[s] ? '0 : write_chunk[s];
-      last_arriving[s] = ~queue_full[s][read_entry[s]] & read_entry[s] == write_entry[s]
-                       & write_chunk[s] == CHUNK_INDEX_BITS'(CHUNKS - 1);
-      request[s] = (queue_full[s][read_entry[s]] | last_arriving[s]) & ~slice_second[s];
-      head_header[s] = queue_header[s][read_entry[s]];
-      if (last_arriving[s])
-        head_header[s][MSG_HDR_BITS-1 -: CHUNK_HDR_BITS] = slice_header[s*CHUNK_HDR_BITS +: CHUNK_HDR_BITS];
-      request_port[s] = head_header[s][47:46];
-      for (int k = 0; k < HALF_CHUNKS; k++)
-        half_data[s][k*CHUNK_BITS +: CHUNK_BITS] = queue_data[s][read_entry[s]][slice_second[s] ? k + HALF_CHUNKS : k];
+      port_arrives[s] = slice_valid[s] & write_chunk[s] == CHUNK_INDEX_BITS'(PORT_CHUNK);
+      line_ends[s] = slice_valid[s] & write_chunk[s] == CHUNK_INDEX_BITS'(CHUNKS - 1);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < SLICES; s++) begin
-      if (slice_valid[s]) begin
-        queue_data[s][write_entry[s]][chunk_index[s]] <= slice_data[s*CHUNK_BITS +: CHUNK_BITS];
-        queue_header[s][write_entry[s]][CHUNK_HDR_BITS*chunk_index[s] +: CHUNK_HDR_BITS] <=
-          slice_header[s*CHUNK_HDR_BITS +: CHUNK_HDR_BITS];
+    if (!rst_n) begin
+      queue_full <= '0;
+      write_entry <= '0;
+      write_chunk <= '0;
+      read_entry <= '0;
+      read_second <= '0;
+      request <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (slice_valid[s])
+          write_chunk[s] <= write_chunk[s] + 1'b1;
+        if (line_ends[s]) begin
+          queue_full[s][write_entry[s]] <= 1'b1;
+          write_entry[s] <= next_entry(write_entry[s]);
+        end
+        if (taken[s]) begin
+          queue_full[s][read_entry[s]] <= 1'b0;
+          request[s][read_entry[s]] <= '0;
+        end
+        if (port_arrives[s])
+          request[s][write_entry[s]] <= PORTS'(1) << slice_header[s*CHUNK_HDR_BITS+PORT_BIT +: 2];
+        if (read_second[s])
+          read_entry[s] <= next_entry(read_entry[s]);
+        read_second[s] <= taken[s];
       end
     end
   end
 
-  // PORT ARBITERS
-  logic [PORTS-1:0]             port_second;     // the stream carries a line's second half now
-  logic [PORTS-1:0][SLICES-1:0] stream_slice;
-  logic [PORTS-1:0][SLICES-1:0] priority_mask;   // slices after the last one granted
-  logic [PORTS-1:0][SLICES-1:0] want;
-  logic [PORTS-1:0][SLICES-1:0] grant;
-  logic [PORTS-1:0][SLICES-1:0] select;
-  logic [SLICES-1:0]            granted;
-  logic [SLICES-1:0]            finished;
+  // SLICE BUSES
+  logic [SLICES-1:0][BEAT_BITS-1:0]    bus_data;
+  logic [SLICES-1:0][MSG_HDR_BITS-1:0] bus_header;
 
   always_comb begin
-    granted = '0;
-    finished = '0;
-    for (int p = 0; p < PORTS; p++) begin
-      logic [SLICES-1:0] upper;
-
-      for (int s = 0; s < SLICES; s++)
-        want[p][s] = request[s] & request_port[s] == 2'(p);
-      upper = want[p] & priority_mask[p];
-      if (upper != '0)
-        grant[p] = upper & (~upper + 1'b1);
-      else
-        grant[p] = want[p] & (~want[p] + 1'b1);
-      if (port_second[p] | ~stream_open[p])
-        grant[p] = '0;
-
-      select[p] = port_second[p] ? stream_slice[p] : grant[p];
-      granted = granted | grant[p];
-      finished = finished | ({SLICES{port_second[p]}} & stream_slice[p]);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int k = 0; k < HALF_CHUNKS; k++)
+        bus_data[s][k*CHUNK_BITS +: CHUNK_BITS] = queue_data[s][read_entry[s]][read_second[s] ? k + HALF_CHUNKS : k];
+      bus_header[s] = queue_header[s][read_entry[s]];
     end
   end
 
-  // MERGE STREAM REGISTERS
+  // PORT ARBITERS
+  // A slice is masked in the cycle after its grant, while its bus carries the line's first half.
+  logic [PORTS-1:0][SLICES-1:0]      priority_mask;   // slices after the last one granted
+  logic [PORTS-1:0][SLICES-1:0]      grant;
+  logic [SLICES-1:0][ENTRY_BITS-1:0] grant_entry;     // each slice's oldest line not yet granted
+  logic [SLICES-1:0]                 granted;
+
+  always_comb begin
+    granted = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      logic [SLICES-1:0] want;
+      logic [SLICES-1:0] upper;
+
+      for (int s = 0; s < SLICES; s++)
+        want[s] = request[s][grant_entry[s]][p] & ~taken[s];
+      upper = want & priority_mask[p];
+      if (upper != '0)
+        grant[p] = upper & (~upper + 1'b1);
+      else
+        grant[p] = want & (~want + 1'b1);
+      if (|grant_q[p] || !stream_open[p])
+        grant[p] = '0;
+      granted = granted | grant[p];
+    end
+  end
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_q <= '0;
+      second_q <= '0;
+      priority_mask <= '1;
+      grant_entry <= '0;
+    end else begin
+      grant_q <= grant;
+      second_q <= grant_q;
+      for (int s = 0; s < SLICES; s++)
+        if (granted[s])
+          grant_entry[s] <= next_entry(grant_entry[s]);
+      for (int p = 0; p < PORTS; p++)
+        if (|grant[p])
+          priority_mask[p] <= ~(grant[p] | (grant[p] - 1'b1));
+    end
+  end
+
+  // MERGE STREAMS
+  always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       logic [BEAT_BITS-1:0]    beat;
       logic [MSG_HDR_BITS-1:0] header;
@@ -108,63 +173,38 @@ module lce_xbar_rx
       beat = '0;
       header = '0;
       for (int s = 0; s < SLICES; s++) begin
-        beat = beat | ({BEAT_BITS{select[p][s]}} & half_data[s]);
-        header = header | ({MSG_HDR_BITS{select[p][s]}} & head_header[s]);
+        beat = beat | ({BEAT_BITS{grant_q[p][s] | second_q[p][s]}} & bus_data[s]);
+        header = header | ({MSG_HDR_BITS{grant_q[p][s]}} & bus_header[s]);
       end
-      if (|select[p]) begin
-        stream_data[p*BEAT_BITS +: BEAT_BITS] <= beat;
-        stream_first[p] <= ~port_second[p];
-      end
-      if (|grant[p]) begin
-        stream_header[p*MSG_HDR_BITS +: MSG_HDR_BITS] <= header;
-        stream_slice[p] <= grant[p];
-      end
+      stream_data[p*BEAT_BITS +: BEAT_BITS] = beat;
+      stream_header[p*MSG_HDR_BITS +: MSG_HDR_BITS] = header;
+      stream_valid[p] = |grant_q[p] | |second_q[p];
+      stream_first[p] = |grant_q[p];
     end
   end
 
-  // MERGE CREDITS AND QUEUE POINTERS
-  // A credit goes back at the grant: the entry frees one cycle later, before any new chunk can reach it.
+  // MERGE CREDITS
+  // A credit goes back in the cycle after the grant, and the entry takes chunks again once its first
+  // half has left. Chunks fill an entry in order, so none reaches the second half before it leaves.
   logic [$clog2(MERGE_LINE_CREDITS+1)-1:0] initial_credits;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_full <= '0;
-      write_entry <= '0;
-      read_entry <= '0;
-      write_chunk <= '0;
-      slice_second <= '0;
-      stream_valid <= '0;
-      port_second <= '0;
-      priority_mask <= '1;
       slice_credit <= '0;
       initial_credits <= $bits(initial_credits)'(MERGE_LINE_CREDITS);
+      empty <= 1'b1;
     end else begin
-      for (int s = 0; s < SLICES; s++) begin
-        if (slice_valid[s]) begin
-          write_chunk[s] <= chunk_index[s] + 1'b1;
-          if (chunk_index[s] == CHUNK_INDEX_BITS'(CHUNKS - 1)) begin
-            queue_full[s][write_entry[s]] <= 1'b1;
-            write_entry[s] <= ~write_entry[s];
-          end
-        end
-        if (finished[s]) begin
-          queue_full[s][read_entry[s]] <= 1'b0;
-          read_entry[s] <= ~read_entry[s];
-        end
-      end
-      slice_second <= granted;
-      for (int p = 0; p < PORTS; p++) begin
-        stream_valid[p] <= |select[p];
-        port_second[p] <= |grant[p];
-        if (|grant[p])
-          priority_mask[p] <= ~(grant[p] | (grant[p] - 1'b1));
-      end
       slice_credit <= granted | {SLICES{initial_credits != '0}};
       if (initial_credits != '0)
         initial_credits <= initial_credits - 1'b1;
+      empty <= ~|queue_full & ~|write_chunk & ~|read_second;
     end
   end
 
-  assign empty = ~|queue_full & ~|write_chunk & ~|stream_valid;
+  // CHECKS
+  for (genvar s = 0; s < SLICES; s++) begin : g_check
+    first_in_place: assert property (@(posedge clk) disable iff (!rst_n)
+      slice_valid[s] |-> slice_first[s] == (write_chunk[s] == '0));
+  end
 
 endmodule
