@@ -28,56 +28,202 @@ module lce_packer
 
   localparam int RING_FLITS = 5;        // a slot lives up to five cycles at one flit a cycle
   localparam int DEPTH = PACK_CHUNK_CREDITS;
-  localparam int INDEX_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH);
   localparam int WORD_BITS = $clog2(FLIT_WORDS);
   localparam int LANE_BITS = $clog2(LANES);
 
-  // Flit numbers wrap at 32. The queues hold at most 16 flits of words that are given out
-  // but not yet in the ring, so a frame never runs more than 21 flits ahead of the oldest.
+  // Flit numbers wrap at 32. A slice holds at most ten chunks that are not yet in the
+  // ring, so the queues hold at most 20 flits of words that are given out, and a frame
+  // never runs more than 25 flits ahead of the oldest.
   localparam int SEQ_BITS = 5;
+  localparam int POSITION_BITS = SEQ_BITS + WORD_BITS;
 
+  // Each slice's chunks wait in two queues that keep the same order. The data queue stands
+  // beside the slice and takes the chunk from the partition pins, together with a copy of
+  // its valid, first and length bits, which reaches the offset logic a cycle later. The
+  // position queue stands beside the ring. Only flop-to-flop wires run between the two
+  // along the strip, in both directions.
   typedef struct packed {
     logic                  first;
-    logic [4:0]            words;       // frame length, with the first chunk
-    logic [SEQ_BITS-1:0]   seq;         // flit of the frame's first word
+    logic [SEQ_BITS-1:0]   seq;         // flit of the chunk's first word
     logic [WORD_BITS-1:0]  word;        // and its word in that flit
-    logic [CHUNK_BITS-1:0] data;
-  } chunk_t;
+    logic [WORD_BITS:0]    stop;        // word after the chunk's last, up to 19
+  } place_t;
 
-  // FIRST STAGE
+  localparam int DATA_ENTRIES = DEPTH;       // plus two heads
+  localparam int PLACE_ENTRIES = DEPTH + 1;  // plus the head
+
+  logic [SLICES-1:0]     take;
+
+  // DATA QUEUES
+  // A chunk is always written into its data queue and moves on to two head registers, the
+  // oldest first. It is credited as it enters a head, so the queue holds as many chunks as
+  // the credits. The ring's decision reaches the data queue a cycle late, as taken_last,
+  // so the queue drops a taken chunk one cycle after the ring wrote it, and the ring reads
+  // the second head in that cycle. taken_last has a copy at each end, one for the drop and
+  // one for the ring's choice of head, so that neither crosses the strip before it is used.
+  logic [SLICES-1:0]     taken_last;     // the ring took a chunk of this slice in the last cycle
+  logic [SLICES-1:0]     taken_last_ring;
+  logic [SLICES-1:0]     side_valid;     // chunk bits registered beside each slice
+  logic [SLICES-1:0]     side_first;
+  logic [4:0]            side_words [SLICES];
+  logic [CHUNK_BITS-1:0] head_data [SLICES];
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_data
+    logic                    side_rst_n;   // reset copy for the flops beside the slice
+    logic [CHUNK_BITS-1:0]   framed;
+    logic [CHUNK_BITS-1:0]   queue [DATA_ENTRIES];
+    logic [CHUNK_BITS-1:0]   queue_out;
+    logic [DATA_ENTRIES-1:0] read_select;      // one-hot
+    logic [DATA_ENTRIES-1:0] write_select;     // one-hot
+    logic [DATA_ENTRIES-1:0] filled;           // entries 0 to n - 1 set for n chunks waiting
+    logic [CHUNK_BITS-1:0]   first_head;
+    logic [CHUNK_BITS-1:0]   second_head;
+    logic                    first_valid;
+    logic                    second_valid;
+    logic                    kept_first;       // first head still held after this cycle's drop
+    logic                    fill;
+
+    always_ff @(posedge clk) begin
+      side_rst_n <= rst_n;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!side_rst_n) begin
+        side_valid[slice] <= 1'b0;
+        taken_last[slice] <= 1'b0;
+      end else begin
+        side_valid[slice] <= slice_valid[slice];
+        taken_last[slice] <= take[slice];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      side_first[slice] <= slice_first[slice];
+      side_words[slice] <= slice_words[5*slice +: 5];
+    end
+
+    always_comb begin
+      framed = slice_data[CHUNK_BITS*slice +: CHUNK_BITS];
+      if (slice_first[slice]) begin
+        framed[6:4] = 3'(slice);
+      end
+      queue_out = '0;
+      for (int entry = 0; entry < DATA_ENTRIES; entry++) begin
+        queue_out = queue_out | (queue[entry] & {CHUNK_BITS{read_select[entry]}});
+      end
+    end
+
+    // The queue's fill level is a thermometer code, so the valid bit from the pins only
+    // shifts it.
+    assign kept_first = taken_last[slice] ? second_valid : first_valid;
+    assign fill = filled[0] && !(kept_first && second_valid && !taken_last[slice]);
+
+    always_ff @(posedge clk) begin
+      if (!side_rst_n) begin
+        first_valid <= 1'b0;
+        second_valid <= 1'b0;
+        read_select <= DATA_ENTRIES'(1);
+        write_select <= DATA_ENTRIES'(1);
+        filled <= '0;
+      end else begin
+        first_valid <= kept_first || fill;
+        second_valid <= (second_valid && !taken_last[slice]) || (fill && kept_first);
+        if (fill) begin
+          read_select <= {read_select[DATA_ENTRIES-2:0], read_select[DATA_ENTRIES-1]};
+        end
+        if (slice_valid[slice]) begin
+          write_select <= {write_select[DATA_ENTRIES-2:0], write_select[DATA_ENTRIES-1]};
+        end
+        case ({slice_valid[slice], fill})
+          2'b10:   filled <= {filled[DATA_ENTRIES-2:0], 1'b1};
+          2'b01:   filled <= {1'b0, filled[DATA_ENTRIES-1:1]};
+          default: filled <= filled;
+        endcase
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int entry = 0; entry < DATA_ENTRIES; entry++) begin
+        if (slice_valid[slice] && write_select[entry]) begin
+          queue[entry] <= framed;
+        end
+      end
+      if (taken_last[slice]) begin
+        first_head <= second_valid ? second_head : queue_out;
+      end else if (!first_valid) begin
+        first_head <= queue_out;
+      end
+      if (fill && kept_first) begin
+        second_head <= queue_out;
+      end
+    end
+
+    assign head_data[slice] = taken_last_ring[slice] ? second_head : first_head;
+
+    // CHUNK CREDITS
+    // Credits still owed after reset wait in the counter.
+    logic [COUNT_BITS:0] credits_owed;
+    logic                credit_pulse;
+
+    assign credit_pulse = credits_owed != '0 || fill;
+
+    always_ff @(posedge clk) begin
+      if (!side_rst_n) begin
+        credits_owed <= (COUNT_BITS+1)'(DEPTH);
+        slice_credit[slice] <= 1'b0;
+      end else begin
+        credits_owed <= credits_owed + (COUNT_BITS+1)'(fill) - (COUNT_BITS+1)'(credit_pulse);
+        slice_credit[slice] <= credit_pulse;
+      end
+    end
+  end
+
+  // RING SIDE RESET
+  logic ring_rst_n;
+
+  always_ff @(posedge clk) begin
+    ring_rst_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!ring_rst_n) begin
+      taken_last_ring <= '0;
+    end else begin
+      taken_last_ring <= take;
+    end
+  end
+
+  // CONTROL INPUT REGISTERS
   logic [SLICES-1:0]     a_valid;
   logic [SLICES-1:0]     a_first;
   logic [4:0]            a_words [SLICES];
-  logic [CHUNK_BITS-1:0] a_data [SLICES];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!ring_rst_n) begin
       a_valid <= '0;
     end else begin
-      a_valid <= slice_valid;
+      a_valid <= side_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    a_first <= slice_first;
-    for (int slice = 0; slice < SLICES; slice++) begin
-      a_words[slice] <= slice_words[5*slice +: 5];
-      a_data[slice] <= slice_data[CHUNK_BITS*slice +: CHUNK_BITS];
-    end
+    a_first <= side_first;
+    a_words <= side_words;
   end
 
   // WORD OFFSETS
   // Frames that arrive in one cycle take their offsets in increasing slice order. Each
   // position is written as its own sum, so that synthesis builds one adder tree for it
   // instead of a chain of shared partial sums.
-  localparam int POSITION_BITS = SEQ_BITS + WORD_BITS;
-
   logic [SEQ_BITS-1:0]      alloc_seq;
   logic [WORD_BITS-1:0]     alloc_word;
   logic [SLICES-1:0]        arrival;
   logic                     any_arrival;
   logic [4:0]               length [SLICES];
   logic [POSITION_BITS-1:0] position [SLICES+1];   // flit and word of each arriving frame
+  logic [POSITION_BITS-1:0] second_position [SLICES]; // and of its second chunk
+  logic [WORD_BITS:0]       first_stop [SLICES];      // word after its first chunk's last
 
   assign arrival = a_valid & a_first;
   assign any_arrival = |arrival;
@@ -92,162 +238,183 @@ module lce_packer
         position[slice] = position[slice] + POSITION_BITS'(length[earlier]);
       end
     end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      logic [LANE_BITS:0] first_words;
+      logic [WORD_BITS:0] start_sum;
+      logic [WORD_BITS:0] stop_sum;
+      first_words = a_words[slice] >= 5'(LANES) ? (LANE_BITS+1)'(LANES) : a_words[slice][LANE_BITS:0];
+      second_position[slice] = {alloc_seq, alloc_word} + POSITION_BITS'(LANES);
+      start_sum = (WORD_BITS+1)'(alloc_word);
+      stop_sum = (WORD_BITS+1)'(alloc_word) + (WORD_BITS+1)'(first_words);
+      for (int earlier = 0; earlier < slice; earlier++) begin
+        second_position[slice] = second_position[slice] + POSITION_BITS'(length[earlier]);
+        start_sum = start_sum + (WORD_BITS+1)'(length[earlier]);
+        stop_sum = stop_sum + (WORD_BITS+1)'(length[earlier]);
+      end
+      // The stop word counts from the start word within its flit, so the flit bit of the
+      // start sum is taken back out.
+      first_stop[slice] = {stop_sum[WORD_BITS] ^ start_sum[WORD_BITS], stop_sum[WORD_BITS-1:0]};
+    end
   end
 
-  // QUEUES AND WRITERS
-  // The head register of each queue is the second stage from the slice. A chunk is loaded
-  // there with its flit position, lane masks and data already rotated to its lanes, so the
-  // ring write starts from flops.
+  // RING SLOTS
+  // Slot k follows slot k - 1 in flit order except after the newest slot, so the slot of
+  // a chunk's spill is found from the slot of its first word without a second compare.
   logic [SEQ_BITS-1:0]   slot_seq [RING_FLITS];
-  logic [SLICES-1:0]     take;
+  logic [RING_FLITS-1:0] oldest;
+  logic [RING_FLITS-1:0] newest;
+
+  assign newest = {oldest[0], oldest[RING_FLITS-1:1]};
+
+  // POSITION QUEUES
   logic [SLICES-1:0]     queue_used;
   logic [SLICES-1:0]     head_valid;
   logic [SLICES-1:0]     head_first;
-  logic [SEQ_BITS-1:0]   head_seq [SLICES];
   logic [WORD_BITS-1:0]  head_word [SLICES];
-  logic [SLICES-1:0]     head_spill;
+  logic [CHUNK_BITS-1:0] head_lanes [SLICES];          // data head rotated to its lanes
   logic [FLIT_WORDS-1:0] head_lanes_first [SLICES];
   logic [LANES-2:0]      head_lanes_second [SLICES];   // a chunk spills at most LANES - 1 words
-  logic [CHUNK_BITS-1:0] head_data [SLICES];
   logic [RING_FLITS-1:0] hit_first [SLICES];
   logic [RING_FLITS-1:0] hit_second [SLICES];
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
-    chunk_t                arriving;
-    chunk_t                queue [DEPTH-1];
-    logic [DEPTH-2:0]      read_select;      // one-hot
-    logic [DEPTH-2:0]      write_select;     // one-hot
-    logic [INDEX_BITS-1:0] count;
-    chunk_t                queue_out;
-    chunk_t                queued;
-    logic                  queued_valid;
-    logic                  head_load;
-    logic [4:0]            head_left;        // words of the frame after this chunk
-    logic [SEQ_BITS-1:0]   follow_seq;
-    logic [WORD_BITS-1:0]  follow_word;
-    logic [4:0]            follow_left;
-    logic [SEQ_BITS-1:0]   load_seq;
-    logic [WORD_BITS-1:0]  load_word;
-    logic [4:0]            load_left;
-    logic [LANE_BITS:0]    load_words;
-    logic [WORD_BITS:0]    load_end;
+    logic                     place_rst_n;      // reset copy for this queue
+    place_t                   arriving;
+    place_t                   queue [PLACE_ENTRIES];
+    place_t                   queue_out;
+    place_t                   queued;
+    logic [SEQ_BITS-1:0]      head_seq;
+    logic [WORD_BITS:0]       head_stop;
+    logic [PLACE_ENTRIES-1:0] read_select;      // one-hot
+    logic [PLACE_ENTRIES-1:0] write_select;     // one-hot
+    logic [COUNT_BITS:0]      count;
+    logic                     queued_valid;
+    logic                     head_load;
+    logic                     queue_write;
+    logic [POSITION_BITS-1:0] next_position;    // of the frame's next chunk
+    logic [4:0]               next_left;
+    logic [POSITION_BITS-1:0] chunk_position;
+    logic [4:0]               chunk_left;
+    logic [LANE_BITS:0]       chunk_words;
+    logic                     spill;
 
-    // first stage with its offset
+    always_ff @(posedge clk) begin
+      place_rst_n <= rst_n;
+    end
+
+    // arriving chunk
+    assign chunk_position = a_first[slice] ? position[slice] : next_position;
+    assign chunk_left = a_first[slice] ? a_words[slice] : next_left;
+    assign chunk_words = chunk_left >= 5'(LANES) ? (LANE_BITS+1)'(LANES) : chunk_left[LANE_BITS:0];
+
+    // The first chunk's stop word and the second chunk's position are sums of their own,
+    // beside the position, so that none of them waits for another adder.
     always_comb begin
       arriving.first = a_first[slice];
-      arriving.words = a_words[slice];
-      {arriving.seq, arriving.word} = position[slice];
-      arriving.data = a_data[slice];
-      if (a_first[slice]) begin
-        arriving.data[6:4] = 3'(slice);
+      {arriving.seq, arriving.word} = chunk_position;
+      arriving.stop = a_first[slice] ? first_stop[slice]
+                      : (WORD_BITS+1)'(next_position[WORD_BITS-1:0]) + (WORD_BITS+1)'(chunk_words);
+    end
+
+    always_ff @(posedge clk) begin
+      if (a_valid[slice]) begin
+        next_position <= a_first[slice] ? second_position[slice] : next_position + POSITION_BITS'(LANES);
+        next_left <= chunk_left - 5'(chunk_words);
       end
     end
 
+    // queue
     always_comb begin
       queue_out = '0;
-      for (int entry = 0; entry < DEPTH - 1; entry++) begin
-        queue_out = queue_out | (queue[entry] & {$bits(chunk_t){read_select[entry]}});
+      for (int entry = 0; entry < PLACE_ENTRIES; entry++) begin
+        queue_out = queue_out | (queue[entry] & {$bits(place_t){read_select[entry]}});
       end
     end
 
     assign queued = count == '0 ? arriving : queue_out;
     assign queued_valid = count != '0 || a_valid[slice];
     assign head_load = !head_valid[slice] || take[slice];
+    assign queue_write = a_valid[slice] && !(head_load && count == '0);
     assign queue_used[slice] = count != '0;
 
-    // The head keeps the last chunk that it loaded, so the next chunk of the same frame
-    // follows it whether it comes at once or after the queue ran empty.
-    assign {follow_seq, follow_word} = {head_seq[slice], head_word[slice]} + (SEQ_BITS+WORD_BITS)'(LANES);
-    assign follow_left = head_left;
-
-    assign load_seq = queued.first ? queued.seq : follow_seq;
-    assign load_word = queued.first ? queued.word : follow_word;
-    assign load_left = queued.first ? queued.words : follow_left;
-    assign load_words = load_left >= 5'(LANES) ? (LANE_BITS+1)'(LANES) : load_left[LANE_BITS:0];
-    assign load_end = (WORD_BITS+1)'(load_word) + (WORD_BITS+1)'(load_words);
-
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!place_rst_n) begin
         head_valid[slice] <= 1'b0;
-        head_first[slice] <= 1'b0;
-        read_select <= (DEPTH-1)'(1);
-        write_select <= (DEPTH-1)'(1);
+        read_select <= PLACE_ENTRIES'(1);
+        write_select <= PLACE_ENTRIES'(1);
         count <= '0;
       end else begin
         if (head_load) begin
           head_valid[slice] <= queued_valid;
-          head_first[slice] <= queued.first;
         end
         if (head_load && count != '0) begin
-          read_select <= {read_select[DEPTH-3:0], read_select[DEPTH-2]};
+          read_select <= {read_select[PLACE_ENTRIES-2:0], read_select[PLACE_ENTRIES-1]};
         end
-        if (a_valid[slice] && !(head_load && count == '0)) begin
-          write_select <= {write_select[DEPTH-3:0], write_select[DEPTH-2]};
+        if (queue_write) begin
+          write_select <= {write_select[PLACE_ENTRIES-2:0], write_select[PLACE_ENTRIES-1]};
         end
-        count <= count + INDEX_BITS'(a_valid[slice]) - INDEX_BITS'(head_load && queued_valid);
+        count <= count + (COUNT_BITS+1)'(a_valid[slice]) - (COUNT_BITS+1)'(head_load && queued_valid);
       end
     end
 
     always_ff @(posedge clk) begin
-      for (int entry = 0; entry < DEPTH - 1; entry++) begin
-        if (a_valid[slice] && !(head_load && count == '0) && write_select[entry]) begin
+      for (int entry = 0; entry < PLACE_ENTRIES; entry++) begin
+        if (queue_write && write_select[entry]) begin
           queue[entry] <= arriving;
         end
       end
       if (head_load && queued_valid) begin
-        head_seq[slice] <= load_seq;
-        head_word[slice] <= load_word;
-        head_left <= load_left - 5'(load_words);
-        head_spill[slice] <= load_end > (WORD_BITS+1)'(FLIT_WORDS);
-        for (int lane = 0; lane < FLIT_WORDS; lane++) begin
-          head_lanes_first[slice][lane] <= lane >= int'(load_word) && lane < int'(load_end);
-        end
-        for (int lane = 0; lane < LANES - 1; lane++) begin
-          head_lanes_second[slice][lane] <= lane + FLIT_WORDS < int'(load_end);
-        end
-        for (int lane = 0; lane < LANES; lane++) begin
-          head_data[slice][32*lane +: 32] <= queued.data[32*LANE_BITS'(LANE_BITS'(lane) - load_word[LANE_BITS-1:0]) +: 32];
-        end
+        head_first[slice] <= queued.first;
+        head_seq <= queued.seq;
+        head_word[slice] <= queued.word;
+        head_stop <= queued.stop;
       end
     end
 
+    // head
+    // The data head holds the chunk unrotated, and its first word goes to the lane of the
+    // chunk's word in the flit.
+    assign spill = head_stop > (WORD_BITS+1)'(FLIT_WORDS);
+
     always_comb begin
-      for (int slot = 0; slot < RING_FLITS; slot++) begin
-        hit_first[slice][slot] = slot_seq[slot] == head_seq[slice];
-        hit_second[slice][slot] = slot_seq[slot] == head_seq[slice] + 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        head_lanes[slice][32*lane +: 32] =
+          head_data[slice][32*LANE_BITS'(LANE_BITS'(lane) - head_word[slice][LANE_BITS-1:0]) +: 32];
       end
+      for (int lane = 0; lane < FLIT_WORDS; lane++) begin
+        head_lanes_first[slice][lane] = lane >= int'(head_word[slice]) && lane < int'(head_stop);
+      end
+      for (int lane = 0; lane < LANES - 1; lane++) begin
+        head_lanes_second[slice][lane] = lane + FLIT_WORDS < int'(head_stop);
+      end
+      for (int slot = 0; slot < RING_FLITS; slot++) begin
+        hit_first[slice][slot] = slot_seq[slot] == head_seq;
+      end
+      hit_second[slice] = {hit_first[slice][RING_FLITS-2:0], hit_first[slice][RING_FLITS-1]}
+                          & ~{newest[RING_FLITS-2:0], newest[RING_FLITS-1]};
     end
 
     // A chunk is written only when every flit that it touches is in the ring.
-    assign take[slice] = head_valid[slice] && |hit_first[slice] && (!head_spill[slice] || |hit_second[slice]);
-
-    // CHUNK CREDITS
-    // A chunk taken now is credited in the next cycle. Credits still owed after reset wait
-    // in the counter.
-    logic [INDEX_BITS:0] credits_owed;
-    logic                credit_pulse;
-
-    assign credit_pulse = credits_owed != '0 || take[slice];
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        credits_owed <= (INDEX_BITS+1)'(DEPTH);
-        slice_credit[slice] <= 1'b0;
-      end else begin
-        credits_owed <= credits_owed + (INDEX_BITS+1)'(take[slice]) - (INDEX_BITS+1)'(credit_pulse);
-        slice_credit[slice] <= credit_pulse;
-      end
-    end
+    assign take[slice] = head_valid[slice] && |hit_first[slice] && (!spill || |hit_second[slice]);
   end
 
-  assign busy = |a_valid || |head_valid || |queue_used;
+  // BUSY
+  // Registered, because the control block sits at the other edge of the die. A chunk in
+  // the registers beside its slice shows a cycle later, which the control block's wait
+  // for eight quiet cycles covers.
+  always_ff @(posedge clk) begin
+    if (!ring_rst_n) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= |a_valid || |head_valid || |queue_used;
+    end
+  end
 
   // RING WRITE
   logic [31:0]           ring [RING_FLITS][FLIT_WORDS];
   logic [FLIT_WORDS-1:0] slot_written [RING_FLITS];
   logic [FLIT_WORDS-1:0] slot_header [RING_FLITS];   // a frame begins at this word
   logic [4:0]            slot_end [RING_FLITS];      // words given out, once closed
-  logic [RING_FLITS-1:0] oldest;
   logic [FLIT_WORDS-1:0] write_enable [RING_FLITS];
   logic [FLIT_WORDS-1:0] header_mark [RING_FLITS];
   logic [31:0]           write_word [RING_FLITS][FLIT_WORDS];
@@ -266,7 +433,7 @@ module lce_packer
           end
           write_enable[slot][lane] = write_enable[slot][lane] | source;
           write_word[slot][lane] = write_word[slot][lane]
-                                   | (head_data[slice][32*(lane % LANES) +: 32] & {32{source}});
+                                   | (head_lanes[slice][32*(lane % LANES) +: 32] & {32{source}});
           header_mark[slot][lane] = header_mark[slot][lane]
                                     | (take[slice] && head_first[slice] && hit_first[slice][slot]
                                        && int'(head_word[slice]) == lane);
@@ -321,7 +488,7 @@ module lce_packer
 
   // ALLOCATION POINTER
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!ring_rst_n) begin
       alloc_seq <= '0;
       alloc_word <= '0;
     end else if (any_arrival) begin
@@ -334,7 +501,7 @@ module lce_packer
 
   // SLOTS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!ring_rst_n) begin
       oldest <= RING_FLITS'(1);
       for (int slot = 0; slot < RING_FLITS; slot++) begin
         slot_seq[slot] <= SEQ_BITS'(slot);
@@ -395,7 +562,7 @@ module lce_packer
   assign send_flush = flush_pending && ring_empty && link_free;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!ring_rst_n) begin
       flush_pending <= 1'b0;
       flush_back_pending <= 1'b0;
       flush_sent <= 1'b0;
@@ -413,7 +580,7 @@ module lce_packer
 
   // LINK OUTPUT REGISTER
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!ring_rst_n) begin
       link_valid <= 1'b0;
     end else if (leave || send_flush) begin
       link_valid <= 1'b1;
@@ -423,7 +590,7 @@ module lce_packer
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!ring_rst_n) begin
       link_start <= 5'(FLIT_WORDS);
       link_flush <= 1'b0;
     end else if (leave) begin

@@ -120,7 +120,16 @@ module lce_transmit
   assign mesh_tx_credit = mesh_credit & {PORTS{rst_n}};
   assign link_tx_valid = link_valid && rst_n;
 
-  // Only meaningful while hold is high, because a grant can still start in a cycle with hold low.
-  assign drained = !(|ingress_busy) && !xbar_busy && !packer_busy;
+  // DRAIN STATUS
+  // Only meaningful while hold is high, because a grant can still start in a cycle with hold
+  // low. It is registered because the packer and the control block sit at opposite edges,
+  // and the control block waits for eight quiet cycles in a row anyway.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drained <= 1'b1;
+    end else begin
+      drained <= !(|ingress_busy) && !xbar_busy && !packer_busy;
+    end
+  end
 
 endmodule

@@ -5,6 +5,8 @@ module lce_transmit_tb;
 
   localparam int MAX_LINES = 65536;
   localparam int SLICE_DELAY = 6;       // last input chunk to first output chunk
+  localparam int INPUT_CYCLES = 4;      // first beat at a mesh port to first chunk at the slice
+  localparam int OUTPUT_CYCLES = 5;     // last frame chunk at the packer to its flit at the link
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -433,9 +435,10 @@ module lce_transmit_tb;
     end
   endtask
 
-  // Control outputs are known from the first clock edge in reset, and data is known where valid.
+  // Control outputs are known from the second clock edge in reset, because each unit takes
+  // the reset through a flop of its own, and data is known where valid.
   always @(posedge clk) begin
-    if (cycle > 0 && $isunknown({mesh_tx_credit, link_tx_valid, link_tx_start, link_tx_flush, slice_tx_in_valid,
+    if (cycle > 1 && $isunknown({mesh_tx_credit, link_tx_valid, link_tx_start, link_tx_flush, slice_tx_in_valid,
                                  slice_tx_in_first, slice_tx_out_credit, flush_sent, drained})) begin
       fail("control output unknown");
     end
@@ -578,7 +581,7 @@ module lce_transmit_tb;
     end
     $display("lce_transmit_tb: mesh to slice input %0d cycles, slice output to link %0d cycles",
              latency_in[0], latency_out[0]);
-    if (latency_in[0] > 4 || latency_out[0] > 4) begin
+    if (latency_in[0] > INPUT_CYCLES || latency_out[0] > OUTPUT_CYCLES) begin
       fail("stage counts above the budget");
     end
 
