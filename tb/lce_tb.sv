@@ -265,8 +265,9 @@ module lce_tb;
       release_edges += 1;
     end
 
-    // Outputs change to low at the fourth edge, so they are sampled low from the fifth, and stay low through the clear walk.
-    if (reset_edges >= 5 || (release_edges > 0 && release_edges <= WALK_CYCLES)) begin
+    // Outputs change to low at the fourth edge, so they are sampled low from the fifth, and stay low through the
+    // clear walk. Scan mode bypasses the two synchronizer edges.
+    if (reset_edges >= (scan_mode ? 3 : 5) || (release_edges > 0 && release_edges <= WALK_CYCLES)) begin
       if (link_tx_valid !== 1'b0 || link_rx_ready !== 1'b0 || mesh_tx_credit !== '0 || mesh_rx_valid !== '0) begin
         fail($sformatf("outputs not low %0d edges into reset or %0d after it: link_tx_valid %b link_rx_ready %b mesh_tx_credit %b mesh_rx_valid %b",
                        reset_edges, release_edges, link_tx_valid, link_rx_ready, mesh_tx_credit, mesh_rx_valid));
@@ -1485,6 +1486,42 @@ module lce_tb;
   endtask
 
   // The bench's own cases for every slice: each encoding, delta limits, ties and dictionary lengths.
+  // Dictionary frames with every count of hits ahead of a literal, so that each literal is read from every
+  // place that the payload can hold it. A hit repeats the previous word of its lane, which is in way 0.
+  function automatic int send_literal_places(int port, int slice);
+    line_t previous;
+    line_t line;
+    logic hit;
+    int needed;
+    int missed;
+    missed = 0;
+    previous = make_line(ENC_RAW);
+    void'(send_tracked(port, slice, previous));
+    for (int literal = 0; literal < 16; literal++) begin
+      for (int hits = 0; hits <= literal; hits++) begin
+        if (literal == 15 && hits == 0) begin
+          continue;                             // sixteen literals go raw
+        end
+        line = make_line(ENC_RAW);
+        needed = hits;
+        for (int i = 0; i < 16; i++) begin
+          if (i < literal) begin
+            hit = int'($urandom_range(literal - i - 1)) < needed;
+            needed -= int'(hit);
+          end else begin
+            hit = hits == 0 && i == literal + 1;
+          end
+          if (hit) begin
+            line[32*i +: 32] = (i < LANES) ? previous[32*(i+16-LANES) +: 32] : line[32*(i-LANES) +: 32];
+          end
+        end
+        missed += int'(send_tracked(port, slice, line) != ENC_DICT);
+        previous = line;
+      end
+    end
+    return missed;
+  endfunction
+
   task automatic run_encoding_model();
     line_t line;
     int port;
@@ -1544,10 +1581,22 @@ module lce_tb;
       got = send_tracked(port, s, '0);
       missed += int'(got != ENC_ZERO);
     end
+
+    // one element just out of range at every place, and literals at every place of a dictionary payload
+    for (int s = 0; s < SLICES; s++) begin
+      port = s % PORTS;
+      for (int code = ENC_B8D1; code <= ENC_B2D1; code++) begin
+        for (int bad = 1; bad < 64 / bdi_size(code); bad++) begin
+          void'(send_tracked(port, s, misfit_line(code, bad, 1'b0)));
+          void'(send_tracked(port, s, misfit_line(code, bad, 1'b1)));
+        end
+      end
+      missed += send_literal_places(port, s);
+    end
     if (missed > 0) begin
       $display("encodings: %0d lines did not take the encoding they were built for", missed);
     end
-    wait_drain(4000);
+    wait_drain(8000);
   endtask
 
   task automatic run_encodings();
@@ -1891,6 +1940,20 @@ module lce_tb;
     assert_reset(0.71, 8, 0.86);
     wait_flush_count(count + 2, 1500);
     send_random(150);
+    wait_drain(4000);
+    forget_lost();
+
+    // a reset in scan mode with shift off, which takes the reset pins past their synchronizers
+    send_random(200);
+    wait_cycles(70);
+    count = tx_flush_count;
+    #(0.2 * period_ns);
+    scan_mode = 1'b1;
+    assert_reset(0.46, 8, 0.77);
+    wait_flush_count(count + 2, 1500);
+    wait_cycles(WALK_CYCLES + 8);
+    scan_mode = 1'b0;
+    send_random(100);
     wait_drain(4000);
     forget_lost();
   endtask

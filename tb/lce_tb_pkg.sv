@@ -548,6 +548,31 @@ package lce_tb_pkg;
     return line;
   endfunction
 
+  // A line that fits `code` in every element but `bad`, whose delta lies one past the delta width.
+  function automatic line_t misfit_line(int code, int bad, logic below);
+    /* verilator no_inline_task */
+    line_t line;
+    logic [63:0] base;
+    logic [63:0] delta;
+    int size;
+    int width;
+    size = bdi_size(code);
+    width = bdi_delta(code);
+    base = {$urandom(), $urandom()} & size_mask(size);
+    line = place_element('0, size, 0, base);
+    for (int j = 1; j < 64 / size; j++) begin
+      delta = random_delta(width, 0);
+      if (j == bad) begin
+        delta = 64'd1 << (8 * width - 1);
+        if (below) begin
+          delta = ~delta;
+        end
+      end
+      line = place_element(line, size, j, (base + delta) & size_mask(size));
+    end
+    return line;
+  endfunction
+
   // Each lane repeats one or two words, so the dictionary wins over raw.
   function automatic line_t make_dict_line();
     /* verilator no_inline_task */
