@@ -28,6 +28,9 @@ module lce_xbar_rx
   localparam int CHUNK_INDEX_BITS = $clog2(CHUNKS);
   localparam int PORT_CHUNK = 46 / CHUNK_HDR_BITS;   // chunk that carries header bits 47:46
   localparam int PORT_BIT = 46 % CHUNK_HDR_BITS;
+  // A request is granted two cycles after it is raised at the earliest, when the line's whole
+  // header must be in the queue; at two lanes that is later than the port's chunk.
+  localparam int REQUEST_CHUNK = PORT_CHUNK > CHUNKS - 2 ? PORT_CHUNK : CHUNKS - 2;
 
   function automatic logic [ENTRY_BITS-1:0] next_entry(input logic [ENTRY_BITS-1:0] entry);
     next_entry = entry == ENTRY_BITS'(ENTRIES - 1) ? '0 : entry + 1'b1;
@@ -67,16 +70,34 @@ module lce_xbar_rx
   end
 
   // QUEUE CONTROL AND REQUESTS
-  // Each entry raises a request for its line's port when the chunk with the port arrives, and drops
-  // it when the line is taken. The arbiters keep their own pointer to each slice's oldest line.
-  logic [SLICES-1:0]                     port_arrives;
-  logic [SLICES-1:0]                     line_ends;
+  // Each entry raises a request for its line's port and drops it when the line is taken. The
+  // arbiters keep their own pointer to each slice's oldest line.
+  logic [SLICES-1:0]       request_due;
+  logic [SLICES-1:0]       line_ends;
+  logic [SLICES-1:0][1:0]  line_port;
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      port_arrives[s] = slice_valid[s] & write_chunk[s] == CHUNK_INDEX_BITS'(PORT_CHUNK);
+      request_due[s] = slice_valid[s] & write_chunk[s] == CHUNK_INDEX_BITS'(REQUEST_CHUNK);
       line_ends[s] = slice_valid[s] & write_chunk[s] == CHUNK_INDEX_BITS'(CHUNKS - 1);
     end
+  end
+
+  if (REQUEST_CHUNK == PORT_CHUNK) begin : g_port_now
+    always_comb begin
+      for (int s = 0; s < SLICES; s++)
+        line_port[s] = slice_header[s*CHUNK_HDR_BITS+PORT_BIT +: 2];
+    end
+  end else begin : g_port_held
+    logic [SLICES-1:0][1:0] port_held;
+
+    always_ff @(posedge clk) begin
+      for (int s = 0; s < SLICES; s++)
+        if (slice_valid[s] && write_chunk[s] == CHUNK_INDEX_BITS'(PORT_CHUNK))
+          port_held[s] <= slice_header[s*CHUNK_HDR_BITS+PORT_BIT +: 2];
+    end
+
+    assign line_port = port_held;
   end
 
   always_ff @(posedge clk) begin
@@ -99,8 +120,8 @@ module lce_xbar_rx
           queue_full[s][read_entry[s]] <= 1'b0;
           request[s][read_entry[s]] <= '0;
         end
-        if (port_arrives[s])
-          request[s][write_entry[s]] <= PORTS'(1) << slice_header[s*CHUNK_HDR_BITS+PORT_BIT +: 2];
+        if (request_due[s])
+          request[s][write_entry[s]] <= PORTS'(1) << line_port[s];
         if (read_second[s])
           read_entry[s] <= next_entry(read_entry[s]);
         read_second[s] <= taken[s];
