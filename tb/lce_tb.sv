@@ -1485,7 +1485,6 @@ module lce_tb;
     wait_drain(40 * count + 500);
   endtask
 
-  // The bench's own cases for every slice: each encoding, delta limits, ties and dictionary lengths.
   // Dictionary frames with every count of hits ahead of a literal, so that each literal is read from every
   // place that the payload can hold it. A hit repeats the previous word of its lane, which is in way 0.
   function automatic int send_literal_places(int port, int slice);
@@ -1522,6 +1521,7 @@ module lce_tb;
     return missed;
   endfunction
 
+  // The bench's own cases for every slice: each encoding, delta limits, ties and dictionary lengths.
   task automatic run_encoding_model();
     line_t line;
     int port;
