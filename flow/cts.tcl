@@ -2,6 +2,7 @@ source flow/read_libraries.tcl
 set design $::env(DESIGN)
 source flow/settings_$design.tcl
 read_db $::env(INPUT_DB)
+set_mode func
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -126,6 +127,7 @@ estimate_parasitics -placement
 # again now that the tree stands.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+source flow/shift_mode.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

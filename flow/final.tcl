@@ -12,7 +12,9 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $stage/$design.v
 
 # EXTRACTED TIMING
 set ::clock_tree_built 1
+set_mode func
 read_sdc $::env(SDC_FILE)
+source flow/shift_mode.tcl
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $stage/$design.spef

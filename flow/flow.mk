@@ -71,8 +71,9 @@ FLOW_SCRIPTS = flow/read_libraries.tcl
 # LCE_SLICE
 SLICE = $(BUILD)/lce_slice
 SLICE_SDC = constraints/lce_slice_func.sdc
-SLICE_ENV = DESIGN=lce_slice SDC_FILE=$(SLICE_SDC) MACRO_LIBS="$(SRAM_LIB)" MACRO_LEFS="$(SRAM_LEF)" \
-            MODULES=$(SLICE)/synth/modules.txt
+SLICE_SHIFT_SDC = constraints/lce_slice_shift.sdc
+SLICE_ENV = DESIGN=lce_slice SDC_FILE=$(SLICE_SDC) SHIFT_SDC_FILE=$(SLICE_SHIFT_SDC) MACRO_LIBS="$(SRAM_LIB)" \
+            MACRO_LEFS="$(SRAM_LEF)" MODULES=$(SLICE)/synth/modules.txt
 
 .PHONY: synth-lce_slice floorplan-lce_slice place-lce_slice cts-lce_slice route-lce_slice gds-lce_slice \
         abstract-lce_slice final-lce_slice
@@ -92,16 +93,18 @@ place-lce_slice: floorplan-lce_slice
 	    env $(SLICE_ENV) STAGE_DIR=$(SLICE)/place INPUT_DB=$(SLICE)/floorplan/lce_slice.odb $(LAYOUT) flow/place.tcl \
 	    && env $(SLICE_ENV) STAGE_DIR=$(SLICE)/place $(PICTURE) flow/picture.tcl)
 
-# Timing repair and hold repair see both corners at once.
+# Timing repair and hold repair see both corners and both modes at once.
 cts-lce_slice: place-lce_slice
 	$(call run_stage,$(SLICE)/cts,$(SLICE)/place/lce_slice.odb $(SLICE_SDC) \
-	    $(FLOW_SCRIPTS) flow/settings_lce_slice.tcl flow/cts.tcl flow/reports.tcl,\
+	    $(SLICE_SHIFT_SDC) $(FLOW_SCRIPTS) flow/settings_lce_slice.tcl flow/cts.tcl flow/shift_mode.tcl \
+	    flow/reports.tcl,\
 	    env $(SLICE_ENV) CORNERS="slow fast" STAGE_DIR=$(SLICE)/cts INPUT_DB=$(SLICE)/place/lce_slice.odb \
 	    $(LAYOUT) flow/cts.tcl)
 
 route-lce_slice: cts-lce_slice
 	$(call run_stage,$(SLICE)/route,$(SLICE)/cts/lce_slice.odb $(SLICE_SDC) \
-	    $(FLOW_SCRIPTS) flow/settings_lce_slice.tcl flow/route.tcl flow/reports.tcl,\
+	    $(SLICE_SHIFT_SDC) $(FLOW_SCRIPTS) flow/settings_lce_slice.tcl flow/route.tcl flow/shift_mode.tcl \
+	    flow/reports.tcl,\
 	    env $(SLICE_ENV) CORNERS="slow fast" STAGE_DIR=$(SLICE)/route INPUT_DB=$(SLICE)/cts/lce_slice.odb \
 	    $(LAYOUT) flow/route.tcl)
 
@@ -110,7 +113,8 @@ route-lce_slice: cts-lce_slice
 # written there. The register file has no layout of its own.
 gds-lce_slice: route-lce_slice
 	$(call run_stage,$(SLICE)/final,$(SLICE)/route/lce_slice.odb $(SLICE_SDC) \
-	    $(FLOW_SCRIPTS) flow/final.tcl flow/reports.tcl flow/picture.tcl,\
+	    $(SLICE_SHIFT_SDC) $(FLOW_SCRIPTS) flow/final.tcl flow/shift_mode.tcl flow/reports.tcl \
+	    flow/picture.tcl,\
 	    env $(SLICE_ENV) CORNERS="slow fast" STAGE_DIR=$(SLICE)/final INPUT_DB=$(SLICE)/route/lce_slice.odb \
 	        $(LAYOUT) flow/final.tcl \
 	    && $(call stream_gds,lce_slice,$(SLICE)/final,$(SRAM_LEF)) \

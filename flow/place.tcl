@@ -51,6 +51,13 @@ estimate_parasitics -placement
 # The scan enable reaches every flop, and its tree is built here although the
 # functional mode holds it constant.
 repair_design -case_ports
+# Timing repair would take out a port buffer that costs time, and every
+# switching port must keep one; the setting stays with the database for the
+# later stages.
+if {$place_repair_timing} {
+    set_opt_config -keep_port_buffers 1
+    repair_timing -setup -setup_margin $setup_margin
+}
 detailed_placement
 check_placement
 

@@ -3,7 +3,9 @@ set design $::env(DESIGN)
 source flow/settings_$design.tcl
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
+set_mode func
 read_sdc $::env(SDC_FILE)
+source flow/shift_mode.tcl
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer

@@ -11,6 +11,7 @@ set scan_chains {clk {0 1 2 3}}
 
 # PLACEMENT
 set place_density 0.70
+set place_repair_timing 1
 
 # CLOCK TREE
 set clock_wire_layer M5
