@@ -48,3 +48,12 @@ scheme = "synchroniser"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "outside resets, taken through two-stage synchronizers on both edges"
+
+# MUTANTS
+# The mutant flow rewrites this module's writes to part-selects at a variable
+# offset into a form that the bench's simulator evaluates wrongly, so no run
+# passes on it with no mutant on. The module's own unit bench and its planted
+# faults stand in; signoff/pending lists the item.
+[[mutants.keep]]
+module = "lce_tx_frame"
+reason = "tool: the rewritten variable-offset part-select writes of this module simulate wrongly, so it is run as written"

@@ -45,3 +45,12 @@ input_ns = [0.0, 2.2]
 output_ns = [0.0, 2.2]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+# MUTANTS
+# The mutant flow rewrites this module's writes to part-selects at a variable
+# offset into a form that the bench's simulator evaluates wrongly, so no run
+# passes on it with no mutant on. The module's own unit bench and its planted
+# faults stand in; signoff/pending lists the item.
+[[mutants.keep]]
+module = "lce_tx_frame"
+reason = "tool: the rewritten variable-offset part-select writes of this module simulate wrongly, so it is run as written"
