@@ -4,7 +4,7 @@ LEVELS := lce_slice chintz_lce
 SIGNOFF ?= signoff
 JOBS ?= 4
 
-.PHONY: all test ci bench mutants coverage early check-flow signoff clean
+.PHONY: all test ci bench verify mutants coverage early check-flow signoff clean
 
 all: place
 
@@ -22,6 +22,12 @@ mutants: $(LEVELS:%=mutants-%)
 
 mutants-%:
 	$(SIGNOFF) run signoff/$*.toml --only mutants -j $(JOBS) --out build/signoff/$*.mutants
+
+# The testbench and its mutants, as CI runs them
+verify: $(LEVELS:%=verify-%)
+
+verify-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/$*.verify
 
 coverage: $(LEVELS:%=coverage-%)
 
@@ -46,7 +52,7 @@ check-flow: place
 # CI
 test: ci
 
-ci: bench model-test place early check-floorplan check-flow
+ci: verify model-test place early check-floorplan check-flow
 
 clean:
 	rm -rf build/*
