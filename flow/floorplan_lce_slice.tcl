@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
 # KEEP-OUTS
 # Rows stop 0.54 um short of every bank. Along each pin edge a further 3 um is
 # kept free of the first placement, as a soft blockage, for the hold buffers
-# that every bank input needs (about five each, 63 um2 a bank).
+# at the bank inputs and the wires into the 210 pins.
 set hold_strip 3.0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} { continue }
