@@ -41,13 +41,18 @@ module lce_receive
   output logic                              drained
 );
 
-  // RESET COPY
-  // The crossbar and the egress ports take their own copy of the reset, one cycle later. The flops of
+  // RESET COPIES
+  // The path spans both strips and the column's height, so the crossbar, the unpacker and each slice
+  // buffer take their own copy of the reset, one cycle later. The flops of link_rx_ready and
   // mesh_rx_valid take the reset as it arrives, so that these outputs fall at the same edge as the
   // rest of the block's port outputs.
-  logic crossbar_rst_n;
+  logic              unpacker_rst_n;
+  logic [SLICES-1:0] buffer_rst_n;
+  logic              crossbar_rst_n;
 
   always_ff @(posedge clk) begin
+    unpacker_rst_n <= rst_n;
+    buffer_rst_n <= {SLICES{rst_n}};
     crossbar_rst_n <= rst_n;
   end
 
@@ -56,7 +61,9 @@ module lce_receive
 
   lce_unpacker u_unpacker (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (unpacker_rst_n),
+    .port_rst_n      (rst_n),
+    .slice_rst_n     (buffer_rst_n),
     .link_rx_valid   (link_rx_valid),
     .link_rx_ready   (link_rx_ready),
     .link_rx_data    (link_rx_data),

@@ -1,9 +1,11 @@
-// Receive unpacker: walks the frames of each flit into per-slice frame buffers and drains them to the slices.
+// Receive unpacker: parses each flit's frames, places them in per-slice frame buffers and drains those to the slices.
 module lce_unpacker
   import lce_pkg::*;
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          port_rst_n,     // reset of link_rx_ready, a cycle ahead of rst_n
+  input  logic [SLICES-1:0]             slice_rst_n,    // copies of rst_n for the slice buffers
 
   // LINK RECEIVE
   input  logic                          link_rx_valid,
@@ -28,11 +30,12 @@ module lce_unpacker
   output logic                          empty
 );
 
+  localparam int ENTRIES = 2;                            // frames that a slice's buffer holds
   localparam int ENTRY_WORDS = 19;                       // longest (raw) frame
   localparam int SPILL_WORDS = ENTRY_WORDS - FLIT_WORDS;  // frame words 16 and up
   localparam int POSITIONS = FLIT_WORDS + 1;             // word offsets 0 to 15, and 16 for none
   localparam int VISITS = 6;                             // headers that can begin in one flit
-  localparam int CHUNK_INDEX_BITS = $clog2(FRAME_CHUNKS);
+  localparam int RANKS = VISITS - 1;                     // earlier frames of the same slice, at most
   localparam int CREDIT_BITS = $clog2(RX_LINE_CREDITS + 1);
 
   // one step along a chain of header positions
@@ -43,42 +46,43 @@ module lce_unpacker
       step = step | ({POSITIONS{from[p]}} & table_of[p]);
   endfunction
 
-  // LINK INPUT REGISTER AND SKID
-  logic                  head_valid;
-  logic                  head_flush;
-  logic [FLIT_BITS-1:0]  head_data;
-  logic [FLIT_WORDS-1:0][POSITIONS-1:0] head_next;     // where the header after each word's header lies
-  logic [FLIT_WORDS-1:0][POSITIONS-1:0] head_skip;     // and the one after that
-  logic [FLIT_BITS-1:0]  arrival;
-  logic [FLIT_WORDS-1:0][POSITIONS-1:0] arrival_next;
-  logic [FLIT_WORDS-1:0][POSITIONS-1:0] arrival_skip;
-  logic                  skid_valid;
-  logic                  skid_flush;
-  logic [4:0]            skid_start;
-  logic [FLIT_BITS-1:0]  skid_data;
-  logic                  flush_hold;
-  logic                  accept;
-  logic                  head_done;
-  logic                  head_free;
-  logic                  skid_next;
-  logic                  flush_hold_next;
-  logic [4:0]            start_in;
+  // a rank, as a thermometer, at or above a limit
+  function automatic logic reaches(input logic [RANKS:1] rank, input logic [3:0] limit);
+    reaches = limit == '0;
+    for (int k = 1; k <= RANKS; k++)
+      reaches = reaches | (limit == 4'(k) & rank[k]);
+  endfunction
+
+  // LINK INPUT SLOTS
+  // The head slot is the one that the parse stage reads; the second slot takes a flit that arrives
+  // while the head is held, and both load the link whenever they are free, so no enable waits for
+  // link_rx_valid. The header tables and the one-hot start are built on the way in, to keep the walk short.
+  logic [1:0]                                slot_valid;
+  logic [1:0][FLIT_BITS-1:0]                 slot_data;
+  logic [1:0][POSITIONS-1:0]                 slot_start;
+  logic [1:0]                                slot_flush;
+  logic [1:0][FLIT_WORDS-1:0][POSITIONS-1:0] slot_next;      // where the header after each word's header lies
+  logic [1:0][FLIT_WORDS-1:0][POSITIONS-1:0] slot_skip;      // and the one after that
+  logic [FLIT_WORDS-1:0][POSITIONS-1:0]      arrival_next;
+  logic [FLIT_WORDS-1:0][POSITIONS-1:0]      arrival_skip;
+  logic [POSITIONS-1:0]                      arrival_start;
+  logic [1:0]                                slots_next;     // flits held after this cycle
+  logic                                      accept;
+  logic                                      take;
+  logic                                      flush_hold;
+  logic                                      flush_hold_next;
 
   assign accept = link_rx_valid & link_rx_ready;
-  assign head_free = ~head_valid | head_done;
-  assign skid_next = ~head_free & (skid_valid | accept);
   assign flush_hold_next = (flush_hold | (accept & link_rx_flush)) & ~flush_release;
-  assign start_in = skid_valid ? skid_start : link_rx_start;
-  assign arrival = skid_valid ? skid_data : link_rx_data;
+  assign slots_next = 2'(slot_valid[0]) + 2'(slot_valid[1]) + 2'(accept) - 2'(take);
 
-  // The chain tables are built on the way into the input register, to keep them out of the walk.
   always_comb begin
     for (int p = 0; p < FLIT_WORDS; p++) begin
       logic [6:0]  length;
       logic [33:0] distance;   // one-hot frame length less three words
 
-      // Frame words are 3 + length[6:2], plus one when length[1:0] is 3; the sum is kept one-hot.
-      length = arrival[32*p+7 +: 7];
+      // Frame words are 3 + length[6:2], plus one when length[1:0] is 3.
+      length = link_rx_data[32*p+7 +: 7];
       distance = 34'(1) << length[6:2];
       if (&length[1:0])
         distance = distance << 1;
@@ -88,442 +92,574 @@ module lce_unpacker
       for (int k = 0; k < 34; k++)
         if (p + 3 + k >= FLIT_WORDS)
           arrival_next[p][FLIT_WORDS] = arrival_next[p][FLIT_WORDS] | distance[k];
-      if (arrival[32*p +: 4] == ENC_END)
+      if (link_rx_data[32*p +: 4] == ENC_END)
         arrival_next[p] = POSITIONS'(1) << FLIT_WORDS;
     end
     for (int p = 0; p < FLIT_WORDS; p++)
       arrival_skip[p] = step(arrival_next[p], arrival_next);
+    arrival_start = link_rx_start >= 5'(FLIT_WORDS) ? POSITIONS'(1) << FLIT_WORDS : POSITIONS'(1) << link_rx_start[3:0];
   end
 
-  // Ready is registered, so a flit can arrive in the cycle in which the walk stalls; the skid takes it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      slot_valid <= '0;
       flush_hold <= 1'b0;
-      link_rx_ready <= 1'b0;
     end else begin
-      if (head_free)
-        head_valid <= skid_valid | accept;
-      skid_valid <= skid_next;
+      slot_valid <= {slots_next == 2'd2, slots_next != 2'd0};
       flush_hold <= flush_hold_next;
-      link_rx_ready <= open & ~skid_next & ~flush_hold_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      skid_data <= link_rx_data;
-      skid_start <= link_rx_start;
-      skid_flush <= link_rx_flush;
+    if (!port_rst_n)
+      link_rx_ready <= 1'b0;
+    else
+      link_rx_ready <= open & slots_next != 2'd2 & ~flush_hold_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!slot_valid[0] || take) begin
+      slot_data[0] <= slot_valid[1] ? slot_data[1] : link_rx_data;
+      slot_start[0] <= slot_valid[1] ? slot_start[1] : arrival_start;
+      slot_flush[0] <= slot_valid[1] ? slot_flush[1] : link_rx_flush;
+      slot_next[0] <= slot_valid[1] ? slot_next[1] : arrival_next;
+      slot_skip[0] <= slot_valid[1] ? slot_skip[1] : arrival_skip;
     end
-    if (head_free) begin
-      head_data <= arrival;
-      head_next <= arrival_next;
-      head_skip <= arrival_skip;
-      head_flush <= skid_valid ? skid_flush : link_rx_flush;
+    if (!slot_valid[1] || take) begin
+      slot_data[1] <= link_rx_data;
+      slot_start[1] <= arrival_start;
+      slot_flush[1] <= link_rx_flush;
+      slot_next[1] <= arrival_next;
+      slot_skip[1] <= arrival_skip;
     end
   end
 
-  // WALK KINDS
-  logic data_walk;
-  logic flush_walk;
-  logic discard_walk;
+  // PARSE STAGE
+  // The walk follows the headers of the head slot's flit from the end of any frame that continues
+  // into it, and ranks every header among the earlier headers of the same slice.
+  logic                                  parse_valid;
+  logic                                  parse_flush;
+  logic [FLIT_BITS-1:0]                  parse_data;
+  logic [FLIT_WORDS-1:0][POSITIONS-1:0]  parse_next;
+  logic [FLIT_WORDS-1:0][POSITIONS-1:0]  parse_skip;          // the header after the next one
+  logic [POSITIONS-1:0]                  walk_from;
+  logic [VISITS-1:0][POSITIONS-1:0]      visit;
+  logic [FLIT_WORDS-1:0]                 header_at;
+  logic [FLIT_WORDS-1:0]                 headers;
+  logic [FLIT_WORDS-1:0][2:0]            word_slice;
+  logic [FLIT_WORDS-1:0][5:0]            word_end;            // first word after the frame that starts here
+  logic [FLIT_WORDS-1:0][RANKS:1]        rank;                // rank[p][k]: k or more earlier frames of the slice
+  logic [FLIT_WORDS-1:0]                 rank_odd;
+  logic [FLIT_WORDS-1:0]                 leave;               // the header whose frame runs on
+  logic [FLIT_WORDS-1:0][POSITIONS-1:0]  start_after;         // walk start in the next flit if the frame here runs on
+  logic [FLIT_WORDS-1:0]                 cont_word;           // continued frame words below 16
+  logic [SPILL_WORDS-1:0][FLIT_WORDS-1:0] spill_pick;         // where frame word 16 + t lies
+  logic                                  cont_finish;
+  logic                                  through;
+  logic                                  parse_advance;
+  logic                                  cont_valid;          // a frame continues into the head flit
+  logic [4:0]                            cont_left;           // its words still to come
+  logic [4:0]                            cont_done;           // its words already received
+  logic [POSITIONS-1:0]                  cont_start;          // first header after it, one-hot
 
-  assign data_walk = head_valid & ~head_flush & synced;
-  assign flush_walk = head_valid & head_flush;
-  assign discard_walk = head_valid & ~head_flush & ~synced;
-
-  // HEADER FIELDS AT EVERY WORD
-  logic [FLIT_WORDS-1:0]                 end_code;
-  logic [FLIT_WORDS-1:0]                 straddle;
-  logic [FLIT_WORDS-1:0][2:0]            frame_slice;
-  logic [FLIT_WORDS-1:0][4:0]            frame_length;
-  logic [FLIT_WORDS-1:0][5:0]            frame_end;
-  logic [FLIT_WORDS-1:0][POSITIONS-1:0]  start_after;    // walk start in the next flit when a frame here runs on
-  logic [FLIT_WORDS-1:0][FLIT_WORDS-1:0] covers;         // covers[p][q]: word p lies in a frame at q
-
-  always_comb begin
-    for (int p = 0; p < FLIT_WORDS; p++) begin
-      end_code[p] = head_data[32*p +: 4] == ENC_END;
-      frame_slice[p] = head_data[32*p+4 +: 3];
-      frame_length[p] = frame_words(head_data[32*p+7 +: 7]);
-      frame_end[p] = 6'(p) + 6'(frame_length[p]);
-      straddle[p] = frame_end[p] > 6'(FLIT_WORDS);
-
-      if (frame_end[p] >= 6'(2 * FLIT_WORDS))
-        start_after[p] = POSITIONS'(1) << FLIT_WORDS;
-      else
-        start_after[p] = POSITIONS'(1) << frame_end[p][3:0];
-
-      for (int q = 0; q < FLIT_WORDS; q++)
-        covers[p][q] = q <= p && 6'(p) < frame_end[q];
-    end
-  end
-
-  // HEADER CHAIN
-  logic [POSITIONS-1:0]             walk_from;
-  logic [VISITS-1:0][POSITIONS-1:0] visit;
-  logic [FLIT_WORDS-1:0]            header_at;
-  logic [FLIT_WORDS-1:0]            frame_at;
+  assign parse_valid = slot_valid[0];
+  assign parse_flush = slot_flush[0];
+  assign parse_data = slot_data[0];
+  assign parse_next = slot_next[0];
+  assign parse_skip = slot_skip[0];
+  assign through = cont_valid & cont_left > 5'(FLIT_WORDS);
+  assign take = parse_advance & parse_valid;
 
   always_comb begin
+    walk_from = cont_valid ? cont_start : slot_start[0];
+
     visit[0] = walk_from;
-    visit[1] = step(visit[0], head_next);
-    visit[2] = step(visit[0], head_skip);
-    visit[3] = step(visit[2], head_next);
-    visit[4] = step(visit[2], head_skip);
-    visit[5] = step(visit[4], head_next);
+    visit[1] = step(visit[0], parse_next);
+    visit[2] = step(visit[0], parse_skip);
+    visit[3] = step(visit[2], parse_next);
+    visit[4] = step(visit[2], parse_skip);
+    visit[5] = step(visit[4], parse_next);
     header_at = '0;
     for (int i = 0; i < VISITS; i++)
       header_at = header_at | visit[i][FLIT_WORDS-1:0];
-  end
 
-  assign frame_at = header_at & ~end_code & {FLIT_WORDS{data_walk}};
-
-  // FRAME BUFFER STATE
-  logic [SLICES-1:0][1:0][ENTRY_WORDS-1:0][31:0] entry_data;
-  logic [SLICES-1:0][1:0][3:0]                   entry_offset;   // word of the header in its flit
-  logic [SLICES-1:0][1:0][4:0]                   entry_length;   // frame words
-  logic [SLICES-1:0][1:0]                        entry_used;
-  logic [SLICES-1:0][1:0]                        entry_whole;    // every word is in
-  logic [SLICES-1:0]                             write_entry;
-  logic [SLICES-1:0]                             read_entry;
-  logic [SLICES-1:0]                             free_one;
-  logic [SLICES-1:0]                             free_two;
-
-  always_comb begin
-    for (int s = 0; s < SLICES; s++) begin
-      free_one[s] = ~entry_used[s][write_entry[s]];
-      free_two[s] = ~entry_used[s][0] & ~entry_used[s][1];
-    end
-  end
-
-  // ROOM CHECK
-  // A frame needs an entry of its own slice; the walk stops at the first frame that finds none.
-  logic [SLICES-1:0][FLIT_WORDS-1:0] of_slice;
-  logic [SLICES-1:0][FLIT_WORDS-1:0] seen_one;
-  logic [SLICES-1:0][FLIT_WORDS-1:0] seen_two;
-  logic [SLICES-1:0][FLIT_WORDS-1:0] first_of;
-  logic [SLICES-1:0][FLIT_WORDS-1:0] second_of;
-  logic [FLIT_WORDS-1:0]             fail;
-  logic [FLIT_WORDS-1:0]             entry_bit;
-  logic [FLIT_WORDS-1:0]             keep;
-  logic [FLIT_WORDS-1:0]             resume_at;
-
-  always_comb begin
-    logic clear;
-
-    fail = '0;
-    entry_bit = '0;
-    for (int s = 0; s < SLICES; s++) begin
-      for (int p = 0; p < FLIT_WORDS; p++)
-        of_slice[s][p] = frame_at[p] & (frame_slice[p] == 3'(s));
-      seen_one[s][0] = 1'b0;
-      seen_two[s][0] = 1'b0;
-      for (int p = 1; p < FLIT_WORDS; p++) begin
-        seen_one[s][p] = seen_one[s][p-1] | of_slice[s][p-1];
-        seen_two[s][p] = seen_two[s][p-1] | (of_slice[s][p-1] & seen_one[s][p-1]);
-      end
-      first_of[s] = of_slice[s] & ~seen_one[s];
-      second_of[s] = of_slice[s] & seen_one[s] & ~seen_two[s];
-      fail = fail | (first_of[s] & {FLIT_WORDS{~free_one[s]}})
-                  | (second_of[s] & {FLIT_WORDS{~free_two[s]}})
-                  | (of_slice[s] & seen_two[s]);
-      entry_bit = entry_bit | (of_slice[s] & ({FLIT_WORDS{write_entry[s]}} ^ seen_one[s]));
-    end
-
-    clear = 1'b1;
     for (int p = 0; p < FLIT_WORDS; p++) begin
-      resume_at[p] = clear & fail[p];
-      clear = clear & ~fail[p];
-      keep[p] = clear;
+      word_slice[p] = parse_data[32*p+4 +: 3];
+      word_end[p] = 6'(p) + 6'(frame_words(parse_data[32*p+7 +: 7]));
+      headers[p] = header_at[p] & parse_data[32*p +: 4] != ENC_END & ~parse_flush;
+      leave[p] = headers[p] & word_end[p] > 6'(FLIT_WORDS);
+      start_after[p] = word_end[p] >= 6'(2 * FLIT_WORDS) ? POSITIONS'(1) << FLIT_WORDS : POSITIONS'(1) << word_end[p][3:0];
     end
-  end
 
-  assign head_done = ~data_walk | ~|fail;
+    // Headers lie at least three words apart, so each group of three offsets holds one at most. A
+    // header's rank is the number of earlier groups with a header of its slice, kept as a thermometer.
+    for (int p = 0; p < FLIT_WORDS; p++) begin
+      logic [RANKS-1:0] hit;
+      logic [2:0]       earlier;
+
+      hit = '0;
+      earlier = '0;
+      for (int g = 0; g < p / 3; g++) begin
+        for (int q = 3 * g; q < 3 * g + 3; q++)
+          hit[g] = hit[g] | (headers[q] & word_slice[q] == word_slice[p]);
+        earlier = earlier + 3'(hit[g]);
+      end
+      rank_odd[p] = ^hit;
+      for (int k = 1; k <= RANKS; k++)
+        rank[p][k] = earlier >= 3'(k);
+    end
+
+    for (int p = 0; p < FLIT_WORDS; p++) begin
+      logic [5:0] index;   // frame word of the continued frame at this offset
+
+      index = 6'(cont_done) + 6'(p);
+      cont_word[p] = cont_valid & ~parse_flush & 5'(p) < cont_left & index < 6'(FLIT_WORDS);
+      for (int t = 0; t < SPILL_WORDS; t++)
+        spill_pick[t][p] = cont_valid & ~parse_flush & 5'(p) < cont_left & index == 6'(FLIT_WORDS + t);
+    end
+    cont_finish = cont_valid & ~parse_flush & cont_left <= 5'(FLIT_WORDS);
+  end
 
   // CONTINUED FRAME
-  // A frame that runs past its flit keeps its entry; its later words land at their own flit
-  // offsets, and words 16 and up in the spill words of the entry.
-  logic                   cont_valid;
-  logic [2:0]             cont_slice;
-  logic                   cont_entry;
-  logic [4:0]             cont_done;     // words already received
-  logic [4:0]             cont_length;
-  logic [4:0]             cont_left;
-  logic                   cont_finish;
-  logic                   cont_through;
-  logic [FLIT_WORDS-1:0]  cont_words;
-  logic [SPILL_WORDS-1:0] cont_spill;
-  logic [SPILL_WORDS-1:0][31:0] spill_source;
-
-  assign cont_left = cont_length - cont_done;
-  assign cont_finish = data_walk & cont_valid & cont_left <= 5'(FLIT_WORDS);
-  assign cont_through = data_walk & cont_valid & cont_left > 5'(FLIT_WORDS);
+  logic [5:0]           leave_end;
+  logic [4:0]           leave_offset;
+  logic [POSITIONS-1:0] leave_start;
 
   always_comb begin
-    for (int p = 0; p < FLIT_WORDS; p++)
-      cont_words[p] = data_walk & cont_valid & 5'(p) < cont_left & 6'(p) + 6'(cont_done) < 6'(FLIT_WORDS);
-    for (int t = 0; t < SPILL_WORDS; t++) begin
-      cont_spill[t] = data_walk & cont_valid & 5'(FLIT_WORDS + t) >= cont_done
-                    & 5'(FLIT_WORDS + t) < cont_length & 5'(t) < cont_done;
-      spill_source[t] = head_data[32 * 4'(4'(t) - cont_done[3:0]) +: 32];
-    end
-  end
-
-  // LEAVING FRAME
-  logic [FLIT_WORDS-1:0] leave;
-  logic                  leave_any;
-  logic [2:0]            leave_slice;
-  logic                  leave_entry;
-  logic [4:0]            leave_length;
-  logic [4:0]            leave_done;
-  logic [POSITIONS-1:0]  leave_start;
-
-  assign leave = frame_at & straddle & keep;
-  assign leave_any = |leave;
-
-  always_comb begin
-    leave_slice = '0;
-    leave_entry = 1'b0;
-    leave_length = '0;
-    leave_done = '0;
+    leave_end = '0;
+    leave_offset = '0;
     leave_start = '0;
     for (int p = 0; p < FLIT_WORDS; p++) begin
-      leave_slice = leave_slice | ({3{leave[p]}} & frame_slice[p]);
-      leave_entry = leave_entry | (leave[p] & entry_bit[p]);
-      leave_length = leave_length | ({5{leave[p]}} & frame_length[p]);
-      leave_done = leave_done | ({5{leave[p]}} & 5'(FLIT_WORDS - p));
+      leave_end = leave_end | ({6{leave[p]}} & word_end[p]);
+      leave_offset = leave_offset | ({5{leave[p]}} & 5'(p));
       leave_start = leave_start | ({POSITIONS{leave[p]}} & start_after[p]);
     end
   end
 
-  // NEXT WALK START
-  logic                 cont_valid_next;
-  logic [POSITIONS-1:0] cont_start;
-  logic [POSITIONS-1:0] flit_start;
-  logic [4:0]           through_left;
-
-  assign through_left = cont_left - 5'(FLIT_WORDS);
-  assign cont_valid_next = data_walk ? (cont_through | leave_any) : cont_valid & ~flush_walk;
-
-  always_comb begin
-    if (data_walk & leave_any)
-      cont_start = leave_start;
-    else if (cont_through)
-      cont_start = through_left >= 5'(FLIT_WORDS) ? POSITIONS'(1) << FLIT_WORDS : POSITIONS'(1) << through_left[3:0];
-    else
-      cont_start = cont_left >= 5'(FLIT_WORDS) ? POSITIONS'(1) << FLIT_WORDS : POSITIONS'(1) << cont_left[3:0];
-    flit_start = start_in >= 5'(FLIT_WORDS) ? POSITIONS'(1) << FLIT_WORDS : POSITIONS'(1) << start_in[3:0];
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      cont_valid <= 1'b0;
+    else if (take)
+      cont_valid <= ~parse_flush & (through | |leave);
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      walk_from <= '0;
-    else if (!head_done)
-      walk_from <= {1'b0, resume_at};
-    else
-      walk_from <= cont_valid_next ? cont_start : flit_start;
-  end
-
-  // ENTRY TARGETS
-  logic [SLICES-1:0][1:0][FLIT_WORDS-1:0] target;
-  logic [SLICES-1:0][1:0][FLIT_WORDS-1:0] word_write;
-  logic [SLICES-1:0][1:0][SPILL_WORDS-1:0] spill_write;
-  logic [SLICES-1:0][1:0]                 entry_claim;
-  logic [SLICES-1:0][1:0]                 entry_fill;
-  logic [SLICES-1:0][1:0]                 cont_here;
-  logic [SLICES-1:0][1:0][3:0]            target_offset;
-  logic [SLICES-1:0][1:0][4:0]            target_length;
-
-  always_comb begin
-    for (int s = 0; s < SLICES; s++) begin
-      for (int e = 0; e < 2; e++) begin
-        target[s][e] = (write_entry[s] == 1'(e)) ? first_of[s] : second_of[s];
-        cont_here[s][e] = cont_valid & cont_slice == 3'(s) & cont_entry == 1'(e);
-
-        // Words are written into any free target entry, even past a stall; only a kept frame claims it.
-        for (int p = 0; p < FLIT_WORDS; p++)
-          word_write[s][e][p] = (~entry_used[s][e] & |(target[s][e] & covers[p]))
-                              | (cont_here[s][e] & cont_words[p]);
-        for (int t = 0; t < SPILL_WORDS; t++)
-          spill_write[s][e][t] = cont_here[s][e] & cont_spill[t];
-
-        entry_claim[s][e] = |(target[s][e] & keep);
-        entry_fill[s][e] = |(target[s][e] & keep & ~straddle) | (cont_here[s][e] & cont_finish);
-
-        target_offset[s][e] = '0;
-        target_length[s][e] = '0;
-        for (int q = 0; q < FLIT_WORDS; q++) begin
-          target_offset[s][e] = target_offset[s][e] | ({4{target[s][e][q]}} & 4'(q));
-          target_length[s][e] = target_length[s][e] | ({5{target[s][e][q]}} & frame_length[q]);
-        end
+    if (take) begin
+      if (through) begin
+        cont_left <= cont_left - 5'(FLIT_WORDS);
+        cont_done <= cont_done + 5'(FLIT_WORDS);
+        cont_start <= POSITIONS'(1) << 4'(cont_left - 5'(FLIT_WORDS));
+      end else begin
+        cont_left <= 5'(leave_end - 6'(FLIT_WORDS));
+        cont_done <= 5'(FLIT_WORDS) - leave_offset;
+        cont_start <= leave_start;
       end
     end
   end
 
+  // PARSED FLIT REGISTER
+  logic                                  held_valid;
+  logic                                  held_flush;
+  logic [FLIT_BITS-1:0]                  held_data;
+  logic [FLIT_WORDS-1:0]                 held_headers;
+  logic [FLIT_WORDS-1:0][RANKS:1]        held_rank;
+  logic [FLIT_WORDS-1:0]                 held_rank_odd;
+  logic [FLIT_WORDS-1:0]                 held_leave;
+  logic [FLIT_WORDS-1:0]                 held_cont_word;
+  logic [SPILL_WORDS-1:0][FLIT_WORDS-1:0] held_spill_pick;
+  logic                                  held_cont_finish;
+  logic                                  place_done;
+
+  assign parse_advance = ~held_valid | place_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      held_valid <= 1'b0;
+    else if (parse_advance)
+      held_valid <= parse_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (parse_advance) begin
+      held_flush <= parse_flush;
+      held_data <= parse_data;
+      held_headers <= headers;
+      held_rank <= rank;
+      held_rank_odd <= rank_odd;
+      held_leave <= leave;
+      held_cont_word <= cont_word;
+      held_spill_pick <= spill_pick;
+      held_cont_finish <= cont_finish;
+    end
+  end
+
+  // PLACEMENT STAGE
+  // A frame of rank r takes the slice's (r + 1)-th free entry. The limit of a slice counts its free
+  // entries plus the frames of this flit already placed, so placing frames leaves it unchanged and
+  // only frees raise it; a frame whose rank reaches the limit stops the walk there. Once the flit is
+  // placed, its frames of the slice leave the limit, which then counts free entries alone.
+  logic                                  data_walk;
+  logic                                  flush_walk;
+  logic                                  discard_walk;
+  logic                                  fresh;               // first placement cycle of the held flit
+  logic [FLIT_WORDS-1:0]                 active;              // offsets not placed in an earlier cycle
+  logic [SLICES-1:0][3:0]                limit;
+  logic [SLICES-1:0]                     base;                // entry of the held flit's first frame of the slice
+  logic                                  walk_synced;         // a flush flit has been seen
+  logic                                  cut_valid;           // a placed frame waits for its next flit
+  logic [2:0]                            cut_slice;
+  logic                                  cut_entry;
+  logic [SLICES-1:0]                     frame_done;          // an entry of the slice frees
+
+  assign data_walk = held_valid & ~held_flush & walk_synced;
+  assign flush_walk = held_valid & held_flush;
+  assign discard_walk = held_valid & ~held_flush & ~walk_synced;
+
+  logic [FLIT_WORDS-1:0][2:0]  held_slice;
+  logic [FLIT_WORDS-1:0][4:0]  held_words;
+  logic [FLIT_WORDS-1:0]       fail;
+  logic [FLIT_WORDS-1:0]       keep;
+  logic [FLIT_WORDS-1:0]       resume_from;         // offsets at or after the first failed header
+  logic [FLIT_WORDS-1:0]       placed;
+  logic [FLIT_WORDS-1:0]       entry_of;
+  logic [SLICES-1:0][2:0]      frames_of;           // frames of each slice in the held flit
+
+  always_comb begin
+    logic clear;
+
+    // Headers lie at least three words apart, so each group of three offsets holds one at most.
+    for (int s = 0; s < SLICES; s++) begin
+      frames_of[s] = '0;
+      for (int g = 0; g < (FLIT_WORDS + 2) / 3; g++) begin
+        logic hit;
+
+        hit = 1'b0;
+        for (int q = 3 * g; q < 3 * g + 3 && q < FLIT_WORDS; q++)
+          hit = hit | (held_headers[q] & held_data[32*q+4 +: 3] == 3'(s));
+        frames_of[s] = frames_of[s] + 3'(hit);
+      end
+    end
+
+    for (int p = 0; p < FLIT_WORDS; p++) begin
+      held_slice[p] = held_data[32*p+4 +: 3];
+      held_words[p] = frame_words(held_data[32*p+7 +: 7]);
+      entry_of[p] = base[held_slice[p]] ^ held_rank_odd[p];
+      fail[p] = data_walk & held_headers[p] & active[p] & reaches(held_rank[p], limit[held_slice[p]]);
+    end
+
+    clear = 1'b1;
+    for (int p = 0; p < FLIT_WORDS; p++) begin
+      clear = clear & ~fail[p];
+      keep[p] = clear;
+      placed[p] = data_walk & held_headers[p] & active[p] & clear;
+      resume_from[p] = ~clear;
+    end
+  end
+
+  assign place_done = ~|fail;
+
+  // ENTRY COMMANDS
+  // Every offset after a placed header belongs to its frame or lies past the flit's last frame, where
+  // a write into the frame's own entry is harmless; continued words come only in the flit's first cycle.
+  logic [SLICES-1:0][ENTRIES-1:0]                  claim;
+  logic [SLICES-1:0][ENTRIES-1:0][FLIT_WORDS-1:0]  claim_offset;    // one-hot offset of the claiming header
+  logic [SLICES-1:0][ENTRIES-1:0][4:0]             claim_words;
+  logic [SLICES-1:0][ENTRIES-1:0]                  fill;
+  logic [SLICES-1:0][ENTRIES-1:0][FLIT_WORDS-1:0]  word_write;
+  logic [SLICES-1:0][ENTRIES-1:0][SPILL_WORDS-1:0] spill_write;
+  logic [SPILL_WORDS-1:0][31:0]                    spill_word;
+  logic [FLIT_WORDS-1:0]                           owned;
+  logic [FLIT_WORDS-1:0][2:0]                      owner_slice;
+  logic [FLIT_WORDS-1:0]                           owner_entry;
+  logic                                            cut_words;
+
+  always_comb begin
+    logic seen;
+
+    for (int p = 0; p < FLIT_WORDS; p++) begin
+      seen = 1'b0;
+      owner_slice[p] = '0;
+      owner_entry[p] = 1'b0;
+      for (int q = p; q >= 0; q--) begin
+        if (!seen && held_headers[q]) begin
+          owner_slice[p] = held_slice[q];
+          owner_entry[p] = entry_of[q];
+        end
+        seen = seen | held_headers[q];
+      end
+      owned[p] = seen & data_walk & active[p] & keep[p];
+    end
+
+    cut_words = fresh & data_walk & cut_valid;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        logic cut_here;
+
+        cut_here = cut_words & cut_slice == 3'(s) & cut_entry == 1'(e);
+        claim[s][e] = 1'b0;
+        claim_words[s][e] = '0;
+        fill[s][e] = cut_here & held_cont_finish;
+        for (int p = 0; p < FLIT_WORDS; p++) begin
+          logic here;
+
+          here = placed[p] & held_slice[p] == 3'(s) & entry_of[p] == 1'(e);
+          claim[s][e] = claim[s][e] | here;
+          claim_offset[s][e][p] = here;
+          claim_words[s][e] = claim_words[s][e] | ({5{here}} & held_words[p]);
+          fill[s][e] = fill[s][e] | (here & ~held_leave[p]);
+          word_write[s][e][p] = (owned[p] & owner_slice[p] == 3'(s) & owner_entry[p] == 1'(e))
+                              | (cut_here & held_cont_word[p]);
+        end
+        for (int t = 0; t < SPILL_WORDS; t++)
+          spill_write[s][e][t] = cut_here & |held_spill_pick[t];
+      end
+    end
+
+    for (int t = 0; t < SPILL_WORDS; t++) begin
+      spill_word[t] = '0;
+      for (int p = 0; p < FLIT_WORDS; p++)
+        spill_word[t] = spill_word[t] | ({32{held_spill_pick[t][p]}} & held_data[32*p +: 32]);
+    end
+  end
+
+  // PLACEMENT STATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh <= 1'b1;
+      active <= '1;
+      limit <= {SLICES{4'(ENTRIES)}};
+      base <= '0;
+      cut_valid <= 1'b0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        logic       drop;
+        logic [3:0] placed_count;
+
+        drop = flush_walk & cut_valid & cut_slice == 3'(s);
+        placed_count = parse_advance & data_walk ? 4'(frames_of[s]) : '0;
+        limit[s] <= limit[s] + 4'(frame_done[s]) + 4'(drop) - placed_count;
+        if (data_walk & place_done)
+          base[s] <= base[s] ^ frames_of[s][0];
+        if (drop)
+          base[s] <= cut_entry;
+      end
+      fresh <= parse_advance;
+      active <= {FLIT_WORDS{parse_advance}} | resume_from;
+      if (flush_walk)
+        cut_valid <= 1'b0;
+      else if (|(placed & held_leave))
+        cut_valid <= 1'b1;
+      else if (cut_words & held_cont_finish)
+        cut_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < FLIT_WORDS; p++)
+      if (placed[p] & held_leave[p]) begin
+        cut_slice <= held_slice[p];
+        cut_entry <= entry_of[p];
+      end
+  end
+
+  // SLICE FRAME BUFFERS
+  // A frame's word i lies at flit offset (header offset + i) mod 16, words 16 and up in the spill words.
+  logic [SLICES-1:0][ENTRIES-1:0][ENTRY_WORDS-1:0][31:0] entry_data;
+  logic [SLICES-1:0][ENTRIES-1:0][FLIT_WORDS-1:0]        entry_offset;   // one-hot offset of the header
+  logic [SLICES-1:0][ENTRIES-1:0][4:0]                   entry_words;
+  logic [SLICES-1:0][ENTRIES-1:0]                        entry_whole;    // every word is in
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
-      for (int e = 0; e < 2; e++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
         for (int p = 0; p < FLIT_WORDS; p++)
           if (word_write[s][e][p])
-            entry_data[s][e][p] <= head_data[32*p +: 32];
+            entry_data[s][e][p] <= held_data[32*p +: 32];
         for (int t = 0; t < SPILL_WORDS; t++)
           if (spill_write[s][e][t])
-            entry_data[s][e][FLIT_WORDS+t] <= spill_source[t];
-        if (~entry_used[s][e] & |target[s][e]) begin
-          entry_offset[s][e] <= target_offset[s][e];
-          entry_length[s][e] <= target_length[s][e];
+            entry_data[s][e][FLIT_WORDS+t] <= spill_word[t];
+        if (claim[s][e]) begin
+          entry_offset[s][e] <= claim_offset[s][e];
+          entry_words[s][e] <= claim_words[s][e];
         end
       end
     end
   end
 
   // DRAIN TO THE SLICES
-  logic [SLICES-1:0]                        drain_busy;
-  logic [SLICES-1:0][CHUNK_INDEX_BITS-1:0]  drain_chunk;
-  logic [SLICES-1:0][CREDIT_BITS-1:0]       drain_credit;
-  logic [SLICES-1:0]                        drain_start;
-  logic [SLICES-1:0]                        drain_read;
-  logic [SLICES-1:0]                        drain_last;
-  logic [SLICES-1:0][CHUNK_BITS-1:0]        drain_word;
-  logic [SLICES-1:0]                        stage1_valid;
-  logic [SLICES-1:0]                        stage1_first;
-  logic [SLICES-1:0][CHUNK_BITS-1:0]        stage1_data;
-  logic [SLICES-1:0]                        stage2_valid;
-  logic [SLICES-1:0]                        stage2_first;
-  logic [SLICES-1:0][CHUNK_BITS-1:0]        stage2_data;
+  // Each chunk is selected from registered state and registered twice on its way to the slice,
+  // because the buffers sit with the placement stage and the slices lie up to the die's height away.
+  logic [SLICES-1:0]                     drain_busy;
+  logic [SLICES-1:0][FRAME_CHUNKS-1:0]   drain_chunk;     // one-hot chunk after the first
+  logic [SLICES-1:0][FLIT_WORDS-1:0]     drain_offset;    // one-hot offset of the next chunk's lane 0
+  logic [SLICES-1:0][CREDIT_BITS-1:0]    drain_credit;
+  logic [SLICES-1:0]                     read_entry;
+  logic [SLICES-1:0]                     drain_start;
+  logic [SLICES-1:0]                     drain_active;
+  logic [SLICES-1:0]                     drain_last;
+  logic [SLICES-1:0]                     drain_free;      // announce the entry as free in the next cycle
+  logic [SLICES-1:0][FRAME_CHUNKS-1:0]   chunk_now;
+  logic [SLICES-1:0][FLIT_WORDS-1:0]     offset_now;
+  logic [SLICES-1:0][CHUNK_BITS-1:0]     drain_word;
+  logic [SLICES-1:0][LANES-1:0]          drain_lanes;     // lanes that carry frame words
+  logic [SLICES-1:0]                     stage_valid;
+  logic [SLICES-1:0]                     stage_first;
+  logic [SLICES-1:0][LANES-1:0]          stage_lanes;
+  logic [SLICES-1:0][CHUNK_BITS-1:0]     stage_data;
+  logic [SLICES-1:0]                     out_valid;
+  logic [SLICES-1:0]                     out_first;
+  logic [SLICES-1:0][CHUNK_BITS-1:0]     out_data;
 
+  // An entry is announced free in the cycle before its last chunk is read, or in the cycle after its
+  // first when it has two chunks or less. A placement that sees the free writes the entry at the end
+  // of the last read at the earliest, and its fill then wins over the clear.
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      logic [CHUNK_INDEX_BITS-1:0] chunk;
-      logic [4:0]                  length;
-      logic [3:0]                  rotate;
-      logic [4:0]                  index;
+      logic [ENTRY_WORDS-1:0][31:0] words;
+      logic [4:0]                   length;
 
-      length = entry_length[s][read_entry[s]];
-      chunk = drain_busy[s] ? drain_chunk[s] : '0;
+      words = entry_data[s][read_entry[s]];
+      length = entry_words[s][read_entry[s]];
       drain_start[s] = ~drain_busy[s] & entry_whole[s][read_entry[s]] & drain_credit[s] != '0;
-      drain_read[s] = drain_start[s] | drain_busy[s];
-      drain_last[s] = drain_read[s] & 5'(LANES) * 5'(chunk) + 5'(LANES) >= length;
-      rotate = entry_offset[s][read_entry[s]] + 4'(LANES * chunk);
+      drain_active[s] = drain_start[s] | drain_busy[s];
+      chunk_now[s] = drain_busy[s] ? drain_chunk[s] : FRAME_CHUNKS'(1);
+      offset_now[s] = drain_busy[s] ? drain_offset[s] : entry_offset[s][read_entry[s]];
+
+      drain_last[s] = 1'b0;
+      drain_free[s] = drain_start[s] & length <= 5'(2 * LANES);
+      for (int k = 0; k < FRAME_CHUNKS; k++) begin
+        drain_last[s] = drain_last[s] | (drain_active[s] & chunk_now[s][k] & length <= 5'(LANES * (k + 1)));
+        drain_free[s] = drain_free[s] | (drain_active[s] & chunk_now[s][k] & length > 5'(LANES * (k + 2))
+                                         & length <= 5'(LANES * (k + 3)));
+      end
 
       for (int i = 0; i < LANES; i++) begin
-        index = 5'(LANES) * 5'(chunk) + 5'(i);
-        if (index >= length || index >= 5'(ENTRY_WORDS))
-          drain_word[s][32*i +: 32] = '0;
-        else if (index >= 5'(FLIT_WORDS))
-          drain_word[s][32*i +: 32] = entry_data[s][read_entry[s]][index];
-        else
-          drain_word[s][32*i +: 32] = entry_data[s][read_entry[s]][4'(rotate + 4'(i))];
+        logic [31:0] word;
+        logic        lane_on;
+        logic        in_flit;   // the lane's word lies below word 16
+
+        word = '0;
+        lane_on = 1'b0;
+        in_flit = 1'b0;
+        for (int k = 0; k < FRAME_CHUNKS; k++) begin
+          if (LANES * k + i < ENTRY_WORDS)
+            lane_on = lane_on | (chunk_now[s][k] & 5'(LANES * k + i) < length);
+          if (LANES * k + i < FLIT_WORDS)
+            in_flit = in_flit | chunk_now[s][k];
+          else if (LANES * k + i < ENTRY_WORDS)
+            word = word | ({32{chunk_now[s][k]}} & words[LANES*k+i]);
+        end
+        for (int p = 0; p < FLIT_WORDS; p++)
+          word = word | ({32{in_flit & offset_now[s][(p - i) & (FLIT_WORDS - 1)]}} & words[p]);
+        drain_word[s][32*i +: 32] = word;
+        drain_lanes[s][i] = drain_active[s] & lane_on;
       end
     end
+  end
+
+  // Lanes past the frame's end are cleared in the second stage, to keep the first one short.
+  always_ff @(posedge clk) begin
+    stage_data <= drain_word;
+    stage_lanes <= drain_lanes;
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < LANES; i++)
+        out_data[s][32*i +: 32] <= {32{stage_lanes[s][i]}} & stage_data[s][32*i +: 32];
+    for (int s = 0; s < SLICES; s++)
+      if (drain_active[s])
+        drain_offset[s] <= {offset_now[s][FLIT_WORDS-LANES-1:0], offset_now[s][FLIT_WORDS-1 -: LANES]};
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
-      if (drain_read[s]) begin
-        stage1_first[s] <= drain_start[s];
-        stage1_data[s] <= drain_word[s];
-      end
-      if (stage1_valid[s]) begin
-        stage2_first[s] <= stage1_first[s];
-        stage2_data[s] <= stage1_data[s];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      drain_busy <= '0;
-      drain_chunk <= '0;
-      drain_credit <= '0;
-      stage1_valid <= '0;
-      stage2_valid <= '0;
-    end else begin
-      stage1_valid <= drain_read;
-      stage2_valid <= stage1_valid;
-      for (int s = 0; s < SLICES; s++) begin
+      if (!slice_rst_n[s]) begin
+        drain_busy[s] <= 1'b0;
+        drain_chunk[s] <= '0;
+        drain_credit[s] <= '0;
+        read_entry[s] <= 1'b0;
+        entry_whole[s] <= '0;
+        frame_done[s] <= 1'b0;
+        stage_valid[s] <= 1'b0;
+        stage_first[s] <= 1'b0;
+        out_valid[s] <= 1'b0;
+        out_first[s] <= 1'b0;
+      end else begin
+        frame_done[s] <= drain_free[s];
+        stage_valid[s] <= drain_active[s];
+        stage_first[s] <= drain_start[s];
+        out_valid[s] <= stage_valid[s];
+        out_first[s] <= stage_first[s];
         drain_credit[s] <= drain_credit[s] + CREDIT_BITS'(slice_credit[s]) - CREDIT_BITS'(drain_start[s]);
-        if (drain_read[s]) begin
+        if (drain_active[s]) begin
           drain_busy[s] <= ~drain_last[s];
-          drain_chunk[s] <= drain_last[s] ? '0 : (drain_busy[s] ? drain_chunk[s] : '0) + 1'b1;
+          drain_chunk[s] <= chunk_now[s] << 1;
         end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int s = 0; s < SLICES; s++)
-      slice_data[s*CHUNK_BITS +: CHUNK_BITS] = stage2_data[s];
-  end
-
-  assign slice_valid = stage2_valid;
-  assign slice_first = stage2_first;
-
-  // ENTRY FLAGS AND POINTERS
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      entry_used <= '0;
-      entry_whole <= '0;
-      write_entry <= '0;
-      read_entry <= '0;
-      cont_valid <= 1'b0;
-    end else begin
-      for (int s = 0; s < SLICES; s++) begin
-        for (int e = 0; e < 2; e++) begin
-          if (entry_claim[s][e])
-            entry_used[s][e] <= 1'b1;
-          if (entry_fill[s][e])
-            entry_whole[s][e] <= 1'b1;
-          if ((drain_last[s] & read_entry[s] == 1'(e)) | (flush_walk & cont_here[s][e])) begin
-            entry_used[s][e] <= 1'b0;
-            entry_whole[s][e] <= 1'b0;
-          end
-        end
-        if (entry_claim[s][write_entry[s]] & ~entry_claim[s][~write_entry[s]])
-          write_entry[s] <= ~write_entry[s];
-        if (flush_walk & cont_valid & cont_slice == 3'(s))
-          write_entry[s] <= cont_entry;
-        if (drain_last[s])
+        if (drain_last[s]) begin
+          entry_whole[s][read_entry[s]] <= 1'b0;
           read_entry[s] <= ~read_entry[s];
+        end
+        for (int e = 0; e < ENTRIES; e++)
+          if (fill[s][e])
+            entry_whole[s][e] <= 1'b1;
       end
-      cont_valid <= cont_valid_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cont_through)
-      cont_done <= cont_done + 5'(FLIT_WORDS);
-    else if (data_walk) begin
-      cont_slice <= leave_slice;
-      cont_entry <= leave_entry;
-      cont_done <= leave_done;
-      cont_length <= leave_length;
-    end
-  end
+  assign slice_valid = out_valid;
+  assign slice_first = out_first;
+  assign slice_data = out_data;
 
   // FLUSH AND SYNCHRONIZATION
+  // The status outputs are registered copies, so their wires to the control block start at a register.
+  // The discard pulse passes two registers on its way to the counter, which feeds the register block
+  // across the die.
+  logic [1:0] discard;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      walk_synced <= 1'b0;
       synced <= 1'b0;
       flush_seen <= 1'b0;
       discard_count <= '0;
     end else begin
       flush_seen <= flush_walk;
       if (flush_walk)
+        walk_synced <= 1'b1;
+      if (flush_seen)
         synced <= 1'b1;
-      if (discard_walk & ~&discard_count)
+      if (discard[1] & ~&discard_count)
         discard_count <= discard_count + 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
+    discard <= {discard[0], discard_walk};
     if (flush_walk)
-      flush_seen_back <= head_data[14];
+      flush_seen_back <= held_data[14];
   end
 
-  assign empty = ~head_valid & ~skid_valid & ~cont_valid & ~|entry_used & ~|stage1_valid & ~|stage2_valid;
+  // EMPTY
+  // With no flit held, a limit below the entry count means frames in the slice's buffer. The result
+  // is registered once more before it leaves for the control block.
+  logic [SLICES-1:0] slice_idle;
+  logic              empty_here;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (!slice_rst_n[s])
+        slice_idle[s] <= 1'b1;
+      else
+        slice_idle[s] <= ~drain_busy[s] & ~stage_valid[s] & ~out_valid[s] & ~frame_done[s] & limit[s] == 4'(ENTRIES);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      empty_here <= 1'b1;
+      empty <= 1'b1;
+    end else begin
+      empty_here <= ~|slot_valid & ~held_valid & &slice_idle;
+      empty <= empty_here;
+    end
+  end
 
 endmodule

@@ -5,7 +5,7 @@ module lce_receive_tb;
 
   localparam int MAX_WORDS = 19;
   localparam int SLICE_DELAY = 9;      // first input chunk to first output chunk of a slice stand-in
-  localparam int TOP_LATENCY = 7;      // receive cycles spent in the top
+  localparam int TOP_LATENCY = 8;      // receive cycles spent in the top
 
   // CLOCK, RESET AND CYCLE COUNT
   logic clk = 1'b0;
@@ -390,11 +390,11 @@ module lce_receive_tb;
 
   always @(posedge clk) begin
     if (rst_n) begin
-      if (u_dut.u_unpacker.data_walk && !u_dut.u_unpacker.head_done)
+      if (u_dut.u_unpacker.data_walk && !u_dut.u_unpacker.place_done)
         walks_stopped++;
-      if (u_dut.u_unpacker.cont_through)
+      if (u_dut.u_unpacker.take && u_dut.u_unpacker.through)
         flits_spanned++;
-      if (u_dut.u_unpacker.data_walk && $countones(u_dut.u_unpacker.frame_at) >= 5)
+      if (u_dut.u_unpacker.data_walk && u_dut.u_unpacker.fresh && $countones(u_dut.u_unpacker.held_headers) >= 5)
         dense_walks++;
     end
   end
@@ -531,7 +531,7 @@ module lce_receive_tb;
     close_flit();
     discards = flits_built;
     wait (flit_queue.size() == 0 && !link_rx_valid);
-    repeat (3) @(posedge clk);
+    repeat (6) @(posedge clk);
     check(discard_count == 32'(discards), $sformatf("discard count %0d, sent %0d", discard_count, discards));
     check(!synced, "synchronized before a flush flit");
 
@@ -639,7 +639,7 @@ module lce_receive_tb;
     check(!link_rx_ready && slice_rx_in_valid == '0, "flit taken before open");
     open <= 1'b1;
     wait (flit_queue.size() == 0 && !link_rx_valid);
-    repeat (3) @(posedge clk);
+    repeat (6) @(posedge clk);
     check(discard_count == 32'd1 && !synced, "data flit after reset not discarded");
     send_flush(1'b1);
     wait (flushes_seen == 4);
@@ -691,7 +691,7 @@ module lce_receive_tb;
       window_lines = lines_out - window_start;
       rate = real'(window_lines) / 400.0;
       $display("throughput, %0d-word frames: %0.3f lines a cycle", words_of(length), rate);
-      check(rate >= 1.99, $sformatf("throughput %0.3f under 2 lines a cycle", rate));
+      check(rate >= real'(LANES) / 2.0 - 0.01, $sformatf("throughput %0.3f under %0d lanes' rate", rate, LANES));
       wait_idle(20000);
     end
 
@@ -714,7 +714,7 @@ module lce_receive_tb;
     repeat (400) @(posedge clk);
     rate = real'(lines_out - window_start) / 400.0;
     $display("throughput, one slice: %0.3f lines a cycle", rate);
-    check(rate >= 0.249, $sformatf("one slice gives %0.3f lines a cycle", rate));
+    check(rate >= real'(LANES) / 16.0 - 0.001, $sformatf("one slice gives %0.3f lines a cycle", rate));
     wait_idle(5000);
 
     $display("walks stopped by a full buffer %0d, flits inside one frame %0d, walks of five frames or more %0d",
