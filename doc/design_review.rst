@@ -88,8 +88,10 @@ it. A second reading of the plan added the cases S1 to S4.
      - A 218 x 58 um slice holds 63.6% before routing and would end at 69
        to 77%.
      - serious
-     - Slices of 218 x 64.8 um (240 rows), die 344 x 550 um.
-     - floorplan check of slice utilization after placement
+     - Slices of 218 x 64.8 um (240 rows), die 344 x 550 um. The first
+       placement still gave 71%, so the slice grew to 218 x 71.55 um (265
+       rows) and the die to 380 x 608 um.
+     - floorplan check of slice utilization on the routed slice (62.9%)
    * - B2
      - The west strip cannot carry 2,320 vertical bus wires in 40 um.
      - serious

@@ -433,61 +433,43 @@ cycle in which its last beat is valid at a mesh egress port. Both are at most
 22 cycles at 4 lanes (30 at 2) without contention, for every encoding, and
 equal for all eight slices.
 
-.. list-table:: Latency budget at 4 lanes
+.. list-table:: Transmit latency at 4 lanes, in cycles
    :header-rows: 1
 
-   * - Transmit stage
+   * - Stage
      - Cycles
-     - Receive stage
+   * - mesh input register, hash and offer, two crossbar stages, to the
+       slice's input register
+     - 4
+   * - slice: first input chunk to last output chunk (13 for a frame of
+       five chunks)
+     - 12
+   * - packer: two stages beside the slices, the queue head, offset and
+       rotation, ring write, link output register
+     - 5
+   * - total (22 for a frame of five chunks)
+     - 21
+
+.. list-table:: Receive latency at 4 lanes, in cycles
+   :header-rows: 1
+
+   * - Stage
      - Cycles
-   * - mesh input register
-     - 1
-     - link input register
-     - 1
-   * - hash, buffer write, arbitration
-     - 1
-     - header walk, receive buffer write
-     - 1
-   * - crossbar stages
-     - 2
-     - drain stages
-     - 2
-   * - slice input, first chunk
-     - 1
-     - slice input, first chunk
-     - 1
-   * - remaining input chunks
+   * - link input slot, header walk, receive buffer write, two drain stages,
+       to the slice's input register
+     - 5
+   * - a frame that spans two flits waits for the second
+     - 0 or 1
+   * - slice: first frame chunk to last line chunk (frame chunks + 7, 12 for
+       a raw frame)
+     - 8 to 12
+   * - merge queue and mesh output register, after the slice's last chunk
      - 3
-     - remaining input chunks (5 for a raw frame)
-     - 4
-   * - hash, read and compare, code
-     - 3
-     - code walk, rebuild and hash, mirror stage
-     - 3
-   * - selection and framing
-     - 1
-     - output framing
-     - 1
-   * - remaining output chunks (5 for a raw frame)
-     - 4
-     - remaining output chunks
-     - 3
-   * - packer stages
-     - 2
-     - merge stages
-     - 2
-   * - offset, rotation and ring write
-     - 1
-     - beat assembly
-     - 1
-   * - link output register
-     - 1
-     - mesh output register
-     - 1
-   * - total
-     - 20
-     - total
-     - 20
+   * - total, at most
+     - 21
+
+Every slice sees the same stages, so the latency does not depend on the
+slice.
 
 The block sustains LANES / 2 lines a cycle each way when every mesh port
 delivers at full rate and the frames average 8 words or less, since one flit
