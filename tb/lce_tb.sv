@@ -745,8 +745,11 @@ module lce_tb;
   int tx_flush_clear_count;
   int tx_data_flits;
 
+  logic tx_rst_n_last = 1'b1;                   // rst_n at this monitor's last edge
+
+  // The monitor keeps its own copy of rst_n, since the reset tracker counts the same edge.
   always @(posedge clk) begin : link_transmit_monitor
-    if (!rst_n && reset_edges == 0) begin
+    if (!rst_n && tx_rst_n_last) begin
       tx_expect_reset_flush = 1'b1;
       tx_reset_cut = 1'b1;
     end
@@ -759,6 +762,7 @@ module lce_tb;
         fail("link transmit: a flit changed before it moved");
       end
     end
+    tx_rst_n_last = rst_n;
     tx_waiting = link_tx_valid && !link_tx_ready;
     tx_waiting_flit.data = link_tx_data;
     tx_waiting_flit.start = link_tx_start;
