@@ -88,13 +88,24 @@ file.
      - 148,893 (80%)
      - ``ci_5daf99d.rst``
    * - 5
-     - f121a76
+     - ace6683
      - ``lce_slice``
-     - routed, GDS
+     - routed, GDS, whole sign-off
+     - +10.7
      - 0.0
-     - 0.0
-     - 0.0
+     - +6.4
      - 0 after detailed routing
      - 0
-     - 9,791 (63%)
+     - 9,817 (63.7%)
      - ``slice_routed.rst``
+   * - 6
+     - 738c49d
+     - ``chintz_lce``
+     - placement
+     - -527.0
+     - -42.5
+     - 0.0
+     -
+     -
+     - 160,257 (70%)
+     - ``top_pipelining.rst``
