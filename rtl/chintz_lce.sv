@@ -79,27 +79,31 @@ module chintz_lce
   logic transmit_rst_n;
   logic receive_rst_n;
   logic control_rst_n;
+  logic [PORTS-1:0] mesh_gate_rst_n;   // gate the mesh credit outputs, west edge
+  logic link_gate_rst_n;               // gate link_tx_valid, east edge
 
   always_ff @(posedge clk) begin
     slice_rst_n <= {SLICES{rst_sync_n}};
     transmit_rst_n <= rst_sync_n;
     receive_rst_n <= rst_sync_n;
     control_rst_n <= rst_sync_n;
+    mesh_gate_rst_n <= {PORTS{rst_sync_n}};
+    link_gate_rst_n <= rst_sync_n;
   end
 
   // THROUGH CHANNEL
-  logic [CHAN_BITS-1:0] chan_between;
+  logic [CHAN_BITS-1:0] chan_between_n;
 
   lce_chan_station u_station_a (
-    .clk      (clk),
-    .chan_in  (chan_in),
-    .chan_out (chan_between)
+    .clk        (clk),
+    .chan_in    (chan_in),
+    .chan_out_n (chan_between_n)
   );
 
   lce_chan_station u_station_b (
-    .clk      (clk),
-    .chan_in  (chan_between),
-    .chan_out (chan_out)
+    .clk        (clk),
+    .chan_in    (chan_between_n),
+    .chan_out_n (chan_out)
   );
 
   // SLICE BUSES
@@ -446,6 +450,8 @@ module chintz_lce
   lce_transmit u_transmit (
     .clk                 (clk),
     .rst_n               (transmit_rst_n),
+    .mesh_gate_rst_n     (mesh_gate_rst_n),
+    .link_gate_rst_n     (link_gate_rst_n),
     .mesh_tx_valid       (mesh_tx_valid),
     .mesh_tx_data        (mesh_tx_data),
     .mesh_tx_header      (mesh_tx_header),
@@ -535,6 +541,21 @@ module chintz_lce
     .counter_value   (counter_value)
   );
 
+  // SLICE STATUS
+  // Each slice's status is registered beside it, so the wires to the control block start
+  // at a register. The control block waits for eight quiet cycles, which covers the delay.
+  logic [SLICES-1:0] tx_busy_seen;
+  logic [SLICES-1:0] rx_busy_seen;
+  logic [SLICES-1:0] tx_clearing_seen;
+  logic [SLICES-1:0] rx_clearing_seen;
+
+  always_ff @(posedge clk) begin
+    tx_busy_seen <= tx_busy;
+    rx_busy_seen <= rx_busy;
+    tx_clearing_seen <= tx_clearing;
+    rx_clearing_seen <= rx_clearing;
+  end
+
   // SEQUENCING
   lce_control u_control (
     .clk             (clk),
@@ -560,10 +581,10 @@ module chintz_lce
     .tx_enable       (tx_enable),
     .tx_clear        (tx_clear),
     .rx_clear        (rx_clear),
-    .tx_busy         (tx_busy),
-    .rx_busy         (rx_busy),
-    .tx_clearing     (tx_clearing),
-    .rx_clearing     (rx_clearing)
+    .tx_busy         (tx_busy_seen),
+    .rx_busy         (rx_busy_seen),
+    .tx_clearing     (tx_clearing_seen),
+    .rx_clearing     (rx_clearing_seen)
   );
 
   // SCAN

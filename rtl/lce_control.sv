@@ -60,15 +60,19 @@ module lce_control
   } rx_state_t;
 
   // SLICE STATUS
+  // Registered once more after the OR, because the slices lie up to the die's height away.
+  // A slice shows clearing four cycles after the clear pulse, inside the settling wait.
   logic any_tx_busy;
   logic any_rx_busy;
   logic any_tx_clearing;
   logic any_rx_clearing;
 
-  assign any_tx_busy = |tx_busy;
-  assign any_rx_busy = |rx_busy;
-  assign any_tx_clearing = |tx_clearing;
-  assign any_rx_clearing = |rx_clearing;
+  always_ff @(posedge clk) begin
+    any_tx_busy <= |tx_busy;
+    any_rx_busy <= |rx_busy;
+    any_tx_clearing <= |tx_clearing;
+    any_rx_clearing <= |rx_clearing;
+  end
 
   // RECEIVE FLUSH
   rx_state_t rx_state;

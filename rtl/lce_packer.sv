@@ -589,24 +589,22 @@ module lce_packer
     end
   end
 
+  // The flit registers load whenever the link is free, not only when a flit leaves, so
+  // their enable is the link's ready rather than the ring's decision. What they hold while
+  // link_valid is low is never used.
   always_ff @(posedge clk) begin
     if (!ring_rst_n) begin
       link_start <= 5'(FLIT_WORDS);
       link_flush <= 1'b0;
-    end else if (leave) begin
-      link_start <= flit_start;
-      link_flush <= 1'b0;
-    end else if (send_flush) begin
-      link_start <= '0;
-      link_flush <= 1'b1;
+    end else if (link_free) begin
+      link_start <= send_flush ? 5'd0 : flit_start;
+      link_flush <= send_flush;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (leave) begin
-      link_data <= flit_data;
-    end else if (send_flush) begin
-      link_data <= FLIT_BITS'({flush_back_pending, 7'd0, 3'd0, ENC_FLUSH});
+    if (link_free) begin
+      link_data <= send_flush ? FLIT_BITS'({flush_back_pending, 7'd0, 3'd0, ENC_FLUSH}) : flit_data;
     end
   end
 

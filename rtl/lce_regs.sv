@@ -124,30 +124,48 @@ module lce_regs
   end
 
   // ADDRESS DECODE
+  // The address is held from its capture until the access three cycles later, so the
+  // decode and the counter word are registered on the way. The counter word is taken in
+  // the cycle before the access, two cycles after the select changed.
   logic [2:0] slice_index;
+  logic at_id;
+  logic at_enable;
+  logic at_flush;
+  logic at_status;
+  logic at_discard;
+  logic at_counter;
+  logic mapped;
+  logic read_only;
   logic is_id;
   logic is_enable;
   logic is_flush;
   logic is_status;
   logic is_discard;
   logic is_counter;
-  logic mapped;
-  logic read_only;
   logic refused;
   logic [31:0] counter_word;
 
   assign slice_index = address[6:4];
-  assign is_id = address == REG_ID;
-  assign is_enable = address == REG_ENABLE;
-  assign is_flush = address == REG_FLUSH;
-  assign is_status = address == REG_STATUS;
-  assign is_discard = address == REG_RX_DISCARD;
-  assign is_counter = address[15:7] == REG_COUNTER_BASE[15:7] && address[1:0] == 2'b00;
-  assign mapped = is_id || is_enable || is_flush || is_status || is_discard || is_counter;
-  assign read_only = is_id || is_status || is_discard || is_counter;
-  assign refused = !mapped || (write && read_only) || (write && is_enable && write_data == '0);
-  assign counter_word = counter_value[32*slice_index +: 32];
   assign counter_select = address[3:2];
+  assign at_id = address == REG_ID;
+  assign at_enable = address == REG_ENABLE;
+  assign at_flush = address == REG_FLUSH;
+  assign at_status = address == REG_STATUS;
+  assign at_discard = address == REG_RX_DISCARD;
+  assign at_counter = address[15:7] == REG_COUNTER_BASE[15:7] && address[1:0] == 2'b00;
+  assign mapped = at_id || at_enable || at_flush || at_status || at_discard || at_counter;
+  assign read_only = at_id || at_status || at_discard || at_counter;
+
+  always_ff @(posedge clk) begin
+    is_id <= at_id;
+    is_enable <= at_enable;
+    is_flush <= at_flush;
+    is_status <= at_status;
+    is_discard <= at_discard;
+    is_counter <= at_counter;
+    refused <= !mapped || (write && read_only) || (write && at_enable && write_data == '0);
+    counter_word <= counter_value[32*slice_index +: 32];
+  end
 
   // READ DATA AND SIDE EFFECTS
   always_ff @(posedge clk) begin

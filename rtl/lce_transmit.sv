@@ -4,6 +4,8 @@ module lce_transmit
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic [PORTS-1:0]              mesh_gate_rst_n,   // copies of rst_n beside the outputs
+  input  logic                          link_gate_rst_n,
 
   // MESH TRANSMIT
   input  logic [PORTS-1:0]              mesh_tx_valid,
@@ -116,9 +118,10 @@ module lce_transmit
 
   // RESET GATING
   // The credit and valid flops clear only at the first edge of the reset, so both outputs
-  // are also gated with it to be low in the cycle in which it arrives.
-  assign mesh_tx_credit = mesh_credit & {PORTS{rst_n}};
-  assign link_tx_valid = link_valid && rst_n;
+  // are also gated with it to be low in the cycle in which it arrives. The gates take
+  // copies of the reset that stand at their own edge of the die.
+  assign mesh_tx_credit = mesh_credit & mesh_gate_rst_n;
+  assign link_tx_valid = link_valid && link_gate_rst_n;
 
   // DRAIN STATUS
   // Only meaningful while hold is high, because a grant can still start in a cycle with hold

@@ -1268,6 +1268,8 @@ module lce_tb;
   // Releases both resets and waits for the link to settle: a flush with flush-back, and the answer in loopback.
   task automatic start_engine();
     int waited;
+    int status_reads;
+    logic [31:0] status;
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     wait_cycles(6);
@@ -1287,6 +1289,16 @@ module lce_tb;
     end
     if (link_loopback) begin
       wait_cycles(WALK_CYCLES + 8);
+      // The flush that answers the reset ends when its transmit walk has been seen to end,
+      // a few cycles after the walk itself, so STATUS tells when the ingress is open again.
+      status_reads = 0;
+      do begin
+        register_read(REG_STATUS, status);
+        status_reads += 1;
+      end while ((status & 32'h17) != '0 && status_reads < 20);
+      if ((status & 32'h17) != '0) begin
+        fail($sformatf("STATUS %08h: the flush after reset did not end", status));
+      end
     end
   endtask
 
