@@ -47,6 +47,14 @@ the east edge, the channel's 600 inputs the north edge and its 600 outputs
 the south edge, over the slice column. The register port and the scan pins
 sit at the south-west corner.
 
+The through channel's stations stand in the two 9.99 um gaps. A segment
+runs about 150 um from an edge pin to its station and about 300 um between
+the stations, all on M7 over slices, where no buffer can stand. Each segment
+is therefore driven by one strong buffer (BUFx12f) in its station's gap, and
+timing repair leaves the segments alone. Each station drives the inverted
+outputs of its flops, because the kit's scan flops have only QN, and the two
+stations in a row restore the channel's polarity.
+
 The west strip carries eight transmit streams and eight merge streams of
 about 145 bits each, about 2,300 vertical wires. At 60% use of M3, M5 and M7
 that needs about 60 um, which the 85 um strip holds beside the ingress and
