@@ -555,8 +555,11 @@ module lce_packer
   end
 
   // FLUSH
+  // The flush flit's handshake is registered beside the link pins and once more on its way
+  // to the control block at the other edge of the die.
   logic flush_pending;
   logic flush_back_pending;
+  logic flush_taken;
   logic send_flush;
 
   assign send_flush = flush_pending && ring_empty && link_free;
@@ -565,6 +568,7 @@ module lce_packer
     if (!ring_rst_n) begin
       flush_pending <= 1'b0;
       flush_back_pending <= 1'b0;
+      flush_taken <= 1'b0;
       flush_sent <= 1'b0;
     end else begin
       if (flush_request) begin
@@ -574,7 +578,8 @@ module lce_packer
         flush_pending <= 1'b0;
         flush_back_pending <= 1'b0;
       end
-      flush_sent <= link_valid && link_ready && link_flush;
+      flush_taken <= link_valid && link_ready && link_flush;
+      flush_sent <= flush_taken;
     end
   end
 
