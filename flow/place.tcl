@@ -58,6 +58,10 @@ if {$place_repair_timing} {
     set_opt_config -keep_port_buffers 1
     repair_timing -setup -setup_margin $setup_margin
 }
+# Scripts of the level's own, such as rebuilding wires that repair must not
+# buffer. Held before the timing-driven placement, such wires left the top's
+# placement 0.8 ns worse.
+foreach script $place_scripts { source $script }
 detailed_placement
 check_placement
 

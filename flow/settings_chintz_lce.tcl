@@ -8,7 +8,9 @@ set supply_pin_layer M9
 set scan_chains {clk {32 33 34} cfg_clk {35}}
 
 # PLACEMENT
-# The top's worst paths at placement cross the strips and miss by far more
-# than repair can recover, so its placement is not repaired for timing.
 set place_density 0.60
-set place_repair_timing 0
+set place_repair_timing 1
+set place_scripts {flow/channel_chintz_lce.tcl}
+
+# TIMING REPAIR
+set setup_margin 0
