@@ -147,7 +147,16 @@ module lce_dict_lane
   );
 
   // LATENCY CHECK
-  latency_fixed: assert property (@(posedge clk) disable iff (!rst_n)
+  logic reset_seen;   // checks only
+
+  // A gate-level run starts the reset register at random, so the checks wait until it has been low.
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  latency_fixed: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     $past(lookup_valid, LOOKUP_LATENCY) && $past(rst_n, LOOKUP_LATENCY) && !$past(clear_active, LOOKUP_LATENCY)
     && !$past(clear_active) |-> result_valid);
 

@@ -426,10 +426,19 @@ module lce_slice_rx
   end
 
   // SLOT AND BUFFER CHECKS
-  slot_free: assert property (@(posedge clk) disable iff (!rst_n)
+  logic reset_seen;   // checks only
+
+  // A gate-level run starts the reset register at random, so the checks wait until it has been low.
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  slot_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     rx_in_valid |-> !frame_waiting);
 
-  buffer_room: assert property (@(posedge clk) disable iff (!rst_n)
+  buffer_room: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (BUFFER_BITS + 1)'(header_pointer - read_pointer) <= (BUFFER_BITS + 1)'(BUFFER_CHUNKS));
 
 endmodule

@@ -223,8 +223,17 @@ module lce_xbar_rx
   end
 
   // CHECKS
+  logic reset_seen;   // checks only
+
+  // A gate-level run starts the reset register at random, so the checks wait until it has been low.
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   for (genvar s = 0; s < SLICES; s++) begin : g_check
-    first_in_place: assert property (@(posedge clk) disable iff (!rst_n)
+    first_in_place: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       slice_valid[s] |-> slice_first[s] == (write_chunk[s] == '0));
   end
 
