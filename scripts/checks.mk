@@ -1,12 +1,13 @@
 CHECKS = $(BUILD)/checks
 CHECK_TIMEOUT ?= 1800
+CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 SIM_MODELS = sim/asap7_icg.sv sim/fakeregfile_128x64.sv
 
-.PHONY: checks checks-faults reset-check reset-check-fault
+.PHONY: checks checks-faults reset-check reset-check-fault scan-shift-fault
 
-checks: reset-check
+checks: reset-check scan-shift-lce_slice
 
-checks-faults: reset-check-fault
+checks-faults: reset-check-fault scan-shift-fault
 
 # FOUR-STATE RESET
 # $(1) folder, $(2) defines. A run passes only with a clean exit and its own pass line, so a
@@ -28,3 +29,28 @@ reset-check-fault:
 	@grep -q '^ERROR.*mesh_rx_valid is x' $(CHECKS)/reset_fault/log \
 	    || { echo "reset check failed, but not on mesh_rx_valid"; exit 1; }
 	@echo "reset check caught the unreset receive path"
+
+# SCAN SHIFT
+# $(1) level, $(2) its final netlist and those of its blocks, $(3) output folder. The cell models are
+# the kit's regular threshold ones, and the script renames the netlist's cells to them.
+scan_shift = python3 scripts/scan_shift.py $(1) $(2) --settings flow/settings_$(1).tcl \
+    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)) \
+    $(addprefix --models ,$(CELL_MODELS) sim/fakeregfile_128x64.sv) --out $(3) --simulator '$(SIM_NETLIST)'
+
+SCAN_NETLISTS_lce_slice = $(BUILD)/lce_slice/final/lce_slice.v
+SCAN_NETLISTS_chintz_lce = $(BUILD)/chintz_lce/final/chintz_lce.v $(BUILD)/lce_slice/final/lce_slice.v
+
+scan-shift-%: gds-%
+	$(call scan_shift,$*,$(SCAN_NETLISTS_$*),$(CHECKS)/scan_shift_$*)
+
+# The slice with the scan input of one flop cut, which the shift itself must find.
+scan-shift-fault: gds-lce_slice
+	@mkdir -p $(CHECKS)/scan_shift_fault
+	sed '0,/\.SI([^)]*)/s//.SI()/' $(SCAN_NETLISTS_lce_slice) > $(CHECKS)/scan_shift_fault/cut.v
+	@if $(call scan_shift,lce_slice,$(CHECKS)/scan_shift_fault/cut.v,$(CHECKS)/scan_shift_fault/run) \
+	    > $(CHECKS)/scan_shift_fault/out; then cat $(CHECKS)/scan_shift_fault/out; \
+	    echo "scan shift passed a cut chain"; exit 1; fi
+	@grep "^FAIL" $(CHECKS)/scan_shift_fault/out
+	@grep -q "^FAIL  chain [0-9]* does not pass the pattern" $(CHECKS)/scan_shift_fault/out \
+	    || { echo "scan shift failed, but not in the shift"; exit 1; }
+	@echo "scan shift caught the cut chain"
