@@ -3,11 +3,11 @@ CHECK_TIMEOUT ?= 1800
 CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 SIM_MODELS = sim/asap7_icg.sv sim/fakeregfile_128x64.sv
 
-.PHONY: checks checks-faults reset-check reset-check-fault scan-shift-fault
+.PHONY: checks checks-faults reset-check reset-check-fault latency-check latency-check-fault scan-shift-fault
 
-checks: reset-check scan-shift-lce_slice
+checks: reset-check latency-check scan-shift-lce_slice
 
-checks-faults: reset-check-fault scan-shift-fault
+checks-faults: reset-check-fault latency-check-fault scan-shift-fault
 
 # FOUR-STATE RESET
 # $(1) folder, $(2) defines. A run passes only with a clean exit and its own pass line, so a
@@ -29,6 +29,31 @@ reset-check-fault:
 	@grep -q '^ERROR.*mesh_rx_valid is x' $(CHECKS)/reset_fault/log \
 	    || { echo "reset check failed, but not on mesh_rx_valid"; exit 1; }
 	@echo "reset check caught the unreset receive path"
+
+# LATENCY
+LATENCY_FILES = $(RTL_FILES_chintz_lce) $(SIM_MODELS) tb/lce_tb_pkg.sv tb/lce_tb.sv
+
+latency-check:
+	@mkdir -p $(CHECKS)/latency
+	@printf '%s\n' $(LATENCY_FILES) > $(CHECKS)/latency/files.f
+	@timeout $(CHECK_TIMEOUT) $(call SIM_RTL,$(CHECKS)/latency/files.f,lce_tb,+test=latency) \
+	    > $(CHECKS)/latency/log 2>&1 || { tail -20 $(CHECKS)/latency/log; echo "latency run failed"; exit 1; }
+	python3 scripts/check_latency.py $(CHECKS)/latency/log
+
+# Logs of the latency run at 849e922, changed by hand: each must fail, and for its own reason.
+LATENCY_FAULTS = latency_over_limit:over latency_unequal:differs latency_short_table:cannot \
+                 latency_no_table:no.latency.table
+
+latency-check-fault:
+	@mkdir -p $(CHECKS)
+	@for fault in $(LATENCY_FAULTS); do \
+	    log=tests/cases/$${fault%%:*}.log; reason=$${fault#*:}; \
+	    if python3 scripts/check_latency.py $$log > $(CHECKS)/latency_fault.out; then \
+	        echo "$$log passed"; exit 1; fi; \
+	    grep "^FAIL" $(CHECKS)/latency_fault.out | head -1; \
+	    grep -q "^FAIL.*$$reason" $(CHECKS)/latency_fault.out || { echo "$$log failed for another reason"; exit 1; }; \
+	done
+	@echo "latency check caught every log"
 
 # SCAN SHIFT
 # $(1) level, $(2) its final netlist and those of its blocks, $(3) output folder. The cell models are
