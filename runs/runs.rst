@@ -109,3 +109,25 @@ file.
      -
      - 160,257 (70%)
      - ``top_pipelining.rst``
+   * - 7
+     - cb4ba17
+     - ``lce_slice``
+     - gate-level simulation
+     -
+     -
+     -
+     -
+     -
+     - 38,459 cells, unchanged
+     - ``slice_gatesim.rst``
+   * - 8
+     - 9bb3dd9
+     - both
+     - scan shift, reset and latency checks
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``own_checks.rst``
