@@ -1,0 +1,81 @@
+CHECKS = $(BUILD)/checks
+CHECK_TIMEOUT ?= 1800
+CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+SIM_MODELS = sim/asap7_icg.sv sim/fakeregfile_128x64.sv
+
+.PHONY: checks checks-faults reset-check reset-check-fault latency-check latency-check-fault scan-shift-fault
+
+checks: reset-check latency-check scan-shift-lce_slice
+
+checks-faults: reset-check-fault latency-check-fault scan-shift-fault
+
+# FOUR-STATE RESET
+# $(1) folder, $(2) defines. A run passes only with a clean exit and its own pass line, so a
+# compile error, a crash or the time-out fails it.
+RESET_FILES = $(RTL_FILES_chintz_lce) $(SIM_MODELS) tb/reset_x_tb.sv
+
+reset_run = mkdir -p $(1) && printf '%s\n' $(RESET_FILES) > $(1)/files.f; \
+    timeout $(CHECK_TIMEOUT) $(call SIM_RTL,$(1)/files.f,reset_x_tb,$(2)) > $(1)/log 2>&1; \
+    status=$$?; grep -E '^(ERROR|RESET CHECK|rst_n released|credits returned)' $(1)/log | head -30; \
+    [ $$status -eq 0 ] && grep -qx 'RESET CHECK PASS' $(1)/log
+
+reset-check:
+	@$(call reset_run,$(CHECKS)/reset,) || { echo "reset check failed, see $(CHECKS)/reset/log"; exit 1; }
+
+# The receive path left out of reset must fail the check on its outputs.
+reset-check-fault:
+	@if $(call reset_run,$(CHECKS)/reset_fault,$(call SIM_DEFINE,UNRESET_RECEIVE)); then \
+	    echo "reset check passed with the receive path unreset"; exit 1; fi
+	@grep -q '^ERROR.*mesh_rx_valid is x' $(CHECKS)/reset_fault/log \
+	    || { echo "reset check failed, but not on mesh_rx_valid"; exit 1; }
+	@echo "reset check caught the unreset receive path"
+
+# LATENCY
+LATENCY_FILES = $(RTL_FILES_chintz_lce) $(SIM_MODELS) tb/lce_tb_pkg.sv tb/lce_tb.sv
+
+latency-check:
+	@mkdir -p $(CHECKS)/latency
+	@printf '%s\n' $(LATENCY_FILES) > $(CHECKS)/latency/files.f
+	@timeout $(CHECK_TIMEOUT) $(call SIM_RTL,$(CHECKS)/latency/files.f,lce_tb,+test=latency) \
+	    > $(CHECKS)/latency/log 2>&1 || { tail -20 $(CHECKS)/latency/log; echo "latency run failed"; exit 1; }
+	python3 scripts/check_latency.py $(CHECKS)/latency/log
+
+# Logs of the latency run at 849e922, changed by hand: each must fail, and for its own reason.
+LATENCY_FAULTS = latency_over_limit:over latency_unequal:differs latency_short_table:cannot \
+                 latency_no_table:no.latency.table
+
+latency-check-fault:
+	@mkdir -p $(CHECKS)
+	@for fault in $(LATENCY_FAULTS); do \
+	    log=tests/cases/$${fault%%:*}.log; reason=$${fault#*:}; \
+	    if python3 scripts/check_latency.py $$log > $(CHECKS)/latency_fault.out; then \
+	        echo "$$log passed"; exit 1; fi; \
+	    grep "^FAIL" $(CHECKS)/latency_fault.out | head -1; \
+	    grep -q "^FAIL.*$$reason" $(CHECKS)/latency_fault.out || { echo "$$log failed for another reason"; exit 1; }; \
+	done
+	@echo "latency check caught every log"
+
+# SCAN SHIFT
+# $(1) level, $(2) its final netlist and those of its blocks, $(3) output folder. The cell models are
+# the kit's regular threshold ones, and the script renames the netlist's cells to them.
+scan_shift = python3 scripts/scan_shift.py $(1) $(2) --settings flow/settings_$(1).tcl \
+    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)) \
+    $(addprefix --models ,$(CELL_MODELS) sim/fakeregfile_128x64.sv) --out $(3) --simulator '$(SIM_NETLIST)'
+
+SCAN_NETLISTS_lce_slice = $(BUILD)/lce_slice/final/lce_slice.v
+SCAN_NETLISTS_chintz_lce = $(BUILD)/chintz_lce/final/chintz_lce.v $(BUILD)/lce_slice/final/lce_slice.v
+
+scan-shift-%: gds-%
+	$(call scan_shift,$*,$(SCAN_NETLISTS_$*),$(CHECKS)/scan_shift_$*)
+
+# The slice with the scan input of one flop cut, which the shift itself must find.
+scan-shift-fault: gds-lce_slice
+	@mkdir -p $(CHECKS)/scan_shift_fault
+	sed '0,/\.SI([^)]*)/s//.SI()/' $(SCAN_NETLISTS_lce_slice) > $(CHECKS)/scan_shift_fault/cut.v
+	@if $(call scan_shift,lce_slice,$(CHECKS)/scan_shift_fault/cut.v,$(CHECKS)/scan_shift_fault/run) \
+	    > $(CHECKS)/scan_shift_fault/out; then cat $(CHECKS)/scan_shift_fault/out; \
+	    echo "scan shift passed a cut chain"; exit 1; fi
+	@grep "^FAIL" $(CHECKS)/scan_shift_fault/out
+	@grep -q "^FAIL  chain [0-9]* does not pass the pattern" $(CHECKS)/scan_shift_fault/out \
+	    || { echo "scan shift failed, but not in the shift"; exit 1; }
+	@echo "scan shift caught the cut chain"
