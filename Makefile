@@ -11,6 +11,7 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+include scripts/checks.mk
 
 # FUNCTION
 bench: $(LEVELS:%=bench-%)
@@ -41,7 +42,7 @@ early-%: place-%
 	$(SIGNOFF) run signoff/$*.toml --early build/$*/place/$*.def -j $(JOBS) --out build/signoff/$*.early
 
 # SIGN-OFF
-signoff:
+signoff: checks
 	$(SIGNOFF) run signoff/lce_slice.toml -j $(JOBS)
 	$(SIGNOFF) run signoff/chintz_lce.toml -j $(JOBS)
 
