@@ -399,14 +399,18 @@ module lce_packer
   end
 
   // BUSY
-  // Registered, because the control block sits at the other edge of the die. A chunk in
-  // the registers beside its slice shows a cycle later, which the control block's wait
-  // for eight quiet cycles covers.
+  // Registered twice, once beside the queues and once on the way, because the control
+  // block sits at the other edge of the die. A chunk in the registers beside its slice
+  // shows two cycles later, which the control block's wait for eight quiet cycles covers.
+  logic busy_here;
+
   always_ff @(posedge clk) begin
     if (!ring_rst_n) begin
+      busy_here <= 1'b0;
       busy <= 1'b0;
     end else begin
-      busy <= |a_valid || |head_valid || |queue_used;
+      busy_here <= |a_valid || |head_valid || |queue_used;
+      busy <= busy_here;
     end
   end
 

@@ -72,8 +72,23 @@ module lce_unpacker
   logic                                      flush_hold;
   logic                                      flush_hold_next;
 
+  // The control block's open and release reach the ready flop through registers of their
+  // own beside it, because the control block stands at the other edge of the die.
+  logic open_seen;
+  logic release_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_seen <= 1'b0;
+      release_seen <= 1'b0;
+    end else begin
+      open_seen <= open;
+      release_seen <= flush_release;
+    end
+  end
+
   assign accept = link_rx_valid & link_rx_ready;
-  assign flush_hold_next = (flush_hold | (accept & link_rx_flush)) & ~flush_release;
+  assign flush_hold_next = (flush_hold | (accept & link_rx_flush)) & ~release_seen;
   assign slots_next = 2'(slot_valid[0]) + 2'(slot_valid[1]) + 2'(accept) - 2'(take);
 
   always_comb begin
@@ -114,7 +129,7 @@ module lce_unpacker
     if (!port_rst_n)
       link_rx_ready <= 1'b0;
     else
-      link_rx_ready <= open & slots_next != 2'd2 & ~flush_hold_next;
+      link_rx_ready <= open_seen & slots_next != 2'd2 & ~flush_hold_next;
   end
 
   always_ff @(posedge clk) begin
