@@ -26,7 +26,8 @@ Clocks, resets and modes
      - 200 MHz, asynchronous to ``clk``
    * - ``cfg_rst_n``
      - in
-     - reset of the register port's handshake, active low
+     - reset of the register port's handshake, active low, synchronized on
+       both edges; held low for at least eight ``cfg_clk`` cycles
    * - ``scan_mode``
      - in
      - 1 in test; bypasses the reset synchronizers
