@@ -99,8 +99,24 @@ module lce_mesh_ingress
 
   assign allocate = mesh_valid && !beat_phase;
 
+  // The new line's hash is also registered one-hot, so that its slice is a single
+  // AND-OR of the table in the offer logic, and the port's late header passes only the
+  // XOR tree and a decode.
+  logic [SLICES-1:0] new_hash_hit;
+  logic [2:0]        new_slice;
+
+  always_comb begin
+    new_slice = '0;
+    for (int hashed = 0; hashed < SLICES; hashed++) begin
+      new_slice = new_slice | ({3{new_hash_hit[hashed]}} & slice_of_hash[hashed]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     new_hash <= address_hash(mesh_header[45:0]);
+    for (int hashed = 0; hashed < SLICES; hashed++) begin
+      new_hash_hit[hashed] <= address_hash(mesh_header[45:0]) == 3'(hashed);
+    end
     if (allocate) begin
       line_data[free_entry][BEAT_BITS-1:0] <= mesh_data;
       line_header[free_entry] <= mesh_header;
@@ -143,14 +159,10 @@ module lce_mesh_ingress
   // ELIGIBLE LINES
   // A line is offered only while no older waiting line of this buffer goes to the same
   // slice, so lines of one port for one slice are granted in arrival order. The slices of
-  // the lines already in the buffer are registered, and only the newest line's slice is
-  // looked up in the cycle in which it is offered.
+  // the lines already in the buffer are registered.
   logic [2:0]         entry_slice [ENTRIES];
-  logic [2:0]         new_slice;
   logic [ENTRIES-1:0] waiting;
   logic [ENTRIES-1:0] eligible;
-
-  assign new_slice = slice_of_hash[new_hash];
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
