@@ -1,9 +1,9 @@
 # THROUGH CHANNEL
-# The channel runs on M7 over the slices, where no cell can stand, so repair
-# buffers its segments from the strips, hundreds of microns away. Once repair
-# is done, every buffer between the channel's pins and its stations is taken
-# out again, each segment gets one strong buffer beside its station flop, and
-# the later stages leave those wires alone.
+# The channel runs on M7 over the slices, where no cell can stand, so the
+# placer's and repair's buffers on its segments stand in the strips, hundreds
+# of microns away. Ahead of timing repair, every buffer between the channel's
+# pins and its stations is taken out again, each segment gets one strong
+# buffer beside its station flop, and repair leaves those wires alone.
 set block [ord::get_db_block]
 set channel_buffer BUFx12f_ASAP7_75t_L
 

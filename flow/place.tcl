@@ -51,17 +51,17 @@ estimate_parasitics -placement
 # The scan enable reaches every flop, and its tree is built here although the
 # functional mode holds it constant.
 repair_design -case_ports
+# Scripts of the level's own, such as rebuilding wires that repair must not
+# buffer. Held before the timing-driven placement, such wires left the top's
+# placement 0.8 ns worse; left to timing repair, they ended it early.
+foreach script $place_scripts { source $script }
 # Timing repair would take out a port buffer that costs time, and every
 # switching port must keep one; the setting stays with the database for the
 # later stages.
 if {$place_repair_timing} {
-    set_opt_config -keep_port_buffers 1
+    set_opt_config -keep_port_buffers 1 {*}$place_repair_options
     repair_timing -setup -setup_margin $setup_margin
 }
-# Scripts of the level's own, such as rebuilding wires that repair must not
-# buffer. Held before the timing-driven placement, such wires left the top's
-# placement 0.8 ns worse.
-foreach script $place_scripts { source $script }
 detailed_placement
 check_placement
 
