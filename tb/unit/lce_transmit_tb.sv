@@ -49,6 +49,11 @@ module lce_transmit_tb;
   logic                             flush_back = 1'b0;
   logic                             flush_sent;
   logic                             drained;
+  logic [PORTS-1:0]                 mesh_gate_rst_n;
+  logic                             link_gate_rst_n;
+
+  assign mesh_gate_rst_n = {PORTS{rst_n}};
+  assign link_gate_rst_n = rst_n;
 
   lce_transmit dut (.*);
 
