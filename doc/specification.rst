@@ -107,6 +107,21 @@ credit counter for its own input. A granted line moves to its slice as
 consecutive chunks through two register stages, with the same number of
 stages for every slice.
 
+Beside each slice's second stage the crossbar keeps one waiting line, and
+its counter starts with one credit more than the slice's four. A line that
+reaches the stage while all four slots of the slice are claimed is held
+there and sent on as soon as the slice returns a credit. Every other line
+passes straight through, so the waiting line adds no latency.
+
+The fifth credit is needed because a slice slot stays taken from a line's
+first input chunk until five cycles after its frame's last output chunk,
+when the credit has come back and the next line has crossed the crossbar.
+A slice takes a line every four cycles, so four slots allow a slot time of
+16 cycles. Frames of up to four chunks need 16 cycles at most, but a frame
+of five chunks (a raw frame or a long dictionary frame) needs 17. A line
+sent on from the waiting line reaches the slice a cycle sooner than a new
+grant would.
+
 Slice encoders
 ~~~~~~~~~~~~~~
 

@@ -212,13 +212,12 @@ module lce_transmit_tb;
   logic [19*32-1:0]        slice_frame [SLICES];
   int                      slice_first_grants [SLICES];
   int                      slice_in_cycle [SLICES];
-  logic [1:0]              hold_seen = '0;          // hold one and two cycles back
   bit                      hold_random = 1'b0;
 
-  // A first chunk at a slice input was granted two cycles earlier, so hold was low then.
+  // The grants are watched inside the crossbar, because a line granted before hold rose may
+  // wait beside its slice and reach it while hold is high.
   always @(posedge clk) begin
-    hold_seen <= {hold_seen[0], hold};
-    if (rst_n && (slice_tx_in_first & slice_tx_in_valid) != '0 && hold_seen[1]) begin
+    if (rst_n && dut.stream_grant != '0 && hold) begin
       fail("grant while hold was high");
     end
     if (hold_random) begin
