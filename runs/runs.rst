@@ -109,3 +109,14 @@ file.
      -
      - 160,257 (70%)
      - ``top_pipelining.rst``
+   * - 9
+     - a5df343
+     - ``chintz_lce``
+     - testbench, placement
+     - -173.0
+     - -12.3
+     - 0.0
+     -
+     -
+     - 163,065 (72%); 2.000 / 1.992 lines a cycle
+     - ``transmit_credits.rst``
