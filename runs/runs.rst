@@ -131,3 +131,14 @@ file.
      -
      -
      - ``own_checks.rst``
+   * - 9
+     - a5df343
+     - ``chintz_lce``
+     - testbench, placement
+     - -173.0
+     - -12.3
+     - 0.0
+     -
+     -
+     - 163,065 (72%); 2.000 / 1.992 lines a cycle
+     - ``transmit_credits.rst``
