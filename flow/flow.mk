@@ -5,7 +5,9 @@ endif
 flow_default_goal := $(.DEFAULT_GOAL)
 
 # SETTINGS
-THREADS ?= 4
+# The layout tools repeat their results exactly only at one thread count, so
+# it is fixed.
+THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -182,3 +184,11 @@ tool-versions:
 	@$(TOOL_VERSIONS)
 
 .DEFAULT_GOAL := $(flow_default_goal)
+
+# PICTURE FOR THE README
+# The top's latest layout picture, scaled down; the result is committed.
+.PHONY: layout-picture
+layout-picture:
+	@picture=$$(ls -t $(TOP)/final/chintz_lce.png $(TOP)/place/chintz_lce.png 2>/dev/null | head -1); \
+	test -n "$$picture" || { echo "no layout picture of the top; run make place first"; exit 1; }; \
+	convert $$picture -resize 420x doc/layout.png && echo "doc/layout.png from $$picture"

@@ -142,3 +142,14 @@ file.
      -
      - 163,065 (72%); 2.000 / 1.992 lines a cycle
      - ``transmit_credits.rst``
+   * - 10
+     - b0bec21
+     - ``chintz_lce``
+     - placement
+     - +11.1
+     - 0.0
+     - +7.6
+     -
+     -
+     - 162,801 (72%)
+     - ``top_timing.rst``
