@@ -426,19 +426,21 @@ module lce_slice_rx
   end
 
   // SLOT AND BUFFER CHECKS
-  logic reset_seen;   // checks only
+  logic [3:0] reset_low;   // checks only
 
-  // A gate-level run starts the reset register at random, so the checks wait until it has been low.
-  initial reset_seen = 1'b0;
+  // A gate-level run starts the reset registers at random, so a low that comes from their
+  // start proves nothing. The checks start once rst_n has been low for eight cycles in a
+  // row, the least that the specification allows, which only a real reset gives.
+  initial reset_low = '0;
 
   always @(posedge clk)
-    if (!rst_n)
-      reset_seen <= 1'b1;
+    if (reset_low != 4'd8)
+      reset_low <= rst_n ? 4'd0 : reset_low + 4'd1;
 
-  slot_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  slot_free: assert property (@(posedge clk) disable iff (!rst_n || reset_low != 4'd8)
     rx_in_valid |-> !frame_waiting);
 
-  buffer_room: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  buffer_room: assert property (@(posedge clk) disable iff (!rst_n || reset_low != 4'd8)
     (BUFFER_BITS + 1)'(header_pointer - read_pointer) <= (BUFFER_BITS + 1)'(BUFFER_CHUNKS));
 
 endmodule

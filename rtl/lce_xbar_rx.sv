@@ -223,17 +223,19 @@ module lce_xbar_rx
   end
 
   // CHECKS
-  logic reset_seen;   // checks only
+  logic [3:0] reset_low;   // checks only
 
-  // A gate-level run starts the reset register at random, so the checks wait until it has been low.
-  initial reset_seen = 1'b0;
+  // A gate-level run starts the reset registers at random, so a low that comes from their
+  // start proves nothing. The checks start once rst_n has been low for eight cycles in a
+  // row, the least that the specification allows, which only a real reset gives.
+  initial reset_low = '0;
 
   always @(posedge clk)
-    if (!rst_n)
-      reset_seen <= 1'b1;
+    if (reset_low != 4'd8)
+      reset_low <= rst_n ? 4'd0 : reset_low + 4'd1;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_check
-    first_in_place: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    first_in_place: assert property (@(posedge clk) disable iff (!rst_n || reset_low != 4'd8)
       slice_valid[s] |-> slice_first[s] == (write_chunk[s] == '0));
   end
 
