@@ -156,7 +156,7 @@ module lce_dict_lane
 
   always @(posedge clk)
     if (reset_low != 4'd8)
-      reset_low <= rst_n ? 4'd0 : reset_low + 4'd1;
+      reset_low <= rst_n === 1'b0 ? reset_low + 4'd1 : 4'd0;
 
   latency_fixed: assert property (@(posedge clk) disable iff (!rst_n || reset_low != 4'd8)
     $past(lookup_valid, LOOKUP_LATENCY) && $past(rst_n, LOOKUP_LATENCY) && !$past(clear_active, LOOKUP_LATENCY)

@@ -435,7 +435,7 @@ module lce_slice_rx
 
   always @(posedge clk)
     if (reset_low != 4'd8)
-      reset_low <= rst_n ? 4'd0 : reset_low + 4'd1;
+      reset_low <= rst_n === 1'b0 ? reset_low + 4'd1 : 4'd0;
 
   slot_free: assert property (@(posedge clk) disable iff (!rst_n || reset_low != 4'd8)
     rx_in_valid |-> !frame_waiting);

@@ -232,7 +232,7 @@ module lce_xbar_rx
 
   always @(posedge clk)
     if (reset_low != 4'd8)
-      reset_low <= rst_n ? 4'd0 : reset_low + 4'd1;
+      reset_low <= rst_n === 1'b0 ? reset_low + 4'd1 : 4'd0;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_check
     first_in_place: assert property (@(posedge clk) disable iff (!rst_n || reset_low != 4'd8)
