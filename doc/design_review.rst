@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work began, by
 reviewers who had no part in it. Each finding below came with a worked
 failing case. The plan was fixed for every finding, and the last column
 names the testbench run (``+test=NAME``), model or layout run that covers
-it. A second reading of the plan added the cases S1 to S4.
+it. A second reading of the plan added the cases S1 to S4, and the review
+of the transmit crossbar's waiting line (one line held beside each slice's
+second stage, with five credits against four slots) added T1 to T3.
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +109,8 @@ it. A second reading of the plan added the cases S1 to S4.
      - The top's registers already reach its planned 32,000 cells.
      - moderate
      - The top is budgeted at about 50,000 cells and its strips are sized
-       for that.
+       for that. Still open: synthesis gives 158,501 cells, against the
+       96,000 that the size check allows (``signoff/pending``).
      - first synthesis of ``chintz_lce``, in runs/
    * - B5
      - A three-flit assembly ring passes at most three quarters of a flit
@@ -146,3 +149,27 @@ it. A second reading of the plan added the cases S1 to S4.
      - Both edges of ``rst_n`` are synchronized; every output comes from a
        flop.
      - ``reset_clk`` with ``rst_n`` asserted between clock edges
+   * - T1
+     - The specification said that a line waits only while all four slots
+       are claimed and that the counter starts with five credits; most
+       waits follow a line being sent on from the waiting line, and the
+       counter starts at zero.
+     - minor
+     - The crossbar section of the specification was corrected.
+     - the transmit crossbar's description in the specification
+   * - T2
+     - No test covered the waiting line's share of the crossbar's busy
+       flag: without it, every run still passed, while ``drained`` rose with
+       a line waiting and the line could reach a slice after its disable.
+     - minor
+     - A case in the transmit unit bench holds a line waiting and checks
+       that ``drained`` stays low.
+     - ``tb/unit/lce_transmit_tb.sv``
+   * - T3
+     - The top's worst placed path ends at the changed credit counter,
+       which adds a third term for the waiting line's credit.
+     - minor
+     - None yet: the path meets timing at placement by 11.1 ps. Starting
+       the counter at one credit would remove the term.
+     - top placement, run 10 in ``runs/top_timing.rst``
+

@@ -108,10 +108,14 @@ consecutive chunks through two register stages, with the same number of
 stages for every slice.
 
 Beside each slice's second stage the crossbar keeps one waiting line, and
-its counter starts with one credit more than the slice's four. A line that
-reaches the stage while all four slots of the slice are claimed is held
-there and sent on as soon as the slice returns a credit. Every other line
-passes straight through, so the waiting line adds no latency.
+its counter allows five lines against the slice's four slots. The counter
+starts at zero and takes the waiting line's credit together with the
+slice's first. A line that reaches the stage while all four slots of the
+slice are claimed is held there and sent on as soon as the slice returns a
+credit, and a line that reaches it while a held line is being sent on waits
+and follows that line directly. Every other line passes straight through,
+so an uncontended line sees no added latency. The waiting line counts as
+part of the transmit pipeline for the drain point.
 
 The fifth credit is needed because a slice slot stays taken from a line's
 first input chunk until five cycles after its frame's last output chunk,

@@ -693,6 +693,33 @@ module lce_transmit_tb;
       end
     end
 
+    // A LINE WAITING BESIDE ITS SLICE KEEPS THE PATH FROM DRAINED
+    begin
+      int drained_cycles;
+      slice_stop_credits[3] = 1'b1;
+      slice_extra_delay[3] = 80;
+      for (int count = 0; count < TX_LINE_CREDITS + 1; count++) begin
+        send_line(count % PORTS, 3, 15, 0);
+      end
+      wait_cycles(40);
+      hold <= 1'b1;
+      drained_cycles = 0;
+      repeat (30) begin
+        @(posedge clk);
+        if (drained) begin
+          drained_cycles++;
+        end
+      end
+      if (drained_cycles != 0) begin
+        fail($sformatf("drained for %0d of 30 cycles while a line waits beside slice 3", drained_cycles));
+      end
+      slice_stop_credits[3] = 1'b0;
+      slice_extra_delay[3] = 0;
+      wait_cycles(200);
+      hold <= 1'b0;
+      wait_all_done(2000);
+    end
+
     // HOLD AND SLICE ENABLES
     raise_hold();
     slice_enable <= 8'b0101_1010;
