@@ -153,3 +153,14 @@ file.
      -
      - 162,801 (72%)
      - ``top_timing.rst``
+   * - 11
+     - b8a9b9b
+     - ``lce_slice``
+     - gate-level simulation
+     -
+     -
+     -
+     -
+     -
+     - 96 of 96 runs pass
+     - ``slice_gatesim.rst``

@@ -49,3 +49,20 @@ says, but the interface gives no shortest ``cfg_rst_n`` pulse. A fix needs a
 stated minimum (eight ``cfg_clk`` cycles, as for ``rst_n``) and a bench that
 holds it and judges ``reg_ack`` only after it. The top's own gate-level runs
 have not been made, since the top has no final netlist yet.
+
+Second fix
+----------
+
+The interface table now gives the eight-cycle minimum of ``cfg_rst_n`` that
+the integration notes already stated, and the bench holds both resets for
+it (aad3763). With the longer reset the random starts failed instead, in the
+receive crossbar's ``first_in_place`` check at 2 ns: the chain of reset
+registers can show a random low and then a random high before the real
+reset arrives, and one low cycle had enabled the checks. They now start
+after eight low cycles in a row (b8a9b9b). The gate-level item then passed
+every run, on both netlists and from every start::
+
+    FAIL  gatesim      24 of 25 items passed, 1493 s
+            fail pending/*: nothing fails under the pending row lce_slice:gatesim: remove the row
+
+The item that failed is the listed open row itself, which is now removed.
