@@ -569,6 +569,8 @@ module lce_tb;
   source_t stop_current [PORTS];
   logic [PORTS-1:0] stop_pause;
   int stop_idle_percent;
+  int stop_beat_gap;                            // idle cycles between the beats of a line
+  int stop_gap_left [PORTS];
   int credits_since_reset [PORTS];
 
   always @(posedge clk) begin : mesh_transmit
@@ -583,6 +585,7 @@ module lce_tb;
       if (!rst_n) begin
         stop_credits[p] = 0;
         stop_phase[p] = 1'b0;
+        stop_gap_left[p] = 0;
         credits_since_reset[p] = 0;
         continue;
       end
@@ -596,7 +599,9 @@ module lce_tb;
       if (stop_idle_percent > 0 && int'($urandom_range(99)) < stop_idle_percent) begin
         continue;
       end
-      if (stop_phase[p]) begin
+      if (stop_phase[p] && stop_gap_left[p] > 0) begin
+        stop_gap_left[p] -= 1;
+      end else if (stop_phase[p]) begin
         valid[p] = 1'b1;
         data[BEAT_BITS*p +: BEAT_BITS] = stop_current[p].line[511:256];
         stop_phase[p] = 1'b0;
@@ -607,6 +612,7 @@ module lce_tb;
         data[BEAT_BITS*p +: BEAT_BITS] = stop_current[p].line[255:0];
         header[MSG_HDR_BITS*p +: MSG_HDR_BITS] = stop_current[p].header;
         stop_phase[p] = 1'b1;
+        stop_gap_left[p] = stop_beat_gap;
         if (records.exists(stop_current[p].header)) begin
           records[stop_current[p].header].first_beat = cycle + 1;
         end
@@ -1861,6 +1867,13 @@ module lce_tb;
     egress_credit_percent = 100;
     stop_idle_percent = 0;
 
+    // Second beats come twelve cycles late on every port. That is longer than a line takes from its
+    // first beat to the read of its third chunk, so a line offered too early leaves with wrong words 8 to 15.
+    stop_beat_gap = 12;
+    send_random(48);
+    wait_drain(2000);
+    stop_beat_gap = 0;
+
     // back-to-back lines for one slice from every port, then every port into each slice in turn
     fairness_check = 1'b1;
     for (int i = 0; i < 40; i++) begin
@@ -2427,6 +2440,7 @@ module lce_tb;
     for (int p = 0; p < PORTS; p++) begin
       port_sequence[p] = 0;
       stop_credits[p] = 0;
+      stop_gap_left[p] = 0;
       credits_since_reset[p] = 0;
       egress_entries[p] = MESH_CREDITS;
       egress_arm_delay[p] = 0;
@@ -2442,6 +2456,7 @@ module lce_tb;
     stop_phase = '0;
     stop_pause = '0;
     stop_idle_percent = 0;
+    stop_beat_gap = 0;
     egress_phase = '0;
     egress_hold = '0;
     egress_armed = '0;
