@@ -1271,11 +1271,23 @@ module lce_tb;
     rst_n = 1'b1;
   endtask
 
+  // Waits until STATUS shows no flush and no clear walk on either side.
+  task automatic wait_flushes_done(input string event_name);
+    logic [31:0] status;
+    int reads;
+    reads = 0;
+    do begin
+      register_read(REG_STATUS, status);
+      reads += 1;
+    end while ((status & 32'h17) != '0 && reads < 20);
+    if ((status & 32'h17) != '0) begin
+      fail($sformatf("STATUS %08h: the flush after %s did not end", status, event_name));
+    end
+  endtask
+
   // Releases both resets and waits for the link to settle: a flush with flush-back, and the answer in loopback.
   task automatic start_engine();
     int waited;
-    int status_reads;
-    logic [31:0] status;
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     repeat (8) @(posedge cfg_clk);
@@ -1297,14 +1309,7 @@ module lce_tb;
       wait_cycles(WALK_CYCLES + 8);
       // The flush that answers the reset ends when its transmit walk has been seen to end,
       // a few cycles after the walk itself, so STATUS tells when the ingress is open again.
-      status_reads = 0;
-      do begin
-        register_read(REG_STATUS, status);
-        status_reads += 1;
-      end while ((status & 32'h17) != '0 && status_reads < 20);
-      if ((status & 32'h17) != '0) begin
-        fail($sformatf("STATUS %08h: the flush after reset did not end", status));
-      end
+      wait_flushes_done("reset");
     end
   endtask
 
@@ -1784,6 +1789,7 @@ module lce_tb;
     header_t first;
     header_t second;
     int waited;
+    logic [31:0] value;
 
     // changes in mid-traffic
     send_random(300);
@@ -1850,6 +1856,29 @@ module lce_tb;
     wait_drain(2000);
     register_check(REG_ENABLE, 32'hF7);
     change_enables(8'hFF);
+    send_random(60);
+    wait_drain(2000);
+
+    // Slices come back while the flush flit of the change waits for the link. The new enables are in
+    // force from the drain point, but no bank may start its clear walk before the flit has left, so
+    // STATUS shows the transmit flush and the synchronized link only.
+    for (int round = 0; round < 2; round++) begin
+      change_enables((round == 0) ? 8'h01 : 8'h80);
+      wait_flushes_done("an enable change");
+      count = tx_flush_count;
+      link_tx_block = 1'b1;
+      change_enables(8'hFF);
+      register_read(REG_STATUS, value);
+      if (value != 32'h0000_0009) begin
+        fail($sformatf("STATUS %08h while the flush flit of an enable change waits for the link", value));
+      end
+      if (!link_tx_valid || !link_tx_flush) begin
+        fail("no flush flit waits at the link after an enable change");
+      end
+      link_tx_block = 1'b0;
+      wait_flush_count(count + 1, 800);
+      wait_flushes_done("an enable change");
+    end
     send_random(60);
     wait_drain(2000);
   endtask
