@@ -11,6 +11,9 @@ module lce_tb;
   localparam int ENCODING_CASES_MAX = 256;
   localparam int FAR_FLITS_MAX = 256;
   localparam int FAR_LINES_MAX = 256;
+  localparam int LATENCY_LIMIT = 14 + 32 / LANES;  // cycles, each way
+  localparam int RAW_TX_LATENCY = 22;           // 4 + 13 + 5 in the transmit table at 4 lanes
+  localparam int RAW_RX_LATENCY = 21;           // 5 + 1 + 12 + 3 in the receive table at 4 lanes
 
   typedef struct {
     line_t   line;
@@ -1466,6 +1469,22 @@ module lce_tb;
     $display("FIGURE rx_latency_max %0d", rx_max);
     $display("FIGURE tx_latency_slice_spread %0d", tx_max - tx_spread_low);
     $display("FIGURE rx_latency_slice_spread %0d", rx_max - rx_spread_low);
+
+    // Every slice alike and within the limit. A raw frame has five chunks and spans two flits, so
+    // it takes the whole of both latency tables, and a pipeline stage gained or lost shows there.
+    for (int s = 1; s < SLICES; s++) begin
+      if (tx_latency_min[s] != tx_latency_min[0] || tx_latency_max[s] != tx_latency_max[0]
+          || rx_latency_min[s] != rx_latency_min[0] || rx_latency_max[s] != rx_latency_max[0]) begin
+        fail($sformatf("slice %0d has latencies other than slice 0's", s));
+      end
+    end
+    if (tx_max > LATENCY_LIMIT || rx_max > LATENCY_LIMIT) begin
+      fail($sformatf("latency over the limit of %0d cycles", LATENCY_LIMIT));
+    end
+    if (code_tx_latency_max[ENC_RAW] != RAW_TX_LATENCY || code_rx_latency_max[ENC_RAW] != RAW_RX_LATENCY) begin
+      fail($sformatf("raw lines take %0d cycles to the link and %0d back, the specification gives %0d and %0d",
+                     code_tx_latency_max[ENC_RAW], code_rx_latency_max[ENC_RAW], RAW_TX_LATENCY, RAW_RX_LATENCY));
+    end
   endtask
 
   logic [1279:0] encoding_cases [ENCODING_CASES_MAX];
