@@ -214,3 +214,58 @@ formats. ``make cases-check`` regenerates them and compares.
      - A base-plus-delta or raw line writes W in word 12, and the next line
        of the slice hits W in way 0, or X in way 1, with word 0
        (``encodings.hex``, and ``far_end.hex`` slices 2 and 6).
+
+Mutants left alive
+------------------
+
+The sign-off command's mutants check changes one bit of the RTL at a time
+and runs the testbench on each change. A survivor gets a better test,
+unless no input can make it change what the specification defines at the
+ports. At the slice level the changed ``lce_slice`` stands in for all eight
+slices, and at the top level only the instance named is changed.
+
+The draw at commit ed7e21a left seven survivors at the top and four at the
+slice level. Three of them now fail a run. A clear walk that waited for a
+gated slice to be enabled again shows in ``STATUS`` while the flush flit of
+the enable change waits for the link (``enables``). A line offered before
+its second beat leaves with the wrong upper half when the mesh stop holds
+that beat back for twelve cycles (``backpressure``). An inverted clock at
+the transmit clock gate makes raw lines reach the link in 21 cycles
+instead of the 22 that the latency table gives (``latency``). Each of the
+three fails its run when planted by hand in a copy of the RTL and when
+switched on in the check's own mutated netlist.
+
+The other eight pass every run in that netlist. They are equivalent, for
+the reasons below, with the numbers of that draw:
+
+* Slice 2's transmit clock gate held open (top 22) changes nothing,
+  because a closed gate always finds its half idle with idle inputs, and
+  the half's counts are added only after edges that the gate would have
+  passed.
+* ``walk_enable`` of ``lce_dict_dec`` stuck at 1 for ``hit`` (top 93,
+  slice 90) changes nothing, because the hit mask comes from frame slot 0,
+  which changes only at the edge before a cycle with ``walk_enable`` high,
+  so loading it at every edge gives ``hit`` the same value.
+* Bit 1 of the register port's ``wait_count`` set when an access is
+  performed (top 101) changes nothing, because the count is read only
+  while an access is taken, and every access loads it first.
+* ``update_valid`` of receive lane 3 of slice 3 without its reset (top 108)
+  changes nothing, because the clear walk that the reset starts clears it
+  at the second reset edge, and until then every register that it feeds
+  is held in reset.
+* ``tx_out_credit_q`` of slice 0 stuck at 0 (top 109) changes nothing,
+  because a packer credit that reaches a gated transmit half waits in the
+  half's input register and is counted at the next edge that the half
+  sees, and the half cannot send before that edge.
+* ``tx_clock_ran`` stuck at 1 (slice 95) changes nothing, because the
+  transmit half's hit and miss counts are zero whenever its gate is
+  closed. A slice is disabled only at a drain point after eight quiet
+  cycles, and then takes no lines.
+* ``walk_set`` of ``lce_slice_tx`` without its reset (slice 29) starts the
+  walk during the reset and ends it early, but the flush that follows every
+  reset clears every bank again from set 0 before any line is granted.
+  The only trace at the ports is that the engine opens two cycles sooner
+  after a reset, because the receive walks then decide when the walk has
+  ended, and their status arrives two cycles before the transmit status.
+  The specification only asks that nothing moves before the walk has ended,
+  which still holds.
