@@ -11,6 +11,9 @@ module lce_tb;
   localparam int ENCODING_CASES_MAX = 256;
   localparam int FAR_FLITS_MAX = 256;
   localparam int FAR_LINES_MAX = 256;
+  localparam int LATENCY_LIMIT = 14 + 32 / LANES;  // cycles, each way
+  localparam int RAW_TX_LATENCY = 22;           // 4 + 13 + 5 in the transmit table at 4 lanes
+  localparam int RAW_RX_LATENCY = 21;           // 5 + 1 + 12 + 3 in the receive table at 4 lanes
 
   typedef struct {
     line_t   line;
@@ -569,6 +572,8 @@ module lce_tb;
   source_t stop_current [PORTS];
   logic [PORTS-1:0] stop_pause;
   int stop_idle_percent;
+  int stop_beat_gap;                            // idle cycles between the beats of a line
+  int stop_gap_left [PORTS];
   int credits_since_reset [PORTS];
 
   always @(posedge clk) begin : mesh_transmit
@@ -583,6 +588,7 @@ module lce_tb;
       if (!rst_n) begin
         stop_credits[p] = 0;
         stop_phase[p] = 1'b0;
+        stop_gap_left[p] = 0;
         credits_since_reset[p] = 0;
         continue;
       end
@@ -596,7 +602,9 @@ module lce_tb;
       if (stop_idle_percent > 0 && int'($urandom_range(99)) < stop_idle_percent) begin
         continue;
       end
-      if (stop_phase[p]) begin
+      if (stop_phase[p] && stop_gap_left[p] > 0) begin
+        stop_gap_left[p] -= 1;
+      end else if (stop_phase[p]) begin
         valid[p] = 1'b1;
         data[BEAT_BITS*p +: BEAT_BITS] = stop_current[p].line[511:256];
         stop_phase[p] = 1'b0;
@@ -607,6 +615,7 @@ module lce_tb;
         data[BEAT_BITS*p +: BEAT_BITS] = stop_current[p].line[255:0];
         header[MSG_HDR_BITS*p +: MSG_HDR_BITS] = stop_current[p].header;
         stop_phase[p] = 1'b1;
+        stop_gap_left[p] = stop_beat_gap;
         if (records.exists(stop_current[p].header)) begin
           records[stop_current[p].header].first_beat = cycle + 1;
         end
@@ -1265,11 +1274,23 @@ module lce_tb;
     rst_n = 1'b1;
   endtask
 
+  // Waits until STATUS shows no flush and no clear walk on either side.
+  task automatic wait_flushes_done(input string event_name);
+    logic [31:0] status;
+    int reads;
+    reads = 0;
+    do begin
+      register_read(REG_STATUS, status);
+      reads += 1;
+    end while ((status & 32'h17) != '0 && reads < 20);
+    if ((status & 32'h17) != '0) begin
+      fail($sformatf("STATUS %08h: the flush after %s did not end", status, event_name));
+    end
+  endtask
+
   // Releases both resets and waits for the link to settle: a flush with flush-back, and the answer in loopback.
   task automatic start_engine();
     int waited;
-    int status_reads;
-    logic [31:0] status;
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     repeat (8) @(posedge cfg_clk);
@@ -1291,14 +1312,7 @@ module lce_tb;
       wait_cycles(WALK_CYCLES + 8);
       // The flush that answers the reset ends when its transmit walk has been seen to end,
       // a few cycles after the walk itself, so STATUS tells when the ingress is open again.
-      status_reads = 0;
-      do begin
-        register_read(REG_STATUS, status);
-        status_reads += 1;
-      end while ((status & 32'h17) != '0 && status_reads < 20);
-      if ((status & 32'h17) != '0) begin
-        fail($sformatf("STATUS %08h: the flush after reset did not end", status));
-      end
+      wait_flushes_done("reset");
     end
   endtask
 
@@ -1455,6 +1469,22 @@ module lce_tb;
     $display("FIGURE rx_latency_max %0d", rx_max);
     $display("FIGURE tx_latency_slice_spread %0d", tx_max - tx_spread_low);
     $display("FIGURE rx_latency_slice_spread %0d", rx_max - rx_spread_low);
+
+    // Every slice alike and within the limit. A raw frame has five chunks and spans two flits, so
+    // it takes the whole of both latency tables, and a pipeline stage gained or lost shows there.
+    for (int s = 1; s < SLICES; s++) begin
+      if (tx_latency_min[s] != tx_latency_min[0] || tx_latency_max[s] != tx_latency_max[0]
+          || rx_latency_min[s] != rx_latency_min[0] || rx_latency_max[s] != rx_latency_max[0]) begin
+        fail($sformatf("slice %0d has latencies other than slice 0's", s));
+      end
+    end
+    if (tx_max > LATENCY_LIMIT || rx_max > LATENCY_LIMIT) begin
+      fail($sformatf("latency over the limit of %0d cycles", LATENCY_LIMIT));
+    end
+    if (code_tx_latency_max[ENC_RAW] != RAW_TX_LATENCY || code_rx_latency_max[ENC_RAW] != RAW_RX_LATENCY) begin
+      fail($sformatf("raw lines take %0d cycles to the link and %0d back, the specification gives %0d and %0d",
+                     code_tx_latency_max[ENC_RAW], code_rx_latency_max[ENC_RAW], RAW_TX_LATENCY, RAW_RX_LATENCY));
+    end
   endtask
 
   logic [1279:0] encoding_cases [ENCODING_CASES_MAX];
@@ -1778,6 +1808,7 @@ module lce_tb;
     header_t first;
     header_t second;
     int waited;
+    logic [31:0] value;
 
     // changes in mid-traffic
     send_random(300);
@@ -1846,6 +1877,29 @@ module lce_tb;
     change_enables(8'hFF);
     send_random(60);
     wait_drain(2000);
+
+    // Slices come back while the flush flit of the change waits for the link. The new enables are in
+    // force from the drain point, but no bank may start its clear walk before the flit has left, so
+    // STATUS shows the transmit flush and the synchronized link only.
+    for (int round = 0; round < 2; round++) begin
+      change_enables((round == 0) ? 8'h01 : 8'h80);
+      wait_flushes_done("an enable change");
+      count = tx_flush_count;
+      link_tx_block = 1'b1;
+      change_enables(8'hFF);
+      register_read(REG_STATUS, value);
+      if (value != 32'h0000_0009) begin
+        fail($sformatf("STATUS %08h while the flush flit of an enable change waits for the link", value));
+      end
+      if (!link_tx_valid || !link_tx_flush) begin
+        fail("no flush flit waits at the link after an enable change");
+      end
+      link_tx_block = 1'b0;
+      wait_flush_count(count + 1, 800);
+      wait_flushes_done("an enable change");
+    end
+    send_random(60);
+    wait_drain(2000);
   endtask
 
   task automatic run_backpressure();
@@ -1860,6 +1914,13 @@ module lce_tb;
     link_rx_gap_percent = 0;
     egress_credit_percent = 100;
     stop_idle_percent = 0;
+
+    // Second beats come twelve cycles late on every port. That is longer than a line takes from its
+    // first beat to the read of its third chunk, so a line offered too early leaves with wrong words 8 to 15.
+    stop_beat_gap = 12;
+    send_random(48);
+    wait_drain(2000);
+    stop_beat_gap = 0;
 
     // back-to-back lines for one slice from every port, then every port into each slice in turn
     fairness_check = 1'b1;
@@ -2427,6 +2488,7 @@ module lce_tb;
     for (int p = 0; p < PORTS; p++) begin
       port_sequence[p] = 0;
       stop_credits[p] = 0;
+      stop_gap_left[p] = 0;
       credits_since_reset[p] = 0;
       egress_entries[p] = MESH_CREDITS;
       egress_arm_delay[p] = 0;
@@ -2442,6 +2504,7 @@ module lce_tb;
     stop_phase = '0;
     stop_pause = '0;
     stop_idle_percent = 0;
+    stop_beat_gap = 0;
     egress_phase = '0;
     egress_hold = '0;
     egress_armed = '0;
