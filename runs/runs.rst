@@ -164,3 +164,14 @@ file.
      -
      - 96 of 96 runs pass
      - ``slice_gatesim.rst``
+   * - 12
+     - 18c13b9
+     - ``lce_slice``
+     - whole sign-off, SIGNOFF PASS
+     - +10.7
+     - 0.0
+     - +6.4
+     - 0 after detailed routing
+     - 0
+     - 7,570 cells (63.7%)
+     - ``slice_signoff.rst``

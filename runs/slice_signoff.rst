@@ -1,0 +1,44 @@
+Slice sign-off pass
+===================
+
+The whole sign-off run of ``lce_slice`` at commit 18c13b9, recorded into
+``runs/signoff.csv`` (``signoff run signoff/lce_slice.toml -j 4 --record``),
+gave the verdict SIGNOFF PASS. Its layout is the routed slice of the earlier
+runs, whose RTL changed since only in simulation-only checks; the netlist
+from synthesis is the same. The gate-level item, open until this session,
+passed all 24 runs, and the run took 58 minutes::
+
+    PASS  lvs          7 of 7 items passed, 368 s
+    PASS  equiv        6 of 6 items passed, 519 s
+    PASS  slack        36 of 36 items passed, 1441 s
+    PASS  coverage     3 of 3 items passed, 2932 s
+    PASS  ir           2 of 2 items passed, 3100 s
+    PASS  drc          3 of 3 items passed, 3250 s
+    PASS  gatesim      24 of 24 items passed, 3374 s
+    PASS  mutants      3 of 3 items passed, 3482 s
+    SIGNOFF PASS lce_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, worst mode and corner
+     - +10.7 ps
+   * - hold slack
+     - +6.4 ps
+   * - static drop
+     - 0.676% (at most 1.0%)
+   * - power, workload at TT
+     - 105.4 mW
+   * - cells after synthesis
+     - 38,451
+   * - line and branch coverage
+     - 100% and 99.0%
+   * - mutants caught, all and control logic
+     - 29 of 30 and 18 of 20
+
+The two uncovered branches are the else arms of the simulation-only reset
+counters of the checks in the dictionary lane and the receive half. The
+drop and the power rest on the register file's typical-only view and the
+3 mW given for each macro, so both are estimates.
