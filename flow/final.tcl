@@ -20,6 +20,7 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $stage/$design.spef
 read_spef $stage/$design.spef
 source flow/reports.tcl
-report_clock_skew -digits 1 > $stage/skew.rpt
-report_clock_skew -hold -digits 1 >> $stage/skew.rpt
+report_clock_skew -include_internal_latency -digits 1 > $stage/skew.rpt
+report_clock_skew -hold -include_internal_latency -digits 1 >> $stage/skew.rpt
+source flow/clock_report.tcl
 detailed_route -check_only -output_drc $stage/drc.rpt

@@ -98,15 +98,15 @@ place-lce_slice: floorplan-lce_slice
 # Timing repair and hold repair see both corners and both modes at once.
 cts-lce_slice: place-lce_slice
 	$(call run_stage,$(SLICE)/cts,$(SLICE)/place/lce_slice.odb $(SLICE_SDC) \
-	    $(SLICE_SHIFT_SDC) $(FLOW_SCRIPTS) flow/settings_lce_slice.tcl flow/cts.tcl flow/shift_mode.tcl \
-	    flow/reports.tcl,\
+	    $(SLICE_SHIFT_SDC) $(FLOW_SCRIPTS) flow/settings_lce_slice.tcl flow/cts.tcl flow/clock_tree_lce_slice.tcl \
+	    flow/shift_mode.tcl flow/reports.tcl flow/clock_report.tcl,\
 	    env $(SLICE_ENV) CORNERS="slow fast" STAGE_DIR=$(SLICE)/cts INPUT_DB=$(SLICE)/place/lce_slice.odb \
 	    $(LAYOUT) flow/cts.tcl)
 
 route-lce_slice: cts-lce_slice
 	$(call run_stage,$(SLICE)/route,$(SLICE)/cts/lce_slice.odb $(SLICE_SDC) \
 	    $(SLICE_SHIFT_SDC) $(FLOW_SCRIPTS) flow/settings_lce_slice.tcl flow/route.tcl flow/shift_mode.tcl \
-	    flow/reports.tcl,\
+	    flow/reports.tcl flow/clock_report.tcl,\
 	    env $(SLICE_ENV) CORNERS="slow fast" STAGE_DIR=$(SLICE)/route INPUT_DB=$(SLICE)/cts/lce_slice.odb \
 	    $(LAYOUT) flow/route.tcl)
 
@@ -116,7 +116,7 @@ route-lce_slice: cts-lce_slice
 gds-lce_slice: route-lce_slice
 	$(call run_stage,$(SLICE)/final,$(SLICE)/route/lce_slice.odb $(SLICE_SDC) \
 	    $(SLICE_SHIFT_SDC) $(FLOW_SCRIPTS) flow/final.tcl flow/shift_mode.tcl flow/reports.tcl \
-	    flow/picture.tcl,\
+	    flow/clock_report.tcl flow/picture.tcl,\
 	    env $(SLICE_ENV) CORNERS="slow fast" STAGE_DIR=$(SLICE)/final INPUT_DB=$(SLICE)/route/lce_slice.odb \
 	        $(LAYOUT) flow/final.tcl \
 	    && $(call stream_gds,lce_slice,$(SLICE)/final,$(SRAM_LEF)) \
@@ -134,13 +134,17 @@ abstract-lce_slice: gds-lce_slice
 final-lce_slice: gds-lce_slice abstract-lce_slice
 
 # CHINTZ_LCE
-# The top takes the slice as a block, by the slice's own LEF and slow view.
+# The top takes the slice as a block, by the slice's own LEF and its view of
+# each corner.
 TOP = $(BUILD)/chintz_lce
 TOP_SDC = constraints/chintz_lce_func.sdc
-TOP_ENV = DESIGN=chintz_lce SDC_FILE=$(TOP_SDC) MACRO_LIBS="$(SLICE_VIEWS)/lce_slice_slow.lib" \
+TOP_SHIFT_SDC = constraints/chintz_lce_shift.sdc
+SLICE_LIBS = $(SLICE_VIEWS)/lce_slice_slow.lib $(SLICE_VIEWS)/lce_slice_fast.lib
+TOP_ENV = DESIGN=chintz_lce SDC_FILE=$(TOP_SDC) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) \
+          MACRO_LIBS="$(SLICE_VIEWS)/lce_slice_slow.lib" FAST_MACRO_LIBS="$(SLICE_VIEWS)/lce_slice_fast.lib" \
           MACRO_LEFS="$(SLICE_VIEWS)/lce_slice.lef" MODULES=$(TOP)/synth/modules.txt
 
-.PHONY: synth-chintz_lce floorplan-chintz_lce place-chintz_lce
+.PHONY: synth-chintz_lce floorplan-chintz_lce place-chintz_lce cts-chintz_lce
 synth-chintz_lce: abstract-lce_slice
 	$(call run_stage,$(TOP)/synth,$(RTL_FILES_chintz_lce) $(TOP_SDC) $(SLICE_VIEWS)/lce_slice_slow.lib \
 	    $(SLICE_VIEWS)/lce_slice.lef tools/synth.tcl,\
@@ -160,6 +164,13 @@ place-chintz_lce: floorplan-chintz_lce
 	    flow/reports.tcl flow/picture.tcl,\
 	    env $(TOP_ENV) STAGE_DIR=$(TOP)/place INPUT_DB=$(TOP)/floorplan/chintz_lce.odb $(LAYOUT) flow/place.tcl \
 	    && env $(TOP_ENV) STAGE_DIR=$(TOP)/place $(PICTURE) flow/picture.tcl)
+
+cts-chintz_lce: place-chintz_lce
+	$(call run_stage,$(TOP)/cts,$(TOP)/place/chintz_lce.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(SLICE_LIBS) \
+	    $(FLOW_SCRIPTS) flow/settings_chintz_lce.tcl flow/cts.tcl flow/clock_tree_chintz_lce.tcl flow/shift_mode.tcl \
+	    flow/reports.tcl flow/clock_report.tcl,\
+	    env $(TOP_ENV) CORNERS="slow fast" STAGE_DIR=$(TOP)/cts INPUT_DB=$(TOP)/place/chintz_lce.odb \
+	    $(LAYOUT) flow/cts.tcl)
 
 # FLOORPLAN AND SCAN CHECKS
 .PHONY: check-floorplan-lce_slice check-floorplan-chintz_lce check-floorplan

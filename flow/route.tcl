@@ -49,5 +49,6 @@ write_db $stage/$design.odb
 detailed_route -check_only -output_drc $stage/drc.rpt
 extract_parasitics -ext_model_file $rules -for_timing
 source flow/reports.tcl
-report_clock_skew -digits 1 > $stage/skew.rpt
-report_clock_skew -hold -digits 1 >> $stage/skew.rpt
+report_clock_skew -include_internal_latency -digits 1 > $stage/skew.rpt
+report_clock_skew -hold -include_internal_latency -digits 1 >> $stage/skew.rpt
+source flow/clock_report.tcl

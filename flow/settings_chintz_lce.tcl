@@ -15,5 +15,23 @@ set place_scripts {flow/channel_chintz_lce.tcl}
 # 176% of the cells' area still free, so it may trade area for time.
 set place_repair_options {-area_per_period 20 -close_reachable 1}
 
+# CLOCK TREE
+# The trunk stands 4 um west of the slice column, beside the slices' clock
+# pins. A BUFx24 takes about 45 ps at the slow corner even on a short wire,
+# while 160 um of wire add about 20 ps, so the repeaters stand up to 160 um
+# apart. A delay buffer adds about 25 ps.
+set clock_wire_layer M5
+set cts_max_skew 30
+set trunk_offset 4
+set trunk_segment 160
+set trunk_buffer BUFx24_ASAP7_75t_L
+set station_leaf_size 40
+set station_leaf_buffer BUFx12f_ASAP7_75t_L
+set slice_clock_buffer BUFx8_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_delay_estimate 25
+
 # TIMING REPAIR
 set setup_margin 0
+set hold_margin 5
+

@@ -4,6 +4,6 @@
 # mode at both corners, so that hold repair sees them too.
 read_sdc -mode shift $::env(SHIFT_SDC_FILE)
 foreach corner $::env(CORNERS) {
-    define_scene shift_$corner -mode shift -liberty [concat $::env([string toupper $corner]_LIBS) $::env(MACRO_LIBS)]
+    define_scene shift_$corner -mode shift -liberty [corner_libraries $corner]
 }
 set_mode func
