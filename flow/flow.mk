@@ -144,7 +144,7 @@ TOP_ENV = DESIGN=chintz_lce SDC_FILE=$(TOP_SDC) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) 
           MACRO_LIBS="$(SLICE_VIEWS)/lce_slice_slow.lib" FAST_MACRO_LIBS="$(SLICE_VIEWS)/lce_slice_fast.lib" \
           MACRO_LEFS="$(SLICE_VIEWS)/lce_slice.lef" MODULES=$(TOP)/synth/modules.txt
 
-.PHONY: synth-chintz_lce floorplan-chintz_lce place-chintz_lce cts-chintz_lce
+.PHONY: synth-chintz_lce floorplan-chintz_lce place-chintz_lce cts-chintz_lce route-chintz_lce
 synth-chintz_lce: abstract-lce_slice
 	$(call run_stage,$(TOP)/synth,$(RTL_FILES_chintz_lce) $(TOP_SDC) $(SLICE_VIEWS)/lce_slice_slow.lib \
 	    $(SLICE_VIEWS)/lce_slice.lef tools/synth.tcl,\
@@ -160,8 +160,8 @@ floorplan-chintz_lce: synth-chintz_lce
 
 place-chintz_lce: floorplan-chintz_lce
 	$(call run_stage,$(TOP)/place,$(TOP)/floorplan/chintz_lce.odb $(TOP_SDC) $(SLICE_VIEWS)/lce_slice_slow.lib \
-	    $(FLOW_SCRIPTS) flow/settings_chintz_lce.tcl flow/place.tcl flow/scan_stitch.tcl flow/channel_chintz_lce.tcl \
-	    flow/reports.tcl flow/picture.tcl,\
+	    $(FLOW_SCRIPTS) flow/settings_chintz_lce.tcl flow/place.tcl flow/scan_stitch.tcl flow/stations_chintz_lce.tcl \
+	    flow/channel_chintz_lce.tcl flow/reports.tcl flow/picture.tcl,\
 	    env $(TOP_ENV) STAGE_DIR=$(TOP)/place INPUT_DB=$(TOP)/floorplan/chintz_lce.odb $(LAYOUT) flow/place.tcl \
 	    && env $(TOP_ENV) STAGE_DIR=$(TOP)/place $(PICTURE) flow/picture.tcl)
 
@@ -171,6 +171,13 @@ cts-chintz_lce: place-chintz_lce
 	    flow/reports.tcl flow/clock_report.tcl,\
 	    env $(TOP_ENV) CORNERS="slow fast" STAGE_DIR=$(TOP)/cts INPUT_DB=$(TOP)/place/chintz_lce.odb \
 	    $(LAYOUT) flow/cts.tcl)
+
+route-chintz_lce: cts-chintz_lce
+	$(call run_stage,$(TOP)/route,$(TOP)/cts/chintz_lce.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(SLICE_LIBS) \
+	    $(FLOW_SCRIPTS) flow/settings_chintz_lce.tcl flow/route.tcl flow/shift_mode.tcl flow/reports.tcl \
+	    flow/clock_report.tcl,\
+	    env $(TOP_ENV) CORNERS="slow fast" STAGE_DIR=$(TOP)/route INPUT_DB=$(TOP)/cts/chintz_lce.odb \
+	    $(LAYOUT) flow/route.tcl)
 
 # FLOORPLAN AND SCAN CHECKS
 .PHONY: check-floorplan-lce_slice check-floorplan-chintz_lce check-floorplan

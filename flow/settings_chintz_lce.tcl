@@ -10,7 +10,7 @@ set scan_chains {clk {32 33 34} cfg_clk {35}}
 # PLACEMENT
 set place_density 0.60
 set place_repair_timing 1
-set place_scripts {flow/channel_chintz_lce.tcl}
+set place_scripts {flow/stations_chintz_lce.tcl flow/channel_chintz_lce.tcl}
 # The top's area is set by the slice column, and repair at placement reported
 # 176% of the cells' area still free, so it may trade area for time.
 set place_repair_options {-area_per_period 20 -close_reachable 1}
@@ -35,3 +35,9 @@ set clock_delay_estimate 25
 set setup_margin 0
 set hold_margin 5
 
+# ROUTING
+# The slice's 0.25 on M2 to M5 left the station gaps and the column's corners
+# about 2,700 tracks short at global routing, with the layers 25% to 51% used
+# over the die.
+set route_adjustments {M2-M5 0.15 M6 0.1}
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
