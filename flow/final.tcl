@@ -16,9 +16,13 @@ set_mode func
 read_sdc $::env(SDC_FILE)
 source flow/shift_mode.tcl
 set_propagated_clock [all_clocks]
+# Each corner gets a SPEF of its own. The platform's extraction rules hold a
+# single model, so both come from one extraction, and one read serves every
+# scene of both modes. A read for one corner alone would leave the shift
+# scenes without wires.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $stage/$design.spef
-read_spef $stage/$design.spef
+foreach corner $::env(CORNERS) { write_spef $stage/${design}_$corner.spef }
+read_spef $stage/${design}_[lindex $::env(CORNERS) 0].spef
 source flow/reports.tcl
 report_clock_skew -include_internal_latency -digits 1 > $stage/skew.rpt
 report_clock_skew -hold -include_internal_latency -digits 1 >> $stage/skew.rpt

@@ -16,12 +16,13 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit
 CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 # GDS STREAM
-# $(1) design, $(2) folder of its DEF, $(3) LEFs of its macros. Macros whose
-# masters have no layout stay empty cells, by GDS_ALLOW_EMPTY.
+# $(1) design, $(2) folder of its DEF, $(3) LEFs of its macros, $(4) GDS of its
+# hardened blocks. Macros whose masters have no layout stay empty cells, by
+# GDS_ALLOW_EMPTY.
 stream_gds = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
         --output $(2)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(3) --reference-dir $(2) \
     && GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" klayout -zz -rd design_name=$(1) -rd in_def=$(2)/$(1).def \
-        -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(2)/$(1).gds -rd tech_file=$(2)/klayout.lyt \
+        -rd in_files="$(CELL_GDS) $(4)" -rd seal_file= -rd out_file=$(2)/$(1).gds -rd tech_file=$(2)/klayout.lyt \
         -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py
 GDS_ALLOW_EMPTY = fakeregfile_128x64
 
@@ -144,7 +145,8 @@ TOP_ENV = DESIGN=chintz_lce SDC_FILE=$(TOP_SDC) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) 
           MACRO_LIBS="$(SLICE_VIEWS)/lce_slice_slow.lib" FAST_MACRO_LIBS="$(SLICE_VIEWS)/lce_slice_fast.lib" \
           MACRO_LEFS="$(SLICE_VIEWS)/lce_slice.lef" MODULES=$(TOP)/synth/modules.txt
 
-.PHONY: synth-chintz_lce floorplan-chintz_lce place-chintz_lce cts-chintz_lce route-chintz_lce
+.PHONY: synth-chintz_lce floorplan-chintz_lce place-chintz_lce cts-chintz_lce route-chintz_lce gds-chintz_lce \
+        final-chintz_lce
 synth-chintz_lce: abstract-lce_slice
 	$(call run_stage,$(TOP)/synth,$(RTL_FILES_chintz_lce) $(TOP_SDC) $(SLICE_VIEWS)/lce_slice_slow.lib \
 	    $(SLICE_VIEWS)/lce_slice.lef tools/synth.tcl,\
@@ -179,6 +181,18 @@ route-chintz_lce: cts-chintz_lce
 	    env $(TOP_ENV) CORNERS="slow fast" STAGE_DIR=$(TOP)/route INPUT_DB=$(TOP)/cts/chintz_lce.odb \
 	    $(LAYOUT) flow/route.tcl)
 
+# The top's GDS takes the slice's GDS for each of the eight placed copies.
+gds-chintz_lce: route-chintz_lce
+	$(call run_stage,$(TOP)/final,$(TOP)/route/chintz_lce.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(SLICE_LIBS) \
+	    $(SLICE)/final/lce_slice.gds $(FLOW_SCRIPTS) flow/final.tcl flow/shift_mode.tcl flow/reports.tcl \
+	    flow/clock_report.tcl flow/picture.tcl,\
+	    env $(TOP_ENV) CORNERS="slow fast" STAGE_DIR=$(TOP)/final INPUT_DB=$(TOP)/route/chintz_lce.odb \
+	        $(LAYOUT) flow/final.tcl \
+	    && $(call stream_gds,chintz_lce,$(TOP)/final,$(SLICE_VIEWS)/lce_slice.lef,$(SLICE)/final/lce_slice.gds) \
+	    && env $(TOP_ENV) STAGE_DIR=$(TOP)/final $(PICTURE) flow/picture.tcl)
+
+final-chintz_lce: gds-chintz_lce
+
 # FLOORPLAN AND SCAN CHECKS
 .PHONY: check-floorplan-lce_slice check-floorplan-chintz_lce check-floorplan
 # The slice is held to its utilization once routed, and so checked on its final DEF.
@@ -195,8 +209,10 @@ check-floorplan-chintz_lce: place-chintz_lce
 check-floorplan: check-floorplan-lce_slice check-floorplan-chintz_lce
 
 # BOTH LEVELS
-.PHONY: place tool-versions
+.PHONY: place final tool-versions
 place: place-lce_slice place-chintz_lce
+
+final: final-lce_slice final-chintz_lce
 
 tool-versions:
 	@$(TOOL_VERSIONS)
