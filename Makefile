@@ -4,7 +4,7 @@ LEVELS := lce_slice chintz_lce
 SIGNOFF ?= signoff
 JOBS ?= 4
 
-.PHONY: all test ci bench verify mutants coverage early check-flow signoff clean
+.PHONY: all test ci bench verify mutants coverage early check-flow scripts-test signoff clean
 
 all: place
 
@@ -50,10 +50,14 @@ signoff: checks
 check-flow: place
 	python3 scripts/check_flow.py lce_slice/place chintz_lce/place
 
+# THE PROJECT'S OWN SCRIPTS ON BAD INPUTS
+scripts-test:
+	python3 -m pytest -q -p no:cacheprovider tests
+
 # CI
 test: ci
 
-ci: verify model-test place early check-floorplan check-flow
+ci: verify model-test scripts-test place early check-floorplan check-flow
 
 clean:
 	rm -rf build/*

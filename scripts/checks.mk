@@ -3,9 +3,10 @@ CHECK_TIMEOUT ?= 1800
 CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 SIM_MODELS = sim/asap7_icg.sv sim/fakeregfile_128x64.sv
 
-.PHONY: checks checks-faults reset-check reset-check-fault latency-check latency-check-fault scan-shift-fault
+.PHONY: checks checks-faults reset-check reset-check-fault latency-check latency-check-fault scan-shift-fault \
+        flat-timing
 
-checks: reset-check latency-check scan-shift-lce_slice
+checks: reset-check latency-check scan-shift-lce_slice flat-timing
 
 checks-faults: reset-check-fault latency-check-fault scan-shift-fault
 
@@ -79,3 +80,11 @@ scan-shift-fault: gds-lce_slice
 	@grep -q "^FAIL  chain [0-9]* does not pass the pattern" $(CHECKS)/scan_shift_fault/out \
 	    || { echo "scan shift failed, but not in the shift"; exit 1; }
 	@echo "scan shift caught the cut chain"
+
+# FLAT TIMING
+# Setup and hold across both levels, from the routed netlists and every slice copy's own SPEF, each
+# view, mode and corner in a session of its own, beside the top's timing with the slices' views.
+# tests/test_flat_timing.py feeds it a missing SPEF and broken reports.
+flat-timing: final
+	SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) python3 scripts/flat_timing.py --run --layout "$(LAYOUT)" \
+	    --build $(BUILD) --out $(CHECKS)/flat_timing
