@@ -53,7 +53,10 @@ the stations, all on M7 over slices, where no buffer can stand. Each segment
 is therefore driven by one strong buffer (BUFx12f) in its station's gap, and
 timing repair leaves the segments alone. Each station drives the inverted
 outputs of its flops, because the kit's scan flops have only QN, and the two
-stations in a row restore the channel's polarity.
+stations in a row restore the channel's polarity. Each station register is
+placed at the x of its bit's pins, in a row of its gap picked by the bit, so
+that its wires leave the gap straight up or down on M7 instead of running
+along the gap.
 
 The west strip carries eight transmit streams and eight merge streams of
 about 145 bits each, about 2,300 vertical wires. At 60% use of M3, M5 and M7
@@ -119,6 +122,35 @@ balances it against the slice's own insertion delay, so registers on both
 sides of a partition boundary see the same arrival. Flat skew between port
 registers is held to 30 ps. Each slice gates the clock of its transmit half
 through one clock gate.
+
+The top's tree is built by ``flow/clock_tree_chintz_lce.tcl`` in this order:
+
+- The top's clock pins are sorted into six regions: the west and east strips,
+  each cut at the die's middle into a north and a south quarter, and the two
+  station gaps. A clock gate goes to the region of most of its registers.
+- Each quarter gets a tap buffer at the mean place of its clock pins, and the
+  tree builder grows a tree below each tap, behind every clock gate.
+- A station's 600 registers line its gap, where the tree builder finds no
+  room. They are taken in runs of 40 along the gap, each run under a leaf
+  buffer at its middle, and each half of the gap has a driver.
+- The trunk is a line of BUFx24 repeaters 4 um west of the column, at most
+  160 um apart. It starts beside the column at the die's middle and ends at
+  a branch point level with each station gap. The branch point drives its
+  west quarter's tap and a repeater in the middle of the gap, which feeds
+  the station's two drivers and the east quarter's tap.
+- Every tap is then delayed to the latest one by BUFx4 buffers in front of
+  it. The east quarters are 130 to 175 ps later than the west ones before
+  this, since they sit behind the gap.
+- A slice's clock pin gets a BUFx8 beside it, fed from the nearest trunk
+  repeater, and BUFx4 buffers until its arrival plus the slice's own
+  insertion delay equals the mean arrival at the top's registers. The
+  insertion delay is the max_clock_tree_path of the slice's slow view at the
+  slew on the pin, 263 to 265 ps.
+
+The tree is balanced on the placement's wire estimates at the slow corner.
+Every stage after it reports the arrival at the top's registers, at the
+registers on port paths and at each slice's registers in ``clock.rpt``, and
+the flat timing reports them at both corners with the slices' own trees.
 
 Power
 -----

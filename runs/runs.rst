@@ -175,3 +175,36 @@ file.
      - 0
      - 7,570 cells (63.7%)
      - ``slice_signoff.rst``
+   * - 13
+     - f1e44d7 with the clock tree
+     - ``chintz_lce``
+     - clock tree, global routing stopped
+     - -311.6
+     - -39.5
+     - 0.0
+     - 100,129 tracks
+     -
+     - 164,841 (72%)
+     - ``top_layout.rst``
+   * - 14
+     - ed7e21a with the clock tree
+     - ``chintz_lce``
+     - clock tree, global routing stopped
+     - -55.7
+     - -1.9
+     - -75.7
+     - 2,689 tracks
+     -
+     - 167,622 (74%)
+     - ``top_layout.rst``
+   * - 15
+     - d628e8b
+     - ``chintz_lce``
+     - global routing; detailed routing stops at slice pin access
+     - -252.2
+     - -0.75
+     - -64.8
+     - 5 tracks, 4 edges after repair
+     -
+     - 167,805 (74%)
+     - ``top_layout.rst``
