@@ -36,8 +36,11 @@ of 0.27 um). The die height is the next multiple of 8 um that leaves about
 1 um at either end, 608 um, so that the width at 1.6:1 is a whole 380 um. The
 column stands in the middle, 2.97 um above the south edge. Beyond the 218 um
 column the core is 159.8 um wide, shared as 53% to the west strip (84.7 um)
-and 47% to the east strip (75.1 um). Even slices are placed R0 and odd ones
-MX, so that neighbours share supply rails across their 1.89 um gap.
+and 47% to the east strip (75.1 um). Every slice is placed R0. The slice's
+edge pins lie on its own M4 and M6 tracks, and the platform's offsets of the
+two layers differ by half a pitch, so a mirrored slice could never have both
+layers on the top's tracks. Each slice is moved by less than 0.2 um from its
+row position until its pins are on the top's tracks.
 
 The west edge carries the mesh ports: 4 x 2 x (1 + 256 + 64 + 1) = 2,576
 signal pins. On M4 (48 nm pitch) and M6 (64 nm) the 608 um edge has about

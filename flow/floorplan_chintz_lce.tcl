@@ -1,7 +1,8 @@
 # DIE AND ROWS
 # The slice column sets the die. Eight slices of the slice's own rows, gaps of
 # 7 rows (1.89 um) and two station gaps of 37 rows (9.99 um) fill the core's
-# rows exactly, so that every slice edge lies on a row edge. The die height is
+# rows exactly, so that every slice edge lies on a row edge before the pins are
+# snapped to the tracks (see SLICES). The die height is
 # the next multiple of 8 um that leaves about 1 um or more at either end, so that
 # the width is a whole number of microns at 1.6:1, and the column stands in its
 # middle on whole rows. The width beyond the column is shared between the
@@ -28,9 +29,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 puts "Die $die_width x $die_height um, $core_rows rows, slice column at x $slice_x"
 
 # SLICES
-# Slice 0 is at the north. Even slices are placed R0 and odd ones MX, so that
-# two neighbours face each other with the same rail. The column starts on a
-# whole number of sites, so the slices' rows line up with the top's.
+# Slice 0 is at the north, and every slice is placed R0. A slice's edge pins
+# sit on its own M4 and M6 tracks, and a mirrored slice can never have both
+# layers on the top's tracks at once, because the two grids' offsets differ by
+# half a pitch. place_macro moves each slice by less than 0.2 um from its row
+# position until its pins lie on the top's tracks.
 set block [ord::get_db_block]
 set slices {}
 foreach inst [$block getInsts] {
@@ -46,7 +49,7 @@ for {set number 0} {$number < 8} {incr number} {
     set inst [dict get $slices $number]
     set first_row [expr {$first_row - $slice_rows}]
     set y [format %.3f [expr {$core_bottom + $row_height * $first_row}]]
-    place_macro -macro_name [$inst getName] -location [list $slice_x $y] -orientation [expr {$number % 2 ? "MX" : "R0"}] -exact
+    place_macro -macro_name [$inst getName] -location [list $slice_x $y] -orientation R0
     $inst setPlacementStatus FIRM
     if {$number < 7} { set first_row [expr {$first_row - [lindex $gap_rows $number]}] }
 }

@@ -336,7 +336,7 @@ def check_slices(report, design, macros, settings):
     boxes = {number: box(design, macros, name) for number, name in slices.items()}
     for number, name in slices.items():
         orient = design["components"][name][1][2]
-        wanted = "FS" if number % 2 else "N"
+        wanted = "N"
         if orient != wanted:
             problems.append(f"slice {number} is {orient}, not {wanted}")
     order = sorted(boxes, key=lambda number: -boxes[number][1])
@@ -345,7 +345,7 @@ def check_slices(report, design, macros, settings):
     if len({round(b[0], 3) for b in boxes.values()}) != 1:
         problems.append("slices are not in one column")
     report.item("slice orientation", len(slices) == 8 and not problems,
-                f"{len(slices)} slices, even R0 and odd MX from the north"
+                f"{len(slices)} slices, all R0, numbered from the north"
                 + ("; " + "; ".join(problems[:3]) if problems else ""))
     limit = float(settings.get("channel_limit", CHANNEL_LIMIT_UM))
     gaps = [boxes[order[i]][1] - boxes[order[i + 1]][3] for i in range(len(order) - 1)]
