@@ -78,7 +78,7 @@ SLICE_SHIFT_SDC = constraints/lce_slice_shift.sdc
 SLICE_ENV = DESIGN=lce_slice SDC_FILE=$(SLICE_SDC) SHIFT_SDC_FILE=$(SLICE_SHIFT_SDC) MACRO_LIBS="$(SRAM_LIB)" \
             MACRO_LEFS="$(SRAM_LEF)" MODULES=$(SLICE)/synth/modules.txt
 
-.PHONY: synth-lce_slice floorplan-lce_slice place-lce_slice cts-lce_slice route-lce_slice gds-lce_slice \
+.PHONY: synth-lce_slice floorplan-lce_slice place-lce_slice cts-lce_slice route-lce_slice detail-lce_slice gds-lce_slice \
         abstract-lce_slice final-lce_slice
 synth-lce_slice:
 	$(call run_stage,$(SLICE)/synth,$(RTL_FILES_lce_slice) $(SLICE_SDC) $(SRAM_LIB) tools/synth.tcl,\
@@ -111,14 +111,21 @@ route-lce_slice: cts-lce_slice
 	    env $(SLICE_ENV) CORNERS="slow fast" STAGE_DIR=$(SLICE)/route INPUT_DB=$(SLICE)/cts/lce_slice.odb \
 	    $(LAYOUT) flow/route.tcl)
 
+detail-lce_slice: route-lce_slice
+	$(call run_stage,$(SLICE)/detail,$(SLICE)/route/lce_slice.odb $(SLICE_SDC) \
+	    $(SLICE_SHIFT_SDC) $(FLOW_SCRIPTS) flow/settings_lce_slice.tcl flow/detail_route.tcl flow/shift_mode.tcl \
+	    flow/reports.tcl flow/clock_report.tcl,\
+	    env $(SLICE_ENV) CORNERS="slow fast" STAGE_DIR=$(SLICE)/detail INPUT_DB=$(SLICE)/route/lce_slice.odb \
+	    $(LAYOUT) flow/detail_route.tcl)
+
 # The final stage writes the database, DEF, netlist and SPEF, and streams the
 # GDS from the DEF. The lyt names its LEFs from the DEF's folder, so it is
 # written there. The register file has no layout of its own.
-gds-lce_slice: route-lce_slice
-	$(call run_stage,$(SLICE)/final,$(SLICE)/route/lce_slice.odb $(SLICE_SDC) \
+gds-lce_slice: detail-lce_slice
+	$(call run_stage,$(SLICE)/final,$(SLICE)/detail/lce_slice.odb $(SLICE_SDC) \
 	    $(SLICE_SHIFT_SDC) $(FLOW_SCRIPTS) flow/final.tcl flow/shift_mode.tcl flow/reports.tcl \
 	    flow/clock_report.tcl flow/picture.tcl,\
-	    env $(SLICE_ENV) CORNERS="slow fast" STAGE_DIR=$(SLICE)/final INPUT_DB=$(SLICE)/route/lce_slice.odb \
+	    env $(SLICE_ENV) CORNERS="slow fast" STAGE_DIR=$(SLICE)/final INPUT_DB=$(SLICE)/detail/lce_slice.odb \
 	        $(LAYOUT) flow/final.tcl \
 	    && $(call stream_gds,lce_slice,$(SLICE)/final,$(SRAM_LEF)) \
 	    && env $(SLICE_ENV) STAGE_DIR=$(SLICE)/final $(PICTURE) flow/picture.tcl)
@@ -145,7 +152,7 @@ TOP_ENV = DESIGN=chintz_lce SDC_FILE=$(TOP_SDC) SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) 
           MACRO_LIBS="$(SLICE_VIEWS)/lce_slice_slow.lib" FAST_MACRO_LIBS="$(SLICE_VIEWS)/lce_slice_fast.lib" \
           MACRO_LEFS="$(SLICE_VIEWS)/lce_slice.lef" MODULES=$(TOP)/synth/modules.txt
 
-.PHONY: synth-chintz_lce floorplan-chintz_lce place-chintz_lce cts-chintz_lce route-chintz_lce gds-chintz_lce \
+.PHONY: synth-chintz_lce floorplan-chintz_lce place-chintz_lce cts-chintz_lce route-chintz_lce detail-chintz_lce gds-chintz_lce \
         final-chintz_lce
 synth-chintz_lce: abstract-lce_slice
 	$(call run_stage,$(TOP)/synth,$(RTL_FILES_chintz_lce) $(TOP_SDC) $(SLICE_VIEWS)/lce_slice_slow.lib \
@@ -181,12 +188,19 @@ route-chintz_lce: cts-chintz_lce
 	    env $(TOP_ENV) CORNERS="slow fast" STAGE_DIR=$(TOP)/route INPUT_DB=$(TOP)/cts/chintz_lce.odb \
 	    $(LAYOUT) flow/route.tcl)
 
+detail-chintz_lce: route-chintz_lce
+	$(call run_stage,$(TOP)/detail,$(TOP)/route/chintz_lce.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(SLICE_LIBS) \
+	    $(FLOW_SCRIPTS) flow/settings_chintz_lce.tcl flow/detail_route.tcl flow/shift_mode.tcl flow/reports.tcl \
+	    flow/clock_report.tcl,\
+	    env $(TOP_ENV) CORNERS="slow fast" STAGE_DIR=$(TOP)/detail INPUT_DB=$(TOP)/route/chintz_lce.odb \
+	    $(LAYOUT) flow/detail_route.tcl)
+
 # The top's GDS takes the slice's GDS for each of the eight placed copies.
-gds-chintz_lce: route-chintz_lce
-	$(call run_stage,$(TOP)/final,$(TOP)/route/chintz_lce.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(SLICE_LIBS) \
+gds-chintz_lce: detail-chintz_lce
+	$(call run_stage,$(TOP)/final,$(TOP)/detail/chintz_lce.odb $(TOP_SDC) $(TOP_SHIFT_SDC) $(SLICE_LIBS) \
 	    $(SLICE)/final/lce_slice.gds $(FLOW_SCRIPTS) flow/final.tcl flow/shift_mode.tcl flow/reports.tcl \
 	    flow/clock_report.tcl flow/picture.tcl,\
-	    env $(TOP_ENV) CORNERS="slow fast" STAGE_DIR=$(TOP)/final INPUT_DB=$(TOP)/route/chintz_lce.odb \
+	    env $(TOP_ENV) CORNERS="slow fast" STAGE_DIR=$(TOP)/final INPUT_DB=$(TOP)/detail/chintz_lce.odb \
 	        $(LAYOUT) flow/final.tcl \
 	    && $(call stream_gds,chintz_lce,$(TOP)/final,$(SLICE_VIEWS)/lce_slice.lef,$(SLICE)/final/lce_slice.gds) \
 	    && env $(TOP_ENV) STAGE_DIR=$(TOP)/final $(PICTURE) flow/picture.tcl)

@@ -23,32 +23,13 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -end_incremental
-check_placement
-
-# DETAILED ROUTE
-detailed_route -output_drc $stage/drc.rpt -verbose 1
-
-# REPAIR ON EXTRACTED WIRES
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-set_extraction_rules_file $rules
-repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $stage/drc.rpt]
-
-# FILL
-# Plain fillers only: they hold nothing but the rails, so they can go in after
-# the wires without breaking a spacing rule.
-filler_placement $filler_cells
-global_connect
 check_placement
 
 write_db $stage/$design.odb
 
 # REPORTS
-detailed_route -check_only -output_drc $stage/drc.rpt
-extract_parasitics -ext_model_file $rules -for_timing
 source flow/reports.tcl
-report_clock_skew -include_internal_latency -digits 1 > $stage/skew.rpt
-report_clock_skew -hold -include_internal_latency -digits 1 >> $stage/skew.rpt
 source flow/clock_report.tcl
