@@ -16,14 +16,17 @@ source flow/clock_tree_$design.tcl
 
 # TIMING REPAIR
 # Port budgets count from the tree's mean arrival, so the constraints are read
-# again now that the tree stands.
+# again now that the tree stands. Repair at placement may close ends within
+# reach beside the failing ones, and that setting stays with the database;
+# here it spent most of the stage on a few far ends, so it is cleared.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source flow/shift_mode.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+reset_opt_config -close_reachable
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement
 

@@ -34,6 +34,10 @@ set clock_delay_estimate 25
 # TIMING REPAIR
 set setup_margin 0
 set hold_margin 5
+# Every input register of the top needs hold padding for the derates on the
+# clock's insertion delay, and the default cap of 20% of the cells stopped
+# hold repair 65 ps short.
+set hold_buffer_percent 40
 
 # ROUTING
 # The slice's 0.25 on M2 to M5 left the station gaps and the column's corners

@@ -24,6 +24,7 @@ set bank_clock_lead 45
 # TIMING REPAIR
 set setup_margin 0
 set hold_margin 5
+set hold_buffer_percent 20
 
 # ROUTING
 set route_adjustments {M2-M5 0.25 M6 0.1}
