@@ -46,9 +46,9 @@ signoff: checks
 	$(SIGNOFF) run signoff/lce_slice.toml -j $(JOBS)
 	$(SIGNOFF) run signoff/chintz_lce.toml -j $(JOBS)
 
-# FLOW SLACK AGAINST THE OPEN ITEMS
-check-flow: place
-	python3 scripts/check_flow.py lce_slice/place chintz_lce/place
+# FLOW SLACK AND ROUTER DRC AGAINST THE OPEN ITEMS
+check-flow: place detail-lce_slice detail-chintz_lce
+	python3 scripts/check_flow.py lce_slice/place chintz_lce/place lce_slice/detail chintz_lce/detail
 
 # THE PROJECT'S OWN SCRIPTS ON BAD INPUTS
 scripts-test:

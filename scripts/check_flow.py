@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fails on negative slack of a flow stage that signoff/pending does not list."""
+"""Fails on negative slack of a flow stage, or a router DRC violation, that signoff/pending does not list."""
 
 import argparse
 import re
@@ -31,6 +31,20 @@ def read_summary(path):
     return figures
 
 
+def read_drc(path):
+    """Counts the violations in the router's DRC report; an empty report is clean."""
+    count = 0
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split()
+        if not words:
+            continue
+        if line.startswith("violation type:"):
+            count += 1
+        elif words[0] not in ("srcs:", "bbox", "comment:", "layer:"):
+            sys.exit(f"{path}:{number}: unknown line '{line}'")
+    return count
+
+
 def read_pending(path):
     rows = {}
     if path.is_file():
@@ -45,7 +59,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build")
     parser.add_argument("--pending", default="signoff/pending")
-    parser.add_argument("stages", nargs="+", help="LEVEL/STAGE, such as lce_slice/place")
+    parser.add_argument("stages", nargs="+", help="LEVEL/STAGE, such as lce_slice/place; a detail stage also has its DRC report read")
     args = parser.parse_args()
 
     pending = read_pending(Path(args.pending))
@@ -55,19 +69,26 @@ def main():
         summary = Path(args.build) / level / name / "summary.rpt"
         if not summary.is_file():
             sys.exit(f"{summary}: missing")
-        for kind, slack in read_summary(summary).items():
+        figures = read_summary(summary)
+        if name == "detail":
+            drc = Path(args.build) / level / name / "drc.rpt"
+            if not drc.is_file():
+                sys.exit(f"{drc}: missing")
+            figures["drc"] = -read_drc(drc)
+        for kind, slack in figures.items():
             key = f"flow-{level}-{name}-{kind}"
             listed = key in pending
+            value = f"{-slack:.0f} violations" if kind == "drc" else f"{slack:.1f} ps"
             if slack < 0 and not listed:
-                print(f"FAIL {key}: {slack:.1f} ps, not in {args.pending}")
+                print(f"FAIL {key}: {value}, not in {args.pending}")
                 failed = True
             elif slack < 0:
-                print(f"OPEN {key}: {slack:.1f} ps ({pending[key]})")
+                print(f"OPEN {key}: {value} ({pending[key]})")
             elif listed:
-                print(f"FAIL {key}: {slack:.1f} ps meets, so its row in {args.pending} must go")
+                print(f"FAIL {key}: {value} meets, so its row in {args.pending} must go")
                 failed = True
             else:
-                print(f"PASS {key}: {slack:.1f} ps")
+                print(f"PASS {key}: {value}")
     return 1 if failed else 0
 
 
