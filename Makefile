@@ -57,7 +57,7 @@ scripts-test:
 # CI
 test: ci
 
-ci: verify model-test scripts-test place early check-floorplan check-flow
+ci: verify coverage model-test scripts-test place early check-floorplan check-flow
 
 clean:
 	rm -rf build/*

@@ -208,3 +208,14 @@ file.
      -
      - 167,805 (74%)
      - ``top_layout.rst``
+   * - 16
+     - 7e058ca
+     - both
+     - testbench coverage
+     -
+     -
+     -
+     -
+     -
+     - lines 100% and 99.88%, branches 99.03% and 99.19% (slice, top)
+     - ``coverage.rst``
