@@ -4,7 +4,7 @@ LEVELS := lce_slice chintz_lce
 SIGNOFF ?= signoff
 JOBS ?= 4
 
-.PHONY: all test ci bench verify mutants coverage early check-flow scripts-test signoff clean
+.PHONY: all test ci bench verify mutants coverage unit early check-flow scripts-test signoff clean
 
 all: place
 
@@ -35,6 +35,15 @@ coverage: $(LEVELS:%=coverage-%)
 coverage-%:
 	$(SIGNOFF) run signoff/$*.toml --only coverage -j $(JOBS) --out build/signoff/$*.coverage
 
+# UNIT BENCHES
+# Every bench in tb/unit runs in the simulator with the whole RTL.
+UNIT_BENCHES = $(sort $(wildcard tb/unit/*_tb.sv))
+unit_benches = python3 scripts/unit_benches.py $(RTL_FILES_chintz_lce) $(SIM_MODELS) \
+    $(addprefix --bench ,$(UNIT_BENCHES)) --simulator '$(call SIM_RTL,{files},{top},)'
+
+unit:
+	$(unit_benches) --out $(BUILD)/unit
+
 # CONSTRAINTS ON THE PLACED DESIGN
 early: $(LEVELS:%=early-%)
 
@@ -57,7 +66,7 @@ scripts-test:
 # CI
 test: ci
 
-ci: verify coverage model-test scripts-test place early check-floorplan check-flow
+ci: verify coverage unit model-test scripts-test place early check-floorplan check-flow
 
 clean:
 	rm -rf build/*
