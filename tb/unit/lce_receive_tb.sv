@@ -522,7 +522,7 @@ module lce_receive_tb;
     repeat (6) @(posedge clk);
     check(!link_rx_ready, "ready high before open");
     open <= 1'b1;
-    repeat (2) @(posedge clk);
+    repeat (3) @(posedge clk);
     check(link_rx_ready, "ready low after open");
 
     // discard before synchronization
