@@ -4,7 +4,7 @@ LEVELS := lce_slice chintz_lce
 SIGNOFF ?= signoff
 JOBS ?= 4
 
-.PHONY: all test ci bench verify mutants coverage unit early check-flow scripts-test signoff clean
+.PHONY: all test ci bench verify mutants coverage unit unit-faults early check-flow scripts-test signoff clean
 
 all: place
 
@@ -36,13 +36,17 @@ coverage-%:
 	$(SIGNOFF) run signoff/$*.toml --only coverage -j $(JOBS) --out build/signoff/$*.coverage
 
 # UNIT BENCHES
-# Every bench in tb/unit runs in the simulator with the whole RTL.
+# Every bench in tb/unit runs in the simulator with the whole RTL, and unit-faults runs each on
+# copies of the RTL with the faults of tests/cases/unit_faults.toml, each of which must fail.
 UNIT_BENCHES = $(sort $(wildcard tb/unit/*_tb.sv))
 unit_benches = python3 scripts/unit_benches.py $(RTL_FILES_chintz_lce) $(SIM_MODELS) \
     $(addprefix --bench ,$(UNIT_BENCHES)) --simulator '$(call SIM_RTL,{files},{top},)'
 
 unit:
 	$(unit_benches) --out $(BUILD)/unit
+
+unit-faults:
+	$(unit_benches) --out $(BUILD)/unit_faults --faults tests/cases/unit_faults.toml
 
 # CONSTRAINTS ON THE PLACED DESIGN
 early: $(LEVELS:%=early-%)

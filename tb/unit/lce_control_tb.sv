@@ -324,6 +324,15 @@ module lce_control_tb;
     requests_before = flush_requests;
     check(requests_before == 1 && last_back == 1'b1, "request during the walks not merged into the reset flush");
 
+    // a line left in the crossbar holds the flush with every slice idle
+    tx_drained <= 1'b0;
+    write_flush();
+    repeat (40) @(posedge clk);
+    check(flush_requests == requests_before, "flush requested while the crossbar holds a line");
+    tx_drained <= 1'b1;
+    wait_for_idle(2000);
+    check(flush_requests == requests_before + 1, "flush missing after the crossbar drained");
+
     if (errors == 0) begin
       $display("lce_control_tb PASS");
     end else begin
