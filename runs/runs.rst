@@ -219,3 +219,14 @@ file.
      -
      - lines 100% and 99.88%, branches 99.03% and 99.19% (slice, top)
      - ``coverage.rst``
+   * - 17
+     - daf0caf
+     - both
+     - unit benches
+     -
+     -
+     -
+     -
+     -
+     - 8 of 8 benches pass; 14 of 14 planted faults caught
+     - ``unit_benches.rst``
