@@ -92,3 +92,21 @@ At daf0caf all fourteen faults are caught, in 20 seconds::
     PASS  all 14 planted faults caught
 
 ``make unit-faults`` is not part of CI.
+
+The mutant draw with ``lce_tx_frame``
+-------------------------------------
+
+The planted faults in ``lce_tx_frame`` stand in for mutants, because the
+module is kept out of the mutant draw. We tried the draw again with the
+sign-off command's version 1.6d at 2e0d3e0, with the keep taken out of the
+slice's configuration alone (``--only lock,design,bench,mutants``, four
+jobs, 167 seconds). The bench check passed, and the mutants check stopped
+before drawing, as it did at 015436f::
+
+    PASS  bench        15 of 15 items passed, 162 s
+    ERROR mutants      0 of 1 items passed, 163 s
+          error run: with no mutant on, run test=workload of lce_tb does not pass on the RTL as Yosys
+          reads it: BENCH FAIL 21 errors in +test=workload +seed=1, after: ERROR cycle 646: link
+          transmit, slice 0: frame code 3 length 15, the model selects code 1 length 0
+
+The keep therefore stays at both levels, and the top was not tried.
