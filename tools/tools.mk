@@ -15,3 +15,6 @@ SIM_RTL = poppy sim --threads 1 -f $(1) --top $(2) $(3)
 SIM_DEFINE = +define+$(1)
 # Netlists with the kit's cell models and no specify blocks; the calling script fills in {files} and {top}.
 SIM_NETLIST = poppy sim --threads 1 -nospecify -f {files} --top {top}
+
+# A failed check or assertion at run time, as the simulator reports it.
+SIM_ERROR = ^(ERROR|FATAL):\s+
