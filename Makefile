@@ -40,7 +40,7 @@ coverage-%:
 # copies of the RTL with the faults of tests/cases/unit_faults.toml, each of which must fail.
 UNIT_BENCHES = $(sort $(wildcard tb/unit/*_tb.sv))
 unit_benches = python3 scripts/unit_benches.py $(RTL_FILES_chintz_lce) $(SIM_MODELS) \
-    $(addprefix --bench ,$(UNIT_BENCHES)) --simulator '$(call SIM_RTL,{files},{top},)'
+    $(addprefix --bench ,$(UNIT_BENCHES)) --simulator '$(call SIM_RTL,{files},{top},)' --errors '$(SIM_ERROR)'
 
 unit:
 	$(unit_benches) --out $(BUILD)/unit

@@ -12,7 +12,7 @@ First run
 
 At 2e0d3e0 seven benches passed and the receive bench failed::
 
-    FAIL  lce_receive_tb: exit 1, ERROR: tb/unit/lce_receive_tb.sv:473: ready low after open
+    FAIL  lce_receive_tb: exit 1, tb/unit/lce_receive_tb.sv:473: ready low after open
     FAIL  1 of 8 unit benches: lce_receive_tb
 
 The bench raises ``open`` after reset and looked for ``link_rx_ready`` two
@@ -86,9 +86,11 @@ The first list had two faults that passed:
 
 At daf0caf all fourteen faults are caught, in 20 seconds::
 
-    caught  control_flush_undrained by lce_control_tb: ERROR: tb/unit/lce_control_tb.sv:110: flush requested while the transmit side is not drained and held
-    caught  receive_port_bits by lce_receive_tb: ERROR: tb/unit/lce_receive_tb.sv:366: port 1: line for port 0
-    caught  frame_raw_payload by lce_slice_tx_tb: ERROR: tb/unit/lce_slice_tx_tb.sv:39: cycle 172: frame 6 (encoding 6, 8 words) word 3: 61845dd9, expected 0b9e5dd9
+    caught  control_flush_undrained by lce_control_tb: tb/unit/lce_control_tb.sv:110: flush requested
+            while the transmit side is not drained and held
+    caught  receive_port_bits by lce_receive_tb: tb/unit/lce_receive_tb.sv:366: port 1: line for port 0
+    caught  frame_raw_payload by lce_slice_tx_tb: tb/unit/lce_slice_tx_tb.sv:39: cycle 172: frame 6
+            (encoding 6, 8 words) word 3: 61845dd9, expected 0b9e5dd9
     PASS  all 14 planted faults caught
 
 ``make unit-faults`` is not part of CI.

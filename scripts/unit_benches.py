@@ -9,9 +9,6 @@ import sys
 import tomllib
 from pathlib import Path
 
-RUNTIME_ERROR = re.compile(r"^(ERROR|FATAL): ")
-
-
 def simulate(simulator, files, top, folder, timeout):
     """Exit code of one run, or None when it timed out, with the log kept in the folder."""
     folder.mkdir(parents=True, exist_ok=True)
@@ -32,8 +29,9 @@ def pass_line(text, top):
     return any(pattern.search(line) for line in text.splitlines())
 
 
-def errors(text):
-    return [line for line in text.splitlines() if RUNTIME_ERROR.match(line)]
+def errors(text, pattern):
+    """The bench's own failure messages, without the simulator's prefix."""
+    return [pattern.sub("", line, count=1) for line in text.splitlines() if pattern.search(line)]
 
 
 def run_benches(args):
@@ -43,11 +41,11 @@ def run_benches(args):
         folder = args.out / top
         code = simulate(args.simulator, args.files + [bench], top, folder, args.timeout)
         text = (folder / "log").read_text()
-        if code == 0 and pass_line(text, top) and not errors(text):
+        if code == 0 and pass_line(text, top) and not errors(text, args.errors):
             print(f"PASS  {top}")
             continue
         reason = "timed out" if code is None else f"exit {code}"
-        first = (errors(text) or ["no pass line"])[0]
+        first = (errors(text, args.errors) or ["no pass line"])[0]
         print(f"FAIL  {top}: {reason}, {first}; see {folder / 'log'}")
         failed.append(top)
     if failed:
@@ -83,7 +81,7 @@ def run_faults(args):
 
         code = simulate(args.simulator, files + [benches[top]], top, folder, args.timeout)
         text = (folder / "log").read_text()
-        found = errors(text)
+        found = errors(text, args.errors)
         if code is None:
             print(f"FAIL  {name}: {top} timed out without a verdict; see {folder / 'log'}")
             missed.append(name)
@@ -107,6 +105,8 @@ def main():
     parser.add_argument("files", nargs="+", help="RTL and simulation models, in compile order")
     parser.add_argument("--bench", action="append", required=True, help="a unit bench, named after its module")
     parser.add_argument("--simulator", required=True, help="command with {files} and {top} in it")
+    parser.add_argument("--errors", type=re.compile, required=True,
+                        help="regular expression of the simulator's lines for a failed check at run time")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--timeout", type=int, default=600, help="seconds for one run")
     parser.add_argument("--faults", type=Path, help="planted faults, each of which a bench must catch")
