@@ -230,3 +230,25 @@ file.
      -
      - 8 of 8 benches pass; 14 of 14 planted faults caught
      - ``unit_benches.rst``
+   * - 18
+     - 7e058ca
+     - ``lce_slice``
+     - whole sign-off, SIGNOFF PASS
+     - +9.2
+     - 0.0
+     - +6.3
+     - 0 after detailed routing
+     - 0
+     - 7,570 cells (63.7%)
+     - ``slice_signoff.rst``
+   * - 19
+     - 7e058ca
+     - ``chintz_lce``
+     - global routing; detailed routing stopped at 248,881 violations
+     - -592.9
+     - -348.8
+     - -212.5
+     - 5,262 tracks
+     -
+     - 171,659 (75%)
+     - ``top_layout.rst``

@@ -42,3 +42,51 @@ The two uncovered branches are the else arms of the simulation-only reset
 counters of the checks in the dictionary lane and the receive half. The
 drop and the power rest on the register file's typical-only view and the
 3 mW given for each macro, so both are estimates.
+
+Second run on the rebuilt slice
+-------------------------------
+
+The slice's clock tree stage moved into its own script, and its routing
+was split into a global and a detailed routing stage with a database each.
+Both changes rebuilt the slice. The new layout differs from the one above
+by five cells (48,019 after routing), so the whole sign-off ran again, at
+commit 7e058ca, without ``--record``. It gave SIGNOFF PASS in 73 minutes,
+with the record check passing against the figures above::
+
+    PASS  slack        36 of 36 items passed, 1864 s
+    PASS  drc          3 of 3 items passed, 4171 s
+    PASS  ir           2 of 2 items passed, 4244 s
+    PASS  gatesim      24 of 24 items passed, 4260 s
+    PASS  mutants      3 of 3 items passed, 4376 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS lce_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 18c13b9
+     - 7e058ca
+   * - setup slack, worst mode and corner
+     - +10.7 ps
+     - +9.2 ps
+   * - hold slack
+     - +6.4 ps
+     - +6.3 ps
+   * - static drop
+     - 0.676%
+     - 0.676%
+   * - power, workload at TT
+     - 105.4 mW
+     - 105.4 mW
+   * - skew at port registers
+     -
+     - 20.9 ps
+   * - mutants caught, all and control logic
+     - 29 of 30 and 18 of 20
+     - 29 of 30 and 18 of 20
+
+Later commits change the slice's scripts only where the top alone reads
+them (the scan stripe and the top's clock tree), and a rebuild of the slice
+from them gave the same final DEF, netlist, LEF and timing views, byte for
+byte.
