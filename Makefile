@@ -4,7 +4,7 @@ LEVELS := lce_slice chintz_lce
 SIGNOFF ?= signoff
 JOBS ?= 4
 
-.PHONY: all test ci bench verify mutants coverage early check-flow scripts-test signoff clean
+.PHONY: all test ci bench verify mutants coverage unit unit-faults early check-flow scripts-test signoff clean
 
 all: place
 
@@ -35,6 +35,19 @@ coverage: $(LEVELS:%=coverage-%)
 coverage-%:
 	$(SIGNOFF) run signoff/$*.toml --only coverage -j $(JOBS) --out build/signoff/$*.coverage
 
+# UNIT BENCHES
+# Every bench in tb/unit runs in the simulator with the whole RTL, and unit-faults runs each on
+# copies of the RTL with the faults of tests/cases/unit_faults.toml, each of which must fail.
+UNIT_BENCHES = $(sort $(wildcard tb/unit/*_tb.sv))
+unit_benches = python3 scripts/unit_benches.py $(RTL_FILES_chintz_lce) $(SIM_MODELS) \
+    $(addprefix --bench ,$(UNIT_BENCHES)) --simulator '$(call SIM_RTL,{files},{top},)' --errors '$(SIM_ERROR)'
+
+unit:
+	$(unit_benches) --out $(BUILD)/unit
+
+unit-faults:
+	$(unit_benches) --out $(BUILD)/unit_faults --faults tests/cases/unit_faults.toml
+
 # CONSTRAINTS ON THE PLACED DESIGN
 early: $(LEVELS:%=early-%)
 
@@ -46,9 +59,9 @@ signoff: checks
 	$(SIGNOFF) run signoff/lce_slice.toml -j $(JOBS)
 	$(SIGNOFF) run signoff/chintz_lce.toml -j $(JOBS)
 
-# FLOW SLACK AGAINST THE OPEN ITEMS
-check-flow: place
-	python3 scripts/check_flow.py lce_slice/place chintz_lce/place
+# FLOW SLACK AND ROUTER DRC AGAINST THE OPEN ITEMS
+check-flow: place detail-lce_slice detail-chintz_lce
+	python3 scripts/check_flow.py lce_slice/place chintz_lce/place lce_slice/detail chintz_lce/detail
 
 # THE PROJECT'S OWN SCRIPTS ON BAD INPUTS
 scripts-test:
@@ -57,7 +70,7 @@ scripts-test:
 # CI
 test: ci
 
-ci: verify model-test scripts-test place early check-floorplan check-flow
+ci: verify coverage unit model-test scripts-test place early check-floorplan check-flow
 
 clean:
 	rm -rf build/*
