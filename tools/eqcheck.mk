@@ -31,8 +31,13 @@ equiv_run = cd $$(realpath $(1)) && timeout $(EQUIV_TIMEOUT) eqcheck --config jo
 equiv_inputs = $(RTL_FILES_$(1)) $(BUILD)/$(1)/final/$(1).v $(wildcard $(BUILD)/$(1)/synth/hints/*) \
     $(SLOW_LIBS) $(EQUIV_MACRO_LIB_$(1)) tools/eqcheck_$(1).yaml tools/eqcheck.mk scripts/netlist_copy.py
 
-.PHONY: eqcheck eqcheck-lce_slice eqcheck-chintz_lce eqcheck-fault
+.PHONY: eqcheck eqcheck-lce_slice eqcheck-chintz_lce eqcheck-fault equivalence equivalence-fault
 eqcheck: eqcheck-lce_slice eqcheck-chintz_lce
+
+# Names that the Makefile and CI use
+equivalence: eqcheck
+
+equivalence-fault: eqcheck-fault
 
 eqcheck-lce_slice eqcheck-chintz_lce: eqcheck-%: gds-%
 	$(call run_stage,$(EQUIV)/$*,$(call equiv_inputs,$*),$(call equiv_prepare,$*,$(EQUIV)/$*,) && $(call equiv_run,$(EQUIV)/$*))
