@@ -70,7 +70,7 @@ scripts-test:
 # CI
 test: ci
 
-ci: verify coverage unit model-test scripts-test place early check-floorplan check-flow
+ci: verify coverage unit model-test scripts-test place early check-floorplan check-flow equivalence
 
 clean:
 	rm -rf build/*

@@ -8,7 +8,7 @@ SIM_MODELS = sim/asap7_icg.sv sim/fakeregfile_128x64.sv
 
 checks: reset-check latency-check scan-shift-lce_slice flat-timing
 
-checks-faults: reset-check-fault latency-check-fault scan-shift-fault
+checks-faults: reset-check-fault latency-check-fault scan-shift-fault equivalence-fault
 
 # FOUR-STATE RESET
 # $(1) folder, $(2) defines. A run passes only with a clean exit and its own pass line, so a
