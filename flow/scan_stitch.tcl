@@ -52,6 +52,48 @@ foreach inst [$block getInsts] {
     dict lappend domains $source [list $x $y $inst]
 }
 
+# With a scan stripe set, as at the top, a band's flops west of the split run
+# up the band in stripes of that height, each stripe the other way along x,
+# and those east of it run back down. The chain then crosses the slice column
+# only once each way, and no link between neighbours is longer than a stripe.
+# Links that cross the band's height, as in the plain order, pulled registers
+# of the link side into the west strip at timing-driven placement.
+if {[info exists scan_stripe]} {
+    set scan_stripe [ord::microns_to_dbu $scan_stripe]
+    set centres {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} { continue }
+        set box [$inst getBBox]
+        lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    if {![llength $centres]} { error "a scan stripe needs the blocks' column to split at" }
+    set scan_split [expr {[tcl::mathop::+ {*}$centres] / [llength $centres]}]
+}
+proc serpentine {members split stripe} {
+    set bottom [tcl::mathfunc::min {*}[lmap entry $members { lindex $entry 1 }]]
+    set stripes {}
+    foreach entry $members {
+        lassign $entry x y
+        set side [expr {$x < $split ? "west" : "east"}]
+        dict lappend stripes $side [expr {($y - $bottom) / $stripe}] $entry
+    }
+    set order {}
+    foreach side {west east} {
+        if {![dict exists $stripes $side]} { continue }
+        set rows {}
+        foreach {row entry} [dict get $stripes $side] { dict lappend rows $row $entry }
+        set numbers [lsort -integer [dict keys $rows]]
+        if {$side eq "east"} { set numbers [lreverse $numbers] }
+        foreach row $numbers {
+            set rising [expr {($row % 2 == 0) == ($side eq "west")}]
+            set entries [lsort -integer -index 0 [dict get $rows $row]]
+            if {!$rising} { set entries [lreverse $entries] }
+            set order [concat $order $entries]
+        }
+    }
+    return $order
+}
+
 set stitched 0
 dict for {source flops} $domains {
     set chains [dict get $scan_chains $source]
@@ -64,9 +106,13 @@ dict for {source flops} $domains {
     for {set band 0} {$band < $count} {incr band} {
         set chain [lindex $chain_ends $band 0]
         set members [lrange $flops [expr {$band * $total / $count}] [expr {($band + 1) * $total / $count - 1}]]
-        set middle [expr {[llength $members] / 2}]
-        set order [concat [lsort -integer -index 0 [lrange $members 0 [expr {$middle - 1}]]] \
-                          [lsort -integer -decreasing -index 0 [lrange $members $middle end]]]
+        if {[info exists scan_stripe]} {
+            set order [serpentine $members $scan_split $scan_stripe]
+        } else {
+            set middle [expr {[llength $members] / 2}]
+            set order [concat [lsort -integer -index 0 [lrange $members 0 [expr {$middle - 1}]]] \
+                              [lsort -integer -decreasing -index 0 [lrange $members $middle end]]]
+        }
 
         set scan_in [$block findBTerm "scan_in\[$chain\]"]
         set net [$scan_in getNet]

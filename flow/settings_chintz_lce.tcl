@@ -6,6 +6,7 @@ set supply_pin_layer M9
 
 # SCAN
 set scan_chains {clk {32 33 34} cfg_clk {35}}
+set scan_stripe 10
 
 # PLACEMENT
 set place_density 0.60
