@@ -189,6 +189,9 @@ foreach region $strip_taps {
     create_clock -name $region -period 740.7 [get_pins "[[dict get $taps $region] getName]/Y"]
 }
 clock_tree_synthesis -max_skew $cts_max_skew -no_timing
+# The trees below the taps came out up to 150 ps apart between their gated and
+# free branches, so each is evened out while its tap is still its source.
+repair_clock_tree -max_skew $cts_max_skew -no_timing -judge_by skew -rounds 4
 foreach region $strip_taps { delete_clock [get_clocks $region] }
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -286,3 +289,31 @@ foreach iterm $slice_pins {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# HELD CLOCK TREE
+# Repair at global routing took the trunk's and the gates' long nets for
+# signal wires and put weak buffers into them, up to 360 ps late in all, and
+# setup repair sized tree buffers down for area, which left the registers
+# behind some clock gates 130 ps late. Every net and cell from the clock pin
+# to the registers and slices is held.
+proc hold_clock_nets {net} {
+    if {[$net isDoNotTouch]} { return 0 }
+    $net setDoNotTouch 1
+    set count 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+            set next [output_net $inst]
+        } elseif {[string match ICG* $master]} {
+            set next [[$inst findITerm GCLK] getNet]
+        } else {
+            continue
+        }
+        $inst setDoNotTouch 1
+        if {$next ne "NULL"} { incr count [hold_clock_nets $next] }
+    }
+    return $count
+}
+puts "Clock nets held: [hold_clock_nets $clock_net]"
