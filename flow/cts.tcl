@@ -16,10 +16,13 @@ source flow/clock_tree_$design.tcl
 
 # TIMING REPAIR
 # Port budgets count from the tree's mean arrival, so the constraints are read
-# again now that the tree stands. Repair at placement may close ends within
+# again now that the tree stands, and only once the wires are estimated: the
+# reference register that the constraints pick is the one nearest the mean
+# arrival at the time they are read. Repair at placement may close ends within
 # reach beside the failing ones, and that setting stays with the database;
 # here it spent most of the stage on a few far ends, so it is cleared.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
 source flow/shift_mode.tcl
 set_propagated_clock [all_clocks]

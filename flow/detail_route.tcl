@@ -4,9 +4,6 @@ source flow/settings_$design.tcl
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
 set_mode func
-read_sdc $::env(SDC_FILE)
-source flow/shift_mode.tcl
-set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -15,9 +12,17 @@ set stage $::env(STAGE_DIR)
 # DETAILED ROUTE
 detailed_route -output_drc $stage/drc.rpt -verbose 1
 
-# REPAIR ON EXTRACTED WIRES
+# CONSTRAINTS
+# Read once the routed wires are extracted, so that the port budgets count
+# from the register nearest the routed tree's mean arrival, as at sign-off.
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set_extraction_rules_file $rules
+extract_parasitics -ext_model_file $rules -for_timing
+read_sdc $::env(SDC_FILE)
+source flow/shift_mode.tcl
+set_propagated_clock [all_clocks]
+
+# REPAIR ON EXTRACTED WIRES
 repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $stage/drc.rpt]
 
 # FILL

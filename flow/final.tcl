@@ -11,17 +11,19 @@ write_def $stage/$design.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $stage/$design.v
 
 # EXTRACTED TIMING
+# Each corner gets a SPEF of its own. The platform's extraction rules hold a
+# single model, so both come from one extraction. The constraints are read
+# after it, so that the port budgets count from the register nearest the
+# extracted tree's mean arrival, as at sign-off. One read of the SPEF then
+# serves every scene of both modes; a read for one corner alone would leave
+# the shift scenes without wires.
 set ::clock_tree_built 1
 set_mode func
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+foreach corner $::env(CORNERS) { write_spef $stage/${design}_$corner.spef }
 read_sdc $::env(SDC_FILE)
 source flow/shift_mode.tcl
 set_propagated_clock [all_clocks]
-# Each corner gets a SPEF of its own. The platform's extraction rules hold a
-# single model, so both come from one extraction, and one read serves every
-# scene of both modes. A read for one corner alone would leave the shift
-# scenes without wires.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-foreach corner $::env(CORNERS) { write_spef $stage/${design}_$corner.spef }
 read_spef $stage/${design}_[lindex $::env(CORNERS) 0].spef
 source flow/reports.tcl
 report_clock_skew -include_internal_latency -digits 1 > $stage/skew.rpt

@@ -17,17 +17,6 @@ if {$view eq "flat"} {
 read_verilog $::env(TOP_NETLIST)
 link_design -hier chintz_lce
 
-# CONSTRAINTS
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-# The slice's constraints derate the register file, which has only a typical
-# view, by 10%. The top's constraints do not name it, so the flat view adds it.
-if {$view eq "flat"} {
-    set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
-    set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
-}
-
 # PARASITICS
 read_spef $::env(TOP_SPEF)
 # In the flat view the slices are the design's only hierarchical instances,
@@ -42,6 +31,20 @@ if {[llength $slices] != 8 || [llength $others]} { error "found [llength $slices
 if {$view eq "flat"} {
     foreach slice $slices { read_spef -path [get_full_name $slice] $::env(SLICE_SPEF) }
 }
+
+# CONSTRAINTS
+# Read after the parasitics, so that the port budgets count from the register
+# nearest the extracted tree's mean arrival, as at sign-off.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+# The slice's constraints derate the register file, which has only a typical
+# view, by 10%. The top's constraints do not name it, so the flat view adds it.
+if {$view eq "flat"} {
+    set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+    set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+}
+
 report_parasitic_annotation -report_unannotated > $out/annotation.rpt
 
 # A driver whose net has no load, such as a spare output of a half adder, has

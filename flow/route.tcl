@@ -4,9 +4,6 @@ source flow/settings_$design.tcl
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
 set_mode func
-read_sdc $::env(SDC_FILE)
-source flow/shift_mode.tcl
-set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -17,6 +14,16 @@ foreach {layers adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
 global_route -congestion_report_file $stage/congestion.rpt -verbose
+
+# CONSTRAINTS
+# Port budgets count from the register nearest the tree's mean arrival when
+# the constraints are read, so they are read once the global routes give the
+# clock wires' delays. Read before any wires, they had picked a register that
+# the routed clock reaches 220 ps after the mean.
+estimate_parasitics -global_routing
+read_sdc $::env(SDC_FILE)
+source flow/shift_mode.tcl
+set_propagated_clock [all_clocks]
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
