@@ -19,7 +19,9 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $stage/$design.v
 # the shift scenes without wires.
 set ::clock_tree_built 1
 set_mode func
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# A layout that the router left with shorts or opens is still extracted, so
+# that its timing can be read; the router's report counts those faults.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
 foreach corner $::env(CORNERS) { write_spef $stage/${design}_$corner.spef }
 read_sdc $::env(SDC_FILE)
 source flow/shift_mode.tcl
