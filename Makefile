@@ -4,7 +4,7 @@ LEVELS := lce_slice chintz_lce
 SIGNOFF ?= signoff
 JOBS ?= 4
 
-.PHONY: all test ci bench verify mutants coverage unit unit-faults early check-flow scripts-test signoff clean
+.PHONY: all test ci bench verify mutants coverage unit unit-faults early check-flow scripts-test signoff signoff-groups clean
 
 all: place
 
@@ -58,6 +58,18 @@ early-%: place-%
 signoff: checks
 	$(SIGNOFF) run signoff/lce_slice.toml -j $(JOBS)
 	$(SIGNOFF) run signoff/chintz_lce.toml -j $(JOBS)
+
+# The top's sign-off one group of checks at a time, each in a folder of its own,
+# since a whole run at the top's size is expected to exceed this machine's
+# 48 GB (a whole run of 150,000 ASAP7 cells has). A failed group does not stop
+# the later ones; the target fails if any group failed.
+SIGNOFF_GROUPS = timing layout logic project function decks
+signoff-groups: final
+	@mkdir -p build/signoff; status=0; for group in $(SIGNOFF_GROUPS); do \
+	    $(SIGNOFF) run signoff/chintz_lce.toml --only $$group -j $(JOBS) --out build/signoff/chintz_lce.$$group \
+	        > build/signoff/chintz_lce.$$group.log 2>&1 || status=1; \
+	    tail -1 build/signoff/chintz_lce.$$group.log; \
+	done; exit $$status
 
 # FLOW SLACK AND ROUTER DRC AGAINST THE OPEN ITEMS
 check-flow: place detail-lce_slice detail-chintz_lce
