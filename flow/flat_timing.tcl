@@ -48,7 +48,17 @@ if {$view eq "flat"} {
 report_parasitic_annotation -report_unannotated > $out/annotation.rpt
 
 # A driver whose net has no load, such as a spare output of a half adder, has
-# no parasitics in a SPEF and is not counted.
+# no parasitics in a SPEF and is not counted. Its fanout is read one pin level
+# on, leaving out the driver's own cell, through which an adder's carry output
+# reaches its sum output.
+proc has_loads {pin} {
+    set own [expr {[get_property $pin is_port] ? "" : [get_full_name [get_property $pin instance]]}]
+    foreach load [get_fanout -from $pin -pin_levels 1] {
+        if {[get_full_name $load] eq [get_full_name $pin]} { continue }
+        if {[get_property $load is_port] || [get_full_name [get_property $load instance]] ne $own} { return 1 }
+    }
+    return 0
+}
 set loaded 0
 set file [open $out/annotation.rpt]
 foreach line [split [read $file] \n] {
@@ -57,7 +67,7 @@ foreach line [split [read $file] \n] {
     set pin [get_ports -quiet $name]
     if {![llength $pin]} { set pin [get_pins -quiet $name] }
     if {[llength $pin] != 1} { error "the annotation report names no port or pin '$name'" }
-    if {[llength [get_fanout -from $pin -pin_levels 1]] > 1} { incr loaded }
+    if {[has_loads $pin]} { incr loaded }
 }
 close $file
 set file [open $out/annotation.rpt a]
