@@ -49,6 +49,15 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "outside resets, taken through two-stage synchronizers on both edges"
 
+# UNREAD INPUTS
+# The register port carries 32-bit write data, and the writable registers,
+# ENABLE (bits 7:0) and FLUSH (bit 0), read no more than its low eight bits
+# (the interface description, register map).
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "bits 31:8 of the register port's write data are held by no register"
+
 # MUTANTS
 # The mutant flow rewrites this module's writes to part-selects at a variable
 # offset into a form that the bench's simulator evaluates wrongly, so no run
@@ -57,3 +66,10 @@ reason = "outside resets, taken through two-stage synchronizers on both edges"
 [[mutants.keep]]
 module = "lce_tx_frame"
 reason = "tool: the rewritten variable-offset part-select writes of this module simulate wrongly, so it is run as written"
+
+# OUTLINE
+# The die outline that 63% slice utilization gives, declared at RTL freeze:
+# 380 x 608 um. The locked limits do not carry it, so it stands here.
+[[goal]]
+figure = "die_area_um2"
+max = 231040
