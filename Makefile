@@ -80,9 +80,12 @@ scripts-test:
 	python3 -m pytest -q -p no:cacheprovider tests
 
 # CI
+# The flow's chain from the slice's synthesis to the top's detailed routing is
+# the longest, so it comes first, and the benches and sign-off runs take the
+# other jobs of make -j beside it.
 test: ci
 
-ci: verify coverage unit model-test scripts-test place early check-floorplan check-flow equivalence
+ci: check-flow equivalence place early check-floorplan verify coverage unit model-test scripts-test
 
 clean:
 	rm -rf build/*
