@@ -49,6 +49,27 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "outside resets, taken through two-stage synchronizers on both edges"
 
+# The register port's four-phase handshake: the request level goes into clk
+# and the acknowledge level back into cfg_clk, each through a two-stage
+# synchronizer, and the address, direction, write data, read data and error
+# are held while they cross (the interface description, register port).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cfg_request", "u_regs.engine_ack"]
+reason = "request and acknowledge levels of the register port's handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_addr", "reg_write", "reg_wdata"]
+to = ["u_regs.address", "u_regs.write", "u_regs.write_data"]
+reason = "held at the port while reg_req is high, and taken into clk only at the start of an access, which follows the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data", "u_regs.read_error"]
+to = ["u_regs.reg_rdata", "u_regs.reg_error"]
+reason = "held in clk until the request falls, and taken into cfg_clk only while the synchronized acknowledge is high"
+
 # UNREAD INPUTS
 # The register port carries 32-bit write data, and the writable registers,
 # ENABLE (bits 7:0) and FLUSH (bit 0), read no more than its low eight bits
