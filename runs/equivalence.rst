@@ -61,3 +61,34 @@ search found no relation between the registers. Only exit 0 passes, so that
 run fails the check too, but not with the difference that the fault test
 asks for. An inverted output is found in 4 minutes with a two-frame trace,
 and the fault target uses it.
+
+Final netlists at 20522a1
+-------------------------
+
+``make equivalence`` on the final netlists of the flow at 20522a1 (the
+slice as signed off at aeca4a9, the top after detailed routing), with the
+control rule off as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Netlist
+     - Result
+     - Time
+     - Peak memory
+   * - ``lce_slice``
+     - final
+     - equivalent
+     - 34 s
+     - 1.4 GB
+   * - ``chintz_lce``
+     - final, after detailed routing and repair on extracted wires
+     - equivalent
+     - 129 s
+     - 5.6 GB
+
+Both verdicts read: the checker accepted the certificate, with registers
+free (not paired one to one), inputs held at ``scan_en=0`` and
+``scan_mode=0``.
+

@@ -252,3 +252,91 @@ file.
      -
      - 171,659 (75%)
      - ``top_layout.rst``
+   * - 20
+     - 16c6609
+     - ``chintz_lce``
+     - global routing; detailed routing stopped by hand
+     - -252.5
+     - -954.5
+     - -89.1
+     - 1,172 tracks
+     -
+     - 169,151 (74%)
+     - ``top_layout.rst``
+   * - 21
+     - aeca4a9
+     - ``lce_slice``
+     - whole sign-off, SIGNOFF PASS
+     - +5.8
+     - 0.0
+     - +4.4
+     - 0 after detailed routing
+     - 0
+     - 7,581 um2 of cells (63.7%)
+     - ``slice_signoff.rst``
+   * - 22
+     - aeca4a9
+     - ``chintz_lce``
+     - clock tree
+     - -131.5
+     - -11.6
+     - 0.0
+     -
+     -
+     - 166,670 (73%)
+     - ``top_layout.rst``
+   * - 23
+     - aeca4a9
+     - ``chintz_lce``
+     - global routing
+     - -186.0
+     - -45.8
+     - -12.6
+     - 4 tracks
+     -
+     - 168,396 (74%)
+     - ``top_layout.rst``
+   * - 24
+     - c4ec363
+     - ``chintz_lce``
+     - detailed routing, final views and GDS
+     - -220.4
+     - -23.9
+     - -64.6
+     -
+     - 232
+     - 169,220 (74%)
+     - ``top_layout.rst``
+   * - 25
+     - 20522a1
+     - ``chintz_lce``
+     - sign-off group by group; slack, electrical, routing, ir, lvs, crossings, goals and record fail, all listed
+     - -186.1
+     - -29.95
+     - -16.4
+     -
+     - 28 shorts
+     - die 231,040 um2
+     - ``top_signoff.rst``
+   * - 26
+     - 20522a1
+     - both
+     - flat timing, func slow
+     - -220.0
+     - -34.18
+     - -27.1
+     -
+     -
+     - 134,746 registers
+     - ``top_signoff.rst``
+   * - 27
+     - 20522a1
+     - both
+     - equivalence of the final netlists with the RTL
+     -
+     -
+     -
+     -
+     -
+     - equivalent
+     - ``equivalence.rst``

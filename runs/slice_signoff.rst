@@ -86,7 +86,55 @@ with the record check passing against the figures above::
      - 29 of 30 and 18 of 20
      - 29 of 30 and 18 of 20
 
-Later commits change the slice's scripts only where the top alone reads
-them (the scan stripe and the top's clock tree), and a rebuild of the slice
-from them gave the same final DEF, netlist, LEF and timing views, byte for
-byte.
+The scan stripe and the top's clock tree changed only scripts that the top
+alone reads, and a rebuild of the slice from them gave the same final DEF,
+netlist, LEF and timing views, byte for byte.
+
+Third run, aeca4a9
+------------------
+
+Commit aeca4a9 reads the constraints only after the wires are estimated or
+extracted, at every stage after the tree and in the abstract, so the slice
+was rebuilt, and the port budgets now count from the register nearest the
+routed tree's mean arrival. The whole sign-off run of the rebuilt slice, at
+three jobs beside the top's flow, gave SIGNOFF PASS in 63 minutes, and its
+record check passed against ``signoff.csv``::
+
+    PASS  slack        36 of 36 items passed, 1958 s
+    PASS  sdc          20 of 20 items passed, 3549 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS lce_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 7e058ca
+     - aeca4a9
+   * - setup slack, worst mode and corner
+     - +9.2 ps
+     - +5.8 ps
+   * - hold slack
+     - +6.3 ps
+     - +4.4 ps
+   * - static drop
+     - 0.676%
+     - 0.676%
+   * - power, workload at TT
+     - 105.4 mW
+     - 105.4 mW
+   * - skew at port registers
+     - 20.9 ps
+     - 28.3 ps
+   * - clock latency, skew
+     -
+     - 237.8 ps, 41.7 ps
+   * - die
+     -
+     - 15,598 um2 (218 x 71.55 um)
+   * - mutants caught, all and control logic
+     - 29 of 30 and 18 of 20
+     - 29 of 30 and 18 of 20
+
+The port registers' skew of 28.3 ps is near the 30 ps that the clocks check
+allows on ASAP7.

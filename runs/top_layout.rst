@@ -161,11 +161,169 @@ positions, so they say nothing of a flow in which the slices are snapped
 before the grid is built. The rest lie in the east strip (end-of-line rules
 on M2 to M5). Nothing of this trial is in the flow.
 
-Not run
--------
+Scan stripes and a held tree (run 20, 16c6609)
+----------------------------------------------
 
-Detailed routing, fill, the final DEF, netlist and SPEF, the top's GDS with
-the slice's, the layout picture, ``signoff run --only slack,electrical`` and
-``make flat-timing`` on the top. ``flow/flat_timing.tcl`` ran once, on the
-placed top with estimated parasitics and the slice's final netlist and SPEF,
-to try the linking, the SPEF paths and the annotation count.
+With every slice R0, the chains stitched in 10 um stripes (up the west side
+of each band, down the east side) and every clock net and tree cell held
+from later repair, the top placed at -69.5 ps (TNS -0.11 ns), against -264 ps
+when chains crossed their band's height and pulled 129 unpacker and 34
+packer cells into the west strip. After the tree: -165.5 ps setup (TNS
+-4.2 ns), +2.2 ps hold with 37,000 hold buffers, registers 634 to 785 ps
+(port registers 642 to 663 ps). The held tree kept repair out of the clock
+nets, but global routing still made the stage's figures worse::
+
+    wns max -252.5   tns max -954531.9   wns min -89.1   tns min -59990.5
+    Clock clk  all registers 59818 registers, 561.8 to 1066.8 ps, mean 619.0 ps, spread 505.1 ps
+    [INFO GRT-9038] Overflow: 1172 tracks on 947 gcell edges, 1 edges short of tracks.
+
+Two causes were read off the paths, in a session of its own on the stage's
+database:
+
+- The port budgets count from one register that the constraints pick when
+  they are read: the one nearest the tree's mean arrival. Every stage after
+  the tree read them before any wire was estimated, so the pick was made on
+  pin loads alone. At global routing the picked register's clock came at
+  838.1 ps against a mean of 619 ps, so every input lost some 220 ps
+  (``link_rx_data`` into the unpacker's slot registers, -252.5 ps) and every
+  output got 220 ps of hold to make up, which took 24,000 hold buffers.
+- 22 of the 3,274 clock gates drive registers on both sides of the slice
+  column (a few packer and unpacker queue registers sit at the column's
+  west edge). The tree ran from an east leaf buffer to the gate in the west
+  strip and back, some 450 um of clock wire, and global routing made those
+  registers 937 ps late even before repair::
+
+      clkbuf_leaf_5_east_south  BUFx12f (307.4 151.5) -> clkbuf_leaf_8 (83.5 155.8) -> clockgate$_3050 (81.3 156.1)
+      clockgate$_3050/GCLK -> clkbuf_1_1 (307.3 154.4): 10 registers in the east strip, 6 in the west
+
+Detailed routing was stopped by hand to change the flow.
+
+Constraints read after the wires (run 21, aeca4a9)
+--------------------------------------------------
+
+Every stage after the tree, the slice's timing views and the flat timing now
+read the constraints only once the wires are estimated or extracted. The
+slice was rebuilt by it (its placement, tree and routing all met timing in
+the flow's own reports; the whole sign-off run of the rebuilt slice is
+recorded in ``slice_signoff.rst``), and with the new slice views the top
+placed at 0.0 ps.
+
+.. list-table:: Top stages of run 21 at the slow corner (flow's own timing)
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, TNS
+     - Hold WNS
+     - Registers' clock arrival
+     - Hold buffers added
+     - Overflow
+   * - placement
+     - 0.0 ps, 0.0 ns
+     - 0.0 ps
+     - ideal
+     -
+     -
+   * - clock tree and repair
+     - -131.5 ps, -11.6 ns
+     - 0.0 ps
+     - 666 to 804 ps, mean 684 ps; port registers spread 30.1 ps
+     - 1,342
+     -
+   * - global routing and repair
+     - -186.0 ps, -45.8 ns
+     - -12.6 ps
+     - 637 to 1,078 ps, mean 687 ps; port registers spread 77.6 ps
+     - 20,183
+     - 4 tracks
+
+The hold buffers after the tree fell from 37,000 to 1,342, and the overflow
+from 1,172 tracks to 4. The 579 failing endpoints after the tree were
+grouped by start and end in a session of its own:
+
+.. list-table:: Failing setup endpoints after the tree, run 21
+   :header-rows: 1
+
+   * - Endpoints
+     - From, to
+   * - 168
+     - ``mesh_tx_valid`` to clock gate enables
+   * - 264
+     - ``link_rx_data`` to the unpacker's slot registers
+   * - 24
+     - the slices' ``tx_out_valid`` to the packer's clock gate enables
+   * - 19
+     - ``mesh_tx_header`` to the ingress hash registers
+   * - 104
+     - the rest: unpacker continuation logic, unpacker outputs into the
+       slices, scan ports in the functional mode
+
+The clock gates are clocked 230 ps ahead of their registers (the tree below
+a gate is balanced against the free branches), so an input or a slice output
+that reaches a gate enable has that much less of the period. The port
+registers lose some 68 ps to the 5% derates on 684 ps of insertion delay.
+
+Detailed routing and the final views (run 24, c4ec363)
+-----------------------------------------------------
+
+The detailed route of run 21's global routes took 60 minutes and 13.7 GB
+at 8 threads. The router's first call left 262 violations; repair on the
+extracted wires then ran 16 rounds, kept 4 of them (the others brought new
+violations or lost more than they won), and took setup from -342.5 ps
+(TNS -73.7 ns) to -220.4 ps (TNS -37.2 ns on the stage's own quick
+extraction), hold from -25.1 to -17.8 ps, with 697 pins at or over a slew or
+capacitance limit::
+
+    [INFO RCX-0910] Routed: setup slack -342.542, total -73735.541, hold slack -25.055, pins at or over limits 701.
+    [INFO RCX-0911] Round 14 kept: setup slack -220.355, total -38259.004, hold slack -17.751, pins at or over limits 697.
+
+The router's report holds 232 violations: 150 shorts, 35 metal spacing,
+29 end-of-line, 12 cut spacing, 5 corner spacing and 1 minimum area. The
+worst of them lie at the east end of the lower station gap, near
+(305, 158), where the branch of the clock trunk meets the east strip and the
+router reports more nets than tracks.
+
+The final stage first stopped on the shorts, since the extraction keeps no
+parasitics on a faulty layout by default::
+
+    [ERROR RCX-0577] 48 faults of the layout; no parasitics are kept.
+
+With ``-allow_connection_faults`` (c4ec363) it extracts anyway. On the full
+extraction of the final stage the top reads -220.4 ps setup (TNS
+-23.9 ns) and -64.6 ps hold (TNS -24.4 ns; ``chan_in`` into the station
+registers at the slow corner); registers 577 to 870 ps, port registers 579 to
+697 ps (mean 635 ps). The final stage took 4 minutes and wrote the DEF
+(487 MB), the netlist, one SPEF per corner and the GDS with the slice's GDS
+under each copy (576 MB).
+
+A second detailed route of the same database, outside the flow with repair
+limited to one round (``-rounds 1``) at 6 threads, took 11 minutes and
+ended at -342.6 ps setup (TNS -58.9 ns), -19.5 ps hold and 258 router
+violations: the rounds after the first gain 120 ps of setup for 49 minutes.
+
+Copied clock gates (trial, not in the flow)
+-------------------------------------------
+
+A trial on run 21's placed database built the trees below the taps with
+``-clone_clock_gates``, so that a gate whose registers stand on both sides
+of the column, or far apart, gets a copy near each group. The tree builder
+made 6,638 copies of the 3,274 gates, and a first version that still evened
+out the trees afterwards (``repair_clock_tree``) spent over 21 minutes on each
+of its rounds and was stopped. Without it, the trees took 10 minutes
+(against 1 minute without copies), and the taps came out as without copies,
+the east ones latest::
+
+    with copies:    east_south 681.5 ps, east_north 602.9 ps, west 451.7 to 452.6 ps, stations 376.5 to 386.9 ps
+    without copies: east_south 668.9 ps, east_north 606.6 ps, west 447.4 to 456.3 ps, stations 376.4 to 386.9 ps
+
+Repair then started from -983.7 ps at the gates' scan enables (``scan_en``,
+free in the shift mode, now reaching 6,638 more pins) and was stopped to
+leave the machine to the sign-off runs, so the trial says nothing yet of the
+gate enables' timing. Either way the east taps set the insertion delay:
+the trunk reaches the east quarters through the station gaps some 600 ps
+after the clock pin, and every other tap is delayed to match.
+
+Sign-off and flat timing
+------------------------
+
+The sign-off runs of the top and the flat timing are recorded in
+``top_signoff.rst``.
