@@ -15,6 +15,15 @@ module lce_reset_sync (
     stage2 <= stage1;
   end
 
-  assign rst_sync_n = scan_mode ? rst_pin_n : stage2;
+  // The bypass is an AND-OR of two kept terms. As a plain choice, synthesis
+  // built it with the consensus term (rst_pin_n | stage2), through which the
+  // pin reset still reached the domain's registers with scan_mode at 0; the
+  // crossings check traced that path from cfg_rst_n. With the terms kept,
+  // scan_mode at 0 holds the bypass term at 0.
+  (* keep *) logic bypass_term;
+  (* keep *) logic sync_term;
+  assign bypass_term = scan_mode & rst_pin_n;
+  assign sync_term   = ~scan_mode & stage2;
+  assign rst_sync_n  = bypass_term | sync_term;
 
 endmodule
