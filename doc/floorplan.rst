@@ -170,3 +170,15 @@ the top, because the drops of the two levels add. The drop is analyzed with
 3 mW and about 97 mW of flop clocking), and one feed point per bump would
 give about 3.2% at the top alone, so the top is fed across each pad's
 footprint.
+
+The routed top draws about 1.0 W on its 0.231 mm2 (the first whole sign-off
+runs), about 4.3 W/mm2 and well above that estimate. With M8 and M9 straps
+of 1.6 um every 25 um for each rail, trials on the floorplan's database put
+the top's share at about 4% on VDD with the slices' power alone, fed at the
+pads. M8 and M9 carry no signal, so the top now has straps as wide as those
+layers allow, 2 um, every 6.25 um for each rail (a pitch that divides the
+pads' 50 um), which gave 1.1% on VDD and 1.6% on VSS in the same trial.
+The sign-off command draws each slice's current at the centre of each of its
+14 M6 supply pins, which no grid over the pins can carry within 2%; that item
+and the project's own stand-in for it are described under Open items in the
+README.
