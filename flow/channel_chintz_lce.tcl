@@ -71,7 +71,16 @@ foreach source $sources {
         -net_name channel_segment -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
     set buffer [$block findInst [get_full_name $made]]
     [$flop getGroup] addInst $buffer
-    lappend held [$net getName] [[[$buffer findITerm Y] getNet] getName]
+    # Behind a flop the long wire is the buffer's output; ahead of the first
+    # station it is the port's. The short wire from such a buffer to its flop
+    # is left free, so that hold repair can delay chan_in there: held, it kept
+    # chan_in into the first station 16 to 65 ps short of hold.
+    if {$kind eq "port"} {
+        lappend held [$net getName]
+    } else {
+        lappend held [$net getName] [[[$buffer findITerm Y] getNet] getName]
+    }
 }
+
 set_dont_touch [get_nets $held]
 puts "Channel: [llength $removed] repair buffers taken out, [llength $sources] segment buffers, [llength $held] wires held"
