@@ -56,6 +56,13 @@ Power
   rail, feeding the M9 straps across each pad's footprint. A different
   array changes the static drop, which is held to 2.0% at the top and 1.0%
   in each slice.
+- The array's registration is ours: VDD pads stand over every eighth VDD
+  strap of M9 from the westernmost, in rows at y = 25 + 50 i um; VSS pads
+  over every eighth VSS strap from the westernmost, in rows at y = 50 + 50 i
+  um. M9 carries 2 um straps of each rail every 6.25 um, so a 16 um pad
+  anywhere covers at least two straps of its rail. The analysis feeds each
+  pad only on the strap under its centre, at points every 2 um under the pad
+  (``signoff/chintz_lce.power.toml``, written by ``make power-sources``).
 - The analysis uses 3 mW per SRAM macro and the activity of the testbench's
   sustained workload.
 

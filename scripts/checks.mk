@@ -88,3 +88,43 @@ scan-shift-fault: gds-lce_slice
 flat-timing: final
 	SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) python3 scripts/flat_timing.py --run --layout "$(LAYOUT)" \
 	    --build $(BUILD) --out $(CHECKS)/flat_timing
+
+# TOP'S FEED POINTS
+# The sign-off configuration's feed points, signoff/chintz_lce.power.toml, are generated from the top's
+# final DEF (its M9 straps) for the assumed bump array; power-sources writes the file again, and
+# check-power-sources fails if the committed one differs from it.
+power-sources: gds-chintz_lce
+	python3 scripts/bump_sources.py $(TOP)/final/chintz_lce.def signoff/chintz_lce.power.toml
+
+check-power-sources: gds-chintz_lce
+	@mkdir -p $(CHECKS)
+	python3 scripts/bump_sources.py $(TOP)/final/chintz_lce.def $(CHECKS)/chintz_lce.power.toml
+	@cmp -s $(CHECKS)/chintz_lce.power.toml signoff/chintz_lce.power.toml \
+	    || { echo "signoff/chintz_lce.power.toml differs from the final layout's straps: make power-sources"; exit 1; }
+
+# TOP'S STATIC DROP WITH THE SLICES' CURRENT ALONG THEIR PINS
+# The stand-in for the sign-off command's ir item at the top (signoff/pending): the same kind of
+# solver, with each slice supply pin cut at the slice's M5 strap pitch (5.4 um, flow/pdn_lce_slice.tcl),
+# the instance powers of the top's last sign-off layout run, the slice's power from its own sign-off
+# run, the feed points of signoff/chintz_lce.power.toml and the typical corner's 0.7 V. It needs
+# make signoff-groups (the layout group) and the slice's sign-off run first. ir-check-fault runs it
+# with the pins uncut, as the sign-off command's model takes them, which must fail.
+IR_SOLVER = openroad -no_splash -no_init -threads $(THREADS) -exit
+ir_check = python3 scripts/check_ir.py --def $(TOP)/final/chintz_lce.def \
+    $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)) --block lce_slice=$(SLICE_VIEWS)/lce_slice.lef \
+    --pitch $(1) --instances build/signoff/chintz_lce.layout/power/instances.tsv \
+    --block-report lce_slice=build/signoff/lce_slice/report.json --sources signoff/chintz_lce.power.toml \
+    --rc $(PLATFORM_DIR)/setRC.tcl --volts 0.7 --limits signoff/chintz_lce.limits.toml \
+    --solver '$(IR_SOLVER)' --out $(2)
+
+.PHONY: power-sources check-power-sources ir-check ir-check-fault
+ir-check: gds-chintz_lce
+	$(call ir_check,5.4,$(CHECKS)/ir)
+
+ir-check-fault: gds-chintz_lce
+	@mkdir -p $(CHECKS)
+	@if $(call ir_check,0,$(CHECKS)/ir_fault) > $(CHECKS)/ir_fault.out 2>&1; then cat $(CHECKS)/ir_fault.out; \
+	    echo "the IR check passed with the slices' pins uncut"; exit 1; fi
+	@grep "^FAIL" $(CHECKS)/ir_fault.out
+	@grep -q "^FAIL  ir: worst drop" $(CHECKS)/ir_fault.out || { echo "the IR check failed for another reason"; exit 1; }
+	@echo "the IR check failed on the uncut pins"

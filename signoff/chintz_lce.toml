@@ -1,4 +1,6 @@
-include = "signoff/chintz_lce.limits.toml"
+# The feed points of the assumed bump array are generated from the layout's
+# M9 straps by scripts/bump_sources.py (make power-sources).
+include = ["signoff/chintz_lce.limits.toml", "signoff/chintz_lce.power.toml"]
 design = "designs/chintz_lce.json"
 
 [files]
