@@ -99,12 +99,15 @@ def layer_resistances(tech_lef, rc_tcl):
     routing = sorted((n for n in ohms if re.fullmatch(r'M\d', n)), key=lambda n: int(n[1:]))
     if not routing:
         fail('no layer resistance in %s' % rc_tcl)
-    # The platform gives the top supply layers none; they take the last one it gives.
+    # The platform gives the top supply layers and their vias none; they take the last one it gives.
     last = routing[-1]
     for name in ('M8', 'M9'):
         ohms.setdefault(name, ohms[last])
+    vias = sorted((n for n in ohms if re.fullmatch(r'V\d', n)), key=lambda n: int(n[1:]))
+    if not vias:
+        fail('no via resistance in %s' % rc_tcl)
     for name in ('V8', 'V9'):
-        ohms.setdefault(name, ohms.get('V8', ohms.get('V7')))
+        ohms.setdefault(name, ohms[vias[-1]])
     ohms['V0'] = 0.0
     return ohms
 
@@ -207,6 +210,8 @@ def main():
         text = open(log).read()
         if status != 0 or 'ir_top: done' not in text or re.search(r'^\[?ERROR', text, re.M):
             fail('%s: the solver failed (exit %d), see %s' % (net, status, log))
+        if not os.path.isfile(voltages):
+            fail('%s: the solver wrote no %s' % (net, voltages))
         low = high = None
         rows = 0
         with open(voltages) as source:
