@@ -340,3 +340,25 @@ file.
      -
      - equivalent
      - ``equivalence.rst``
+   * - 28
+     - c95291f
+     - ``chintz_lce``
+     - final views and GDS (reset bypass kept, M8 and M9 straps every 6.25 um, ``chan_in`` wire free for hold repair)
+     - -352.1
+     - -71.15
+     - -38.6
+     - 591
+     - 200
+     - 168,439 (74%)
+     - ``top_layout.rst``
+   * - 29
+     - c95291f and a tree script change
+     - ``chintz_lce``
+     - detailed routing, stopped (trial: clock gates across the column on their own side's tree)
+     - -441.1
+     - -42.59
+     - -44.2
+     - 982
+     - 223
+     -
+     - ``top_layout.rst``

@@ -322,6 +322,90 @@ gate enables' timing. Either way the east taps set the insertion delay:
 the trunk reaches the east quarters through the station gaps some 600 ps
 after the clock pin, and every other tap is delayed to match.
 
+Reset bypass, bump-fed grid and a free chan_in wire (run 28, c95291f)
+---------------------------------------------------------------------
+
+Three changes went into one run of the top from synthesis (the slice's
+stages stayed as built; their inputs did not change):
+
+- The reset synchronizers' scan bypass is written as two kept terms
+  (d084095), since the crossings check of run 24 found ``cfg_rst_n``
+  reaching the register port through an OA222 with a consensus term.
+  Synthesis now builds AND2, NOR2 and OR2 for both synchronizers.
+- M8 and M9 straps are 2 um wide every 6.25 um for each rail (9b1f4cb; see
+  ``top_signoff.rst``, Static drop).
+- The wire from each ``chan_in`` buffer to its station flop is left free
+  for hold repair (c95291f).
+
+Synthesis gave 158,200 cells (59,857 registers). The stages, at 8 threads::
+
+    stage       time      WNS (ps)   TNS (ns)   hold (ps)   notes
+    place       4.2 min       0.0        0.0        0.0      162,322 um2 (71%), 181,664 cells; 6,834 repair buffers taken off the channel, 1,800 segment buffers, 3,000 wires held
+    cts         4.3 min     -93.7      -2.13        0.0      port registers 633.2 to 668.8 ps (mean 644.2), all registers 624.5 to 781.1 ps
+    route       3.6 min    -301.1     -27.29       -2.4      overflow 591 tracks on 553 gcell edges (run 24: 4)
+    detail     17.5 min    -352.1     -53.34      -38.6      200 router violations; 12.5 GB
+    final       4.5 min    -352.1     -71.15      -38.6      168,439 um2 (74%), 241,937 cells, SLVT 11.9%
+
+Detailed routing took 17.5 minutes, against 60 in run 24, because repair on
+the extracted wires undid its first round (it brought violations) and
+stopped there::
+
+    [INFO RCX-0912] Round 1 undone: it brought violations, or lost a check that was met: setup slack -352.152, total -53179.183, hold slack -16.675, pins at or over limits 877
+
+The worst setup path is a clock gate's enable. ``clockgate$_2992`` stands
+in the west strip beside the lower station gap, but gates registers on both
+sides of the slice column, and the tree script sent it to the east quarter
+of most of its registers: its clock came from the east tree's leaf over a
+230 um wire, with 264 ps of slew at its clock pin and a setup time of 127 to
+217 ps. ``clockgate$_3008`` is the other such gate. The rest of the misses,
+read with the final stage's slow SPEF in a session of their own (1,251
+endpoints, TNS -51.2 ns): 771 unpacker registers fed by ``link_rx_data``
+(slot data, next and skip), 139 clock gate enables, about 190 packer queue
+and head registers fed by the slices' transmit outputs, and 18 ``chan_out``
+ports. The first station now meets setup (+5.3 ps) and misses hold by
+17.9 ps at 26 endpoints at the slow corner, against 126 endpoints at
+-16.4 ps at sign-off before: hold repair delayed ``chan_in``, but the
+stations are still clocked about 90 ps later than the reference register
+of the port budgets at that corner.
+
+The flow's final hold figure (-38.6 ps, unpacker ``stage_data`` into
+``out_data`` at the fast corner) comes from its session with both corners
+loaded, which is known to read hold worse than sign-off does (run 24); the
+same path reads +74 ps in a slow-corner session of its own.
+
+The router left 200 violations (119 shorts, 42 metal spacing, 14 cut
+spacing, 13 and 8 end-of-line, 4 corner spacing). The flow's own slew
+report lists 473 pins: 359 register inputs of the lower station, 99 repair
+buffers and 14 of the upper station. The segments between the stations run
+from the first station's buffers over four slices to the second station;
+the router took one of them 573 um for the 300 um between the stations, on
+M7 tracks that leave the channel's band at x 135 to 215 um and jog on M6 in
+the small gaps between slices (picture of run 28).
+
+A repeater halfway, in the small gap between slices 3 and 4, was tried in
+the placement stage and dropped: the 1.89 um gaps have no rows (the tap
+cells' halo takes them), so none of the 600 repeaters could be legalized.
+
+Clock gates on their own side (run 29, trial, not in the flow)
+--------------------------------------------------------------
+
+Run 28's placed database with one change in the tree script: a clock gate
+whose registers stand on both sides of the column goes to the region where
+it stands, not to the side of most of its registers. Six gates moved from
+the east quarter's tree to the west one's. The tree builder then built
+different trees throughout::
+
+    stage       WNS (ps)   TNS (ns)   hold (ps)   notes
+    cts          -175.6     -18.68        0.0      all registers 604.3 to 800.3 ps, port registers spread 42.9 ps (run 28: 35.6)
+    route        -263.2     -43.39      -21.7      overflow 982 tracks on 816 gcell edges
+    detail       -441.1     -42.59      -44.2      after the router's first call, 223 violations; three rounds of repair undone
+
+The worst path moved to another gate's enable (``clockgate$_3060``, with a
+normal setup time of 59 ps but two crossings of the column on its enable
+wire), and the link inputs into the unpacker lost about 70 ps at the clock
+tree. The run was stopped in detailed routing, to leave the machine's memory
+to run 28's sign-off, and the change was not kept.
+
 Sign-off and flat timing
 ------------------------
 
