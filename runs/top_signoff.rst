@@ -144,6 +144,81 @@ runs beside it.
 Every failing item is listed in ``signoff/pending`` with its figure.
 
 
+Run 28's sign-off (c95291f), group by group
+-------------------------------------------
+
+Run 28's layout (``top_layout.rst``) went through the sign-off command from
+a worktree whose build folder held that run, with the configuration of
+53ffdc8 (the bump feed points included). Results as each group stood when
+this record was written; times are each check's finish from its run's
+start, with other runs beside it::
+
+    group     check         result                 figure
+    timing    slack         OPEN, 27 of 36         setup -334.4 ps func SS (u_slice_4/tx_out_valid into clockgate$_2992/ENA),
+                                                   1,152 of 124,913 endpoints, -43.48 ns; -42.2 ps func TT (4 endpoints);
+                                                   output setup -96.2 ps (scan_out[34]); hold -16.1 ps SS, -33.8 ps TT,
+                                                   -46.2 ps FF (697 endpoints), unpacker stage_data into out_data, both modes
+    timing    electrical    OPEN, 7 of 13          slew over 320 ps at 693 pins SS, 574 TT, 555 FF, worst 0.834 ns at
+                                                   u_station_b.stage[300] SE
+    timing    parasitics    PASS                   (9,016 s)
+    timing    corners       PASS                   (9,030 s)
+    timing    clocks, sdc, constrained, exceptions  not finished after 2.5 hours
+    logic     size          OPEN                   157,730 cells against 96,000, buffers and ties aside
+    logic     structure     PASS                   24 unread inputs listed
+    logic     equiv         PASS                   compared with scan_en = 0
+    logic     rtl           PASS
+    logic     crossings     every crossing item passes; the check failed only on the pending row for the reset
+                            bypass, which nothing failed under any more (row removed)
+    layout    bench, placement, gatesim, grid, power, macros   PASS (gatesim 24 of 24)
+    layout    ir            stopped: see below
+    function  lock, design, bench, coverage, mutants   PASS (RTL of d084095; mutants 3 of 3)
+    lvs       lvs           not finished
+
+The first layout run found no sign-off run of the slice in the worktree's
+build folder, so it took the slices at 0 W: the top's own 161 mW gave 2.62%
+on VDD, worst at the first station's channel buffers in the upper gap
+(182, 454 um). That figure leaves out the slices' 843 mW and judges nothing;
+the run was stopped, the slice's run of aeca4a9 put in place, and the
+placement, bench, power, ir, routing, levels and goals checks started again,
+which had passed only bench when this record was written. The slice's run
+lists every RTL file of the design among its inputs, so after d084095 the
+levels check needs the slice's whole run repeated; that run was started
+and stopped at the end of the session.
+
+Equivalence (``make equivalence`` on run 28's final netlists): both levels
+EQUIVALENT, the slice in 29 s and the top in 118 s (5.9 GB).
+
+Static drop
+-----------
+
+The sign-off command's IR analysis draws a hardened block's whole current
+at the centre of each of its supply pin shapes. A slice's supply pins are
+14 M6 straps across its 218 um width, into which the slice draws its
+current through its own M5 straps every 5.4 um; drawn at one point, each
+pin's current runs along half the slice's width of M6. On run 24 this gave
+16.73% on VDD and 17.76% on VSS with the top fed over all its M9 straps,
+every worst node at a slice's centre. The same solver with the slices'
+power alone on the floorplan's database reproduced 16.73%, and with each
+supply pin cut into 5.4 um pieces gave 1.92%.
+
+The design review's feed for the top is the bump pads' footprints, not all
+M9 straps, and the configuration had none; ``signoff/chintz_lce.power.toml``
+now gives them. With that feed and cut pins, the floorplan trials with the
+slices' power alone gave (VDD unless named)::
+
+    M8 and M9 straps, each rail       drop
+    1.6 um every 25 um (run 24)       3.96%
+    2.0 um every 12.5 um              2.14%
+    2.0 um every 10 um                1.61%
+    2.0 um every 6.25 um (run 28)     1.14%, VSS 1.55%
+
+``make ir-check`` runs that model on a final layout with every instance's
+power from the layout sign-off run and the slice's power from its own run.
+On run 24's layout (old grid, bump feed) it failed, as it must: 6.39% on VDD
+at the upper station's channel buffers and 7.33% on VSS at slice 7. It has
+not run on run 28, whose layout run had not yet written the instance powers
+with the slices in place.
+
 The slice's GDS
 ---------------
 
