@@ -171,9 +171,10 @@ the top, because the drops of the two levels add. The drop is analyzed with
 give about 3.2% at the top alone, so the top is fed across each pad's
 footprint.
 
-The routed top draws about 1.0 W on its 0.231 mm2 (the first whole sign-off
-runs), about 4.3 W/mm2 and well above that estimate. With M8 and M9 straps
-of 1.6 um every 25 um for each rail, trials on the floorplan's database put
+The routed top draws about 1.0 W on its 0.231 mm2 (the power check of the
+top's layout sign-off group on run 24 at 20522a1), about 4.3 W/mm2 and
+well above that estimate. With M8 and M9 straps of 1.6 um every 25 um for
+each rail, trials on the floorplan's database put
 the top's share at about 4% on VDD with the slices' power alone, fed at the
 pads. M8 and M9 carry no signal, so the top now has straps as wide as those
 layers allow, 2 um, every 6.25 um for each rail (a pitch that divides the

@@ -2,6 +2,9 @@
 # M9 straps by scripts/bump_sources.py (make power-sources).
 include = ["signoff/chintz_lce.limits.toml", "signoff/chintz_lce.power.toml"]
 design = "designs/chintz_lce.json"
+# The top holds about 240,000 cells and eight slices: every tool gets four
+# times its usual time before it counts as timed out.
+patience = 4
 
 [files]
 synth = "build/chintz_lce/synth/chintz_lce.v"
