@@ -138,3 +138,28 @@ record check passed against ``signoff.csv``::
 
 The port registers' skew of 28.3 ps is near the 30 ps that the clocks check
 allows on ASAP7.
+
+Fourth run, on the RTL of d084095
+---------------------------------
+
+The sign-off run lists every RTL file of the design among its inputs, so
+the change of d084095 (the reset synchronizers' bypass of the top) left the
+run of aeca4a9 behind the RTL, and the top's levels check would not accept
+it. On a new machine the slice was rebuilt at 0e4cf16 from the committed
+files (``make final``: the same summary as aeca4a9, 9,920 um2 at 64%, 47,752
+cells, 9.2% SLVT, no slack missed and no router violation), and the whole
+run repeated on it (``signoff run signoff/lce_slice.toml -j 4``, beside the
+top's detailed routing) gave SIGNOFF PASS in 63 minutes::
+
+    PASS  rtl          7 of 7 items passed, 2566 s
+    PASS  mutants      3 of 3 items passed, 3154 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS lce_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Every figure that the record check compares equals the row of aeca4a9:
+setup +5.8 ps and hold +4.4 ps, 0.676% of static drop, 105.4 mW on the
+workload, 38,451 cells after synthesis. The port registers' skew read
+25.5 ps at the slow corner, 27.6 ps at the typical and 28.3 ps at the fast
+one, against the 37.0 ps that the clocks check allowed in this run. This
+run's GDS differs from the one of aeca4a9 in the stream's dates alone, and
+it is the GDS that the top's GDS of the same session holds.

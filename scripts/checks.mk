@@ -6,7 +6,7 @@ SIM_MODELS = sim/asap7_icg.sv sim/fakeregfile_128x64.sv
 .PHONY: checks checks-faults reset-check reset-check-fault latency-check latency-check-fault scan-shift-fault \
         flat-timing
 
-checks: reset-check latency-check scan-shift-lce_slice flat-timing
+checks: reset-check latency-check scan-shift-lce_slice scan-shift-chintz_lce flat-timing
 
 checks-faults: reset-check-fault latency-check-fault scan-shift-fault equivalence-fault
 
@@ -65,9 +65,12 @@ scan_shift = python3 scripts/scan_shift.py $(1) $(2) --settings flow/settings_$(
 
 SCAN_NETLISTS_lce_slice = $(BUILD)/lce_slice/final/lce_slice.v
 SCAN_NETLISTS_chintz_lce = $(BUILD)/chintz_lce/final/chintz_lce.v $(BUILD)/lce_slice/final/lce_slice.v
+# The top's shift simulates the top's netlist with all eight slices' netlists, some 620,000 cells.
+SCAN_TIMEOUT_lce_slice = 1800
+SCAN_TIMEOUT_chintz_lce = 7200
 
 scan-shift-%: gds-%
-	$(call scan_shift,$*,$(SCAN_NETLISTS_$*),$(CHECKS)/scan_shift_$*)
+	$(call scan_shift,$*,$(SCAN_NETLISTS_$*),$(CHECKS)/scan_shift_$*) --timeout $(SCAN_TIMEOUT_$*)
 
 # The slice with the scan input of one flop cut, which the shift itself must find.
 scan-shift-fault: gds-lce_slice
@@ -108,11 +111,13 @@ check-power-sources: gds-chintz_lce
 # the instance powers of the top's last sign-off layout run, the slice's power from its own sign-off
 # run, the feed points of signoff/chintz_lce.power.toml and the typical corner's 0.7 V. It needs
 # make signoff-groups (the layout group) and the slice's sign-off run first. ir-check-fault runs it
-# with the pins uncut, as the sign-off command's model takes them, which must fail.
+# with the pins uncut, as the sign-off command's model takes them, which must fail. POWER_RUN names
+# the sign-off run whose power check gave the instance powers.
+POWER_RUN ?= build/signoff/chintz_lce.layout
 IR_SOLVER = openroad -no_splash -no_init -threads $(THREADS) -exit
 ir_check = python3 scripts/check_ir.py --def $(TOP)/final/chintz_lce.def \
     $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)) --block lce_slice=$(SLICE_VIEWS)/lce_slice.lef \
-    --pitch $(1) --instances build/signoff/chintz_lce.layout/power/instances.tsv \
+    --pitch $(1) --instances $(POWER_RUN)/power/instances.tsv \
     --block-report lce_slice=build/signoff/lce_slice/report.json --sources signoff/chintz_lce.power.toml \
     --rc $(PLATFORM_DIR)/setRC.tcl --volts 0.7 --limits signoff/chintz_lce.limits.toml \
     --solver '$(IR_SOLVER)' --out $(2)

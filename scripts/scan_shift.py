@@ -405,6 +405,8 @@ def main():
     parser.add_argument("--models", action="append", default=[], help="cell and macro models")
     parser.add_argument("--out", required=True)
     parser.add_argument("--simulator", required=True, help="command with {files} and {top} in it")
+    parser.add_argument("--timeout", type=int, default=SIM_TIMEOUT_S,
+                        help="seconds for compiling and running the shift, after which it fails")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -460,9 +462,9 @@ def main():
     print(f"shifting {cycles} cycles: {' '.join(command)}")
     try:
         result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                timeout=SIM_TIMEOUT_S)
+                                timeout=args.timeout)
     except subprocess.TimeoutExpired:
-        print(f"FAIL  the simulation ran past {SIM_TIMEOUT_S} s")
+        print(f"FAIL  the simulation ran past {args.timeout} s")
         return 1
     log.write_text(result.stdout)
     inputs, outputs = [], []
