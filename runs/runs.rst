@@ -362,3 +362,36 @@ file.
      - 223
      -
      - ``top_layout.rst``
+   * - 30
+     - 0e4cf16
+     - ``lce_slice``
+     - whole sign-off again on the RTL of d084095, SIGNOFF PASS
+     - +5.8
+     - 0.0
+     - +4.4
+     - 0 after detailed routing
+     - 0
+     - 7,581 um2 of cells (63.7%)
+     - ``slice_signoff.rst``
+   * - 31
+     - 0e4cf16 (run 28's layout)
+     - both
+     - flat timing, func slow
+     - -351.9
+     - -52.12
+     - -27.0
+     -
+     -
+     - top view -352.1, -51.22, -17.9
+     - ``top_signoff.rst``
+   * - 32
+     - c95291f and 0e4cf16 (run 28's layout)
+     - ``chintz_lce``
+     - sign-off group by group; slack, electrical, routing and ir fail, all listed; lvs stopped, drc left out
+     - -334.4
+     - -43.48
+     - -46.2 (fast corner)
+     -
+     - 18 shorts
+     - die 231,040 um2
+     - ``top_signoff.rst``

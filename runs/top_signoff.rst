@@ -31,6 +31,23 @@ slice's hold margin at its own level (+4.4 ps at sign-off) is nearly used up
 across the boundary. The flat view counts 134,746 registers (59,818 of the
 top, 9,366 in each slice).
 
+On run 28 (``make flat-timing`` at 0e4cf16, the flow of c95291f rebuilt
+from the committed files with the same figures at every stage)::
+
+                            setup WNS           setup TNS            hold WNS            hold TNS          port clock
+    mode   corner       top      flat       top      flat       top      flat       top      flat      mean    spread
+    func   slow     -352.10   -351.90    -51.22    -52.12    -17.90    -27.00     -0.32     -2.69    615.80    132.80
+    func   fast        0.00      0.00      0.00      0.00    -38.60    -38.60     -7.95    -16.38    397.80     75.40
+    shift  slow        0.00      0.00      0.00      0.00    -17.90    -27.00     -0.32     -2.69    615.80    132.80
+    shift  fast        0.00      0.00      0.00      0.00    -38.60    -38.60     -7.95    -16.38    397.80     75.40
+
+Setup agrees within 0.2 ps. The flat view's worst hold at the slow corner
+is the ``chan_in`` inputs into the first station's registers (-27.0 ps
+against the top view's -17.9 ps); at the fast corner both views read
+-38.6 ps at the unpacker's ``stage_data`` into ``out_data``, and the flat
+view's hold TNS there is about twice the top's (-16.38 ns against
+-7.95 ns); which endpoints make up the difference was not read.
+
 The first run of the check failed on its annotation count: 948 carry
 outputs of adders with no load were counted as loaded, because an adder's
 carry output reaches its sum output through the cell. 20522a1 counts only a
@@ -188,6 +205,37 @@ and stopped at the end of the session.
 Equivalence (``make equivalence`` on run 28's final netlists): both levels
 EQUIVALENT, the slice in 29 s and the top in 118 s (5.9 GB).
 
+Run 28's sign-off on a new machine (0e4cf16)
+--------------------------------------------
+
+The machine was replaced, so ``make final`` at 0e4cf16 rebuilt both levels
+from the committed files; the top's flow of c95291f gave run 28's figures at
+every stage (placement 162,322 um2 and 71%; tree -93.7 ps; detailed routing
+-352.1 ps, hold -38.6 ps; final 168,439 um2, 241,937 cells, 11.9% SLVT).
+The slice's whole run was repeated first on the current RTL
+(``slice_signoff.rst``, SIGNOFF PASS). The groups then ran side by side,
+each in its own folder: the clock check alone, the sdc, constrained and
+exceptions checks together, the layout checks with levels and goals, and
+LVS. Their results, as each stood when this record was written::
+
+    run (folder)              check        result                 figure
+    layout  (chintz_lce.layout)  placement, grid, macros   PASS
+                              antenna      N/A                    the kit has no antenna rules
+                              routing      OPEN, 4 of 6           18 shorts, most on M3 near (77, 154 um), two clock nets among
+                                                                  them; the rule check found 892 violations in 12 of 13 tiles
+                                                                  (121 shorts) and its session on tile 21-1 was stopped by the
+                                                                  system for memory (exit -9)
+                              levels       PASS but for its row   the slice's run of this session; the pending row was removed
+                              goals        die_area_um2 PASS      231,040 um2 (at most 231,040); the bench goals need a bench
+                                                                  run in the same run, which this group did not hold
+                              power, ir    error                  the bench's build for the activity was stopped by a kill meant
+                                                                  for another simulation, so both ran again on their own
+    power   (chintz_lce.power)   power        PASS, 4 of 4           1,004.9 mW on the workload, each slice at its own run's 105.4 mW
+                              ir           OPEN, 0 of 2           12.0% on VDD at u_slice_0 (194.8, 569.4 um), 12.8% on VSS at
+                                                                  u_slice_7 (194.8, 38.7 um): each slice's centre, as on run 24
+    (own)   make ir-check          FAIL                   3.18% on VDD, 3.05% on VSS, in the column's gaps (below)
+    lvs     (chintz_lce.lvs)     lvs          stopped                at 22 GB after 30 minutes, with 1.5 GB of the machine left
+
 Static drop
 -----------
 
@@ -218,6 +266,17 @@ On run 24's layout (old grid, bump feed) it failed, as it must: 6.39% on VDD
 at the upper station's channel buffers and 7.33% on VSS at slice 7. It has
 not run on run 28, whose layout run had not yet written the instance powers
 with the slices in place.
+
+On run 28 (``make ir-check POWER_RUN=build/signoff/chintz_lce.power`` at
+0e4cf16, the instance powers of that session's power check, each slice at
+its run's 105.4 mW) the check failed: 3.18% on VDD (22.3 mV at
+``channel_segment34444``, 182.1, 454.1 um) and 3.05% on VSS (at
+``station_a_leaf46218``, 170.5, 455.0 um), against 2%. Of 2,184,286 nodes
+on each net, 7,491 on VDD and 5,264 on VSS lie over 2%, all within x 134
+to 213 um in the column's two gaps at y 150 and 455 um, among the stations'
+channel and hold buffers and the fill beside them; the slices and both
+strips hold. The drop is worst near each gap's middle, as if the rows in a
+gap were fed only from its ends; the grid there has not been read yet.
 
 The slice's GDS
 ---------------
