@@ -276,7 +276,12 @@ on each net, 7,491 on VDD and 5,264 on VSS lie over 2%, all within x 134
 to 213 um in the column's two gaps at y 150 and 455 um, among the stations'
 channel and hold buffers and the fill beside them; the slices and both
 strips hold. The drop is worst near each gap's middle, as if the rows in a
-gap were fed only from its ends; the grid there has not been read yet.
+gap were fed only from its ends. In the final DEF the upper gap (y 449.8
+to 459.8 um, between slices 2 and 1) holds two M6 rails of each net across
+the whole die, M7 straps of each net every 21.6 um across the gap, two M8
+straps of each net, and M5 pieces every 5.4 um; whether the vias between
+them are all there, and how much current the gap's hold buffers draw, has
+not been read.
 
 The slice's GDS
 ---------------
