@@ -235,6 +235,9 @@ LVS. Their results, as each stood when this record was written::
                                                                   u_slice_7 (194.8, 38.7 um): each slice's centre, as on run 24
     (own)   make ir-check          FAIL                   3.18% on VDD, 3.05% on VSS, in the column's gaps (below)
     lvs     (chintz_lce.lvs)     lvs          stopped                at 22 GB after 30 minutes, with 1.5 GB of the machine left
+    clocks  (chintz_lce.clocks)  clocks       not finished           each mode at each corner in a session of about 30 minutes, then
+                                                                  an audit session of func at SS, still running after 4 hours
+    constraints (chintz_lce.constraints)  sdc, constrained, exceptions   not finished, the same way
 
 Static drop
 -----------
