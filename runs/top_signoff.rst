@@ -282,8 +282,12 @@ strips hold. The drop is worst near each gap's middle, as if the rows in a
 gap were fed only from its ends. In the final DEF the upper gap (y 449.8
 to 459.8 um, between slices 2 and 1) holds two M6 rails of each net across
 the whole die, M7 straps of each net every 21.6 um across the gap, two M8
-straps of each net, and M5 pieces every 5.4 um; whether the vias between
-them are all there, and how much current the gap's hold buffers draw, has
+straps of each net, and M5 pieces every 5.4 um. Between x 134 and 213 um
+it holds, for each net, 225 via stacks from M2 to M5, 30 vias from M5 to
+M6 and 8 from M6 to M7; from M7 to M8 there are 8 on VDD and 4 on VSS, and
+from M8 to M9 24 on VDD and 13 on VSS. So the gap's rows are tied to the
+grid above along their length, and the cause of the drop there is not
+found yet; how much current the gap's hold and channel buffers draw has
 not been read.
 
 The slice's GDS
