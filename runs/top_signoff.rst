@@ -286,9 +286,12 @@ straps of each net, and M5 pieces every 5.4 um. Between x 134 and 213 um
 it holds, for each net, 225 via stacks from M2 to M5, 30 vias from M5 to
 M6 and 8 from M6 to M7; from M7 to M8 there are 8 on VDD and 4 on VSS, and
 from M8 to M9 24 on VDD and 13 on VSS. So the gap's rows are tied to the
-grid above along their length, and the cause of the drop there is not
-found yet; how much current the gap's hold and channel buffers draw has
-not been read.
+grid above along their length. What the gap holds is current: between x
+134 and 213 um it has 4,016 cells, 1,803 of them hold buffers and 1,152
+channel segment buffers, which draw 9.45 mW in the power check's
+instance powers (3,444 of the cells carry a figure), some 12 W/mm2 on its
+790 um2, about three times the die's average of 4.3 W/mm2. The next grid
+change for the gaps would be judged against that density.
 
 The slice's GDS
 ---------------
