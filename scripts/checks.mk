@@ -122,7 +122,19 @@ ir_check = python3 scripts/check_ir.py --def $(TOP)/final/chintz_lce.def \
     --rc $(PLATFORM_DIR)/setRC.tcl --volts 0.7 --limits signoff/chintz_lce.limits.toml \
     --solver '$(IR_SOLVER)' --out $(2)
 
-.PHONY: power-sources check-power-sources ir-check ir-check-fault
+# GRID TRIALS
+# make ir-grid-trial M7_PITCH=10.8 draws the top's grid again on its routed layout with the M7 straps at
+# that pitch (flow/grid_trial.tcl) and runs the static drop check on it, with POWER_RUN's instance
+# powers. It judges a grid before a layout run is spent on it; the trial DEF is no layout.
+M7_PITCH ?= 10.8
+ir-grid-trial: gds-chintz_lce
+	mkdir -p $(CHECKS)/grid_$(M7_PITCH)
+	env INPUT_DB=$(TOP)/final/chintz_lce.odb OUTPUT_DEF=$(CHECKS)/grid_$(M7_PITCH)/chintz_lce.def \
+	    M7_PITCH=$(M7_PITCH) $(LAYOUT) flow/grid_trial.tcl > $(CHECKS)/grid_$(M7_PITCH)/log 2>&1 \
+	    || { tail -5 $(CHECKS)/grid_$(M7_PITCH)/log; exit 1; }
+	$(subst --def $(TOP)/final/chintz_lce.def,--def $(CHECKS)/grid_$(M7_PITCH)/chintz_lce.def,$(call ir_check,5.4,$(CHECKS)/grid_$(M7_PITCH)/ir))
+
+.PHONY: power-sources check-power-sources ir-check ir-check-fault ir-grid-trial
 ir-check: gds-chintz_lce
 	$(call ir_check,5.4,$(CHECKS)/ir)
 
