@@ -14,9 +14,10 @@ foreach name {VDD VSS} {
 set file [open flow/pdn_chintz_lce.tcl]
 set grid [read $file]
 close $file
-set old {-layer M7 -width 0.544 -pitch 21.6 }
-if {[string first $old $grid] < 0} { error "flow/pdn_chintz_lce.tcl has no M7 strap line '$old'" }
-set grid [string map [list $old "-layer M7 -width 0.544 -pitch $::env(M7_PITCH) "] $grid]
+set strap {(-layer M7 -width [0-9.]+ -pitch )[0-9.]+ }
+if {[regsub -all $strap $grid "\\1$::env(M7_PITCH) " grid] != 1} {
+    error "flow/pdn_chintz_lce.tcl has not one M7 strap line"
+}
 eval $grid
 
 write_def $::env(OUTPUT_DEF)
