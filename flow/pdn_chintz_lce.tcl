@@ -14,12 +14,17 @@ set_voltage_domain -power VDD -ground VSS
 # top's own share of the drop from the bumps, with the slices' current along
 # their pins, came to about 4% on VDD with the slices' power alone, at 6.25 um
 # to 1.1% on VDD and 1.6% on VSS (trials on the floorplan's database).
+# The M7 straps stand every 5.4 um for each rail. At 21.6 um the column's two
+# station gaps, whose channel and hold buffers draw about three times the
+# die's average current, dropped 3.18% on VDD; with the grid drawn again on
+# run 28's routed layout (make ir-grid-trial) 10.8 um gave 2.19% and 5.4 um
+# 1.87% (VSS 1.76%), the M6 to M7 vias over the gaps being the narrow part.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 21.6 -offset 5.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.4 -offset 5.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -pitch 6.25 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 6.25 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
