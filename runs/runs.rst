@@ -395,3 +395,36 @@ file.
      - 18 shorts
      - die 231,040 um2
      - ``top_signoff.rst``
+   * - 33
+     - ec5986c
+     - ``chintz_lce``
+     - final views and GDS (M7 straps every 5.4 um for each rail)
+     - -205.3
+     - -73.34
+     - -44.4
+     - 665
+     - 188
+     - 168,182 (74%)
+     - ``top_layout.rst``
+   * - 34
+     - b65d4f3 (run 28's layout)
+     - ``chintz_lce``
+     - sign-off checks left open: drc OPEN (18 markers in 7 rules); the early run of the final DEF passes sdc, constrained and exceptions; lvs stopped by the system for memory; clocks, sdc, constrained and exceptions in one run, not finished
+     -
+     -
+     -
+     -
+     - 18 markers
+     -
+     - ``top_signoff.rst``
+   * - 35
+     - ec5986c (run 33's layout)
+     - both
+     - flat timing, func slow; power PASS 1,004.4 mW; ir by the command 6.47%, by ``make ir-check`` 1.97% (PASS)
+     - -205.3
+     - -81.97
+     - -33.9
+     -
+     -
+     -
+     - ``top_signoff.rst``

@@ -406,6 +406,44 @@ wire), and the link inputs into the unpacker lost about 70 ps at the clock
 tree. The run was stopped in detailed routing, to leave the machine's memory
 to run 28's sign-off, and the change was not kept.
 
+Run 33: M7 straps every 5.4 um (ec5986c)
+----------------------------------------
+
+The flow of run 28 with one change, the top's M7 supply straps every 5.4 um
+for each rail instead of 21.6, which the grid trial on run 28's layout chose
+for the static drop (``top_signoff.rst``, Static drop). The stages were
+built from the committed files in a separate build folder while run 28's
+sign-off checks went on, at 8 threads, from the same slice and the same
+top netlist::
+
+    stage       time      WNS (ps)   TNS (ns)   hold (ps)   notes
+    place       6.8 min    -316.7      -3.40        0.0      162,430 um2 (71%), 181,896 cells
+    cts         8.4 min     -78.3      -5.33        0.0      port registers 604.1 to 636.1 ps (mean 618.1), all registers 597.2 to 727.6 ps
+    route       8.0 min    -358.4     -46.02       -0.9      overflow 665 tracks on 623 gcell edges; M7 22.5% to 25.0% used
+    detail     22.9 min    -205.3     -92.00      -44.4      188 router violations; 11.6 GB
+    final       4.9 min    -205.3     -73.34      -44.4      168,182 um2 (74%), 239,567 cells, SLVT 9.1%
+
+The straps take a fifth of M7's tracks where they stood at a twentieth: the
+global router's M7 resource fell from 5,908,557 to 4,684,417 and its use rose
+from 22.5% to 25.0%, with no M7 overflow. The placer read the new blockage
+and placed differently, so the stages' figures moved as they do between runs
+whose inputs differ slightly: the placement stage ends at -316.7 ps (an
+OA332x1 in the packer's queue head selects drives 38.9 fF, after the stage's
+own repair had ended at +14.6 ps; what moved between them was not read),
+the tree stage's repair brings it to -78.3 ps, and after detailed routing
+the worst path is the first egress port's ``mesh_valid`` in the east strip
+into the control block's ``flush_release`` in the west, about 300 um across
+the column, launched 118 ps after its capture clock. The clock gates that
+set run 28's worst paths no longer do. TNS is larger than run 28's after
+detailed routing (-92.0 against -53.3 ns) and about equal after the final
+stage (-73.3 against -71.2 ns). The router left 188 violations (109 shorts,
+53 metal spacing, 22 end-of-line, 3 cut spacing, 1 corner spacing), against
+200. The repair on extracted wires started from -205.3 ps, -91.8 ns and
+-44.4 ps of hold with 802 pins at or over their limits; its four rounds were
+undone, each reported as bringing violations or losing a met check. The
+first would have given -186.3 ps and -11.2 ps of hold with 149 router
+violations, but 15 unconnected pins.
+
 Sign-off and flat timing
 ------------------------
 

@@ -48,6 +48,24 @@ against the top view's -17.9 ps); at the fast corner both views read
 view's hold TNS there is about twice the top's (-16.38 ns against
 -7.95 ns); which endpoints make up the difference was not read.
 
+On run 33 (``make flat-timing`` at ec5986c, the grid with M7 straps every
+5.4 um)::
+
+                            setup WNS           setup TNS            hold WNS            hold TNS          port clock
+    mode   corner       top      flat       top      flat       top      flat       top      flat      mean    spread
+    func   slow     -205.30   -205.30    -79.74    -81.97    -24.50    -33.90     -0.65     -1.86    573.30     95.90
+    func   fast        0.00      0.00      0.00      0.00    -44.40    -44.40     -5.65     -6.15    369.70     76.10
+    shift  slow        0.00      0.00      0.00      0.00    -24.50    -33.90     -0.65     -1.86    573.30     95.90
+    shift  fast        0.00      0.00      0.00      0.00    -44.40    -44.40     -5.65     -6.15    369.70     76.10
+
+The worst hold at the fast corner is inside the packer in both views
+(``g_data[2].read_select`` into ``second_head``, launched at 322.7 ps and
+captured at 423.9 ps), so on this layout the flow's hold figure is not an
+effect of its two-corner session. At the slow corner the flat view's worst
+hold is ``chan_in`` into the first station (-33.9 ps) and the top view's the
+same packer path (-24.5 ps). The port registers' clock spread fell from
+132.8 to 95.9 ps at the slow corner.
+
 The first run of the check failed on its annotation count: 948 carry
 outputs of adders with no load were counted as loaded, because an adder's
 carry output reaches its sum output through the cell. 20522a1 counts only a
@@ -239,6 +257,49 @@ LVS. Their results, as each stood when this record was written::
                                                                   an audit session of func at SS, still running after 4 hours
     constraints (chintz_lce.constraints)  sdc, constrained, exceptions   not finished, the same way
 
+Run 28's remaining checks (b65d4f3)
+-----------------------------------
+
+On the same machine, with run 28's layout still in the build folder, the
+checks that had not finished ran again, each in its own folder::
+
+    run (folder)                       check                          result        figure
+    early  (chintz_lce.early.final)    sdc, constrained, exceptions   PASS          --early on the final DEF: ideal clocks, no parasitics,
+                                                                                    bus bits traced together; 43 minutes; about 317,900
+                                                                                    timed endpoints, 15 exceptions over about 126,490
+    lvs    (chintz_lce.lvs)            lvs                            stopped       by the system for memory at 28.5 GB after 34 minutes,
+                                                                                    with the early run, the clock checks and a drop check
+                                                                                    beside it (about 20 GB)
+    drc    (chintz_lce.drc)            drc                            OPEN          7 of 10 items fail, 18 markers (below); 7,277 s with
+                                                                                    10 cores, 464 of the die's 2,318 windows
+    clocks (chintz_lce.clocks)         clocks, sdc, constrained,      running       see below
+                                       exceptions
+
+The early run is no sign-off (its best verdict is SIGNOFF PARTIAL): it
+judges the constraints with ideal clocks and without parasitics, and traces
+the bits of a bus that the SDC names alike together. It stands in for the
+whole run's sdc, constrained and exceptions checks until those finish.
+
+The first DRC run, at 4 cores, would have taken about five hours for its
+464 windows, so it was stopped and started again at 10. The deck ran 258
+rules. 393,482 markers lie in 18 rules that stock blocks break too (via
+widths under wide straps, the cells' own gate and diffusion rules), which
+the command does not judge. The 18 it judges lie in two places::
+
+    rule           markers   where
+    M4.S.2         2         (76.6, 154.0 um), west of the column at the lower gap, where the routing check's shorts lie
+    M5.S.2         4         (76.6 to 77.4, 153.8 to 154.0 um), the same place
+    M7.S.2         2         (79.3, 154.4 um), the same place
+    V6.S.1-2-3     4         two at (78.4 to 79.3, 153.2 to 154.4 um); two at (303.8, 214.2) and (303.9, 225.0 um)
+    M5.AUX.3       2         (303.7, 219.5 um), on the slices' east edge
+    M6.AUX.3       2         (303.9, 117.3 um), the same edge
+    M6.S.2         2         (303.9, 225.4 um), the same edge
+
+The flow's router reports a corner spacing violation between a signal and
+VDD on M6 at (303.9, 214.3 um) in run 33 too, so the east edge's markers
+are where the top's wires meet the slices' M6 pins; neither place was
+studied further.
+
 Static drop
 -----------
 
@@ -292,6 +353,44 @@ channel segment buffers, which draw 9.45 mW in the power check's
 instance powers (3,444 of the cells carry a figure), some 12 W/mm2 on its
 790 um2, about three times the die's average of 4.3 W/mm2. The next grid
 change for the gaps would be judged against that density.
+
+Grid trials on run 28's layout (``make ir-grid-trial``, 10e90cc and
+8225575): the supply nets' wiring of run 28's routed database taken off and
+drawn again by the grid script with the M7 straps at another pitch, then
+the same check with the same instance powers. The signal wiring stays, so
+the trial DEF serves the drop analysis alone::
+
+    M7 straps, each rail     VDD      VSS      worst node
+    every 21.6 um (run 28)   3.18%    3.05%    channel_segment34444, the same figures as make ir-check
+    every 10.8 um            2.19%    2.15%    channel_segment34444 (182.1, 454.1 um)
+    every 5.4 um             1.87%    1.76%    station_a_east46228 (199.2, 455.8 um), PASS
+
+With M7 every 10.8 um the upper gap's worst node fell from 22.3 to 15.3 mV,
+with the strips 30 um either side of the column at about 3.5 mV, so the
+vias from M7 down to the gap's M6 rails (8 a net at 21.6 um) were a narrow
+part. At 5.4 um the
+gaps still read three to four times the strips (about 13 mV against 3),
+in line with their current density. Run 33 takes the 5.4 um pitch (``top_layout.rst``).
+
+On run 33 (ec5986c), the flow with that grid, the sign-off command's power
+and ir checks ran in a folder of their own (``--only power,ir``), and the
+project's check took that run's instance powers (``make ir-check
+POWER_RUN=build/signoff/chintz_lce.power``)::
+
+    check                         VDD                                  VSS
+    power (sign-off)              PASS, 1,004.4 mW on the workload (run 28: 1,004.9)
+    ir (sign-off)                 6.47% (45.3 mV at u_slice_0,         5.08% (35.6 mV at u_slice_7,
+                                  194.8, 569.4 um)                     194.8, 38.7 um)
+    make ir-check                 1.97% (13.8 mV at                    1.95% (13.7 mV at
+                                  channel_segment34067, 182.2,         channel_segment33899, 177.3,
+                                  455.2 um), PASS                      455.0 um), PASS
+
+The project's check passes by 0.03 points, against the trial's 1.87% on run
+28's layout: run 33's placement and instance powers differ from run 28's,
+and which of the upper gap's cells make the difference was not read. The
+sign-off command's figure halved with the denser M7 straps, and its worst
+node is still a slice's centre, where its model draws each slice's whole
+current at the centre of each of the 14 M6 supply pins.
 
 The slice's GDS
 ---------------
