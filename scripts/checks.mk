@@ -92,6 +92,19 @@ flat-timing: final
 	SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) python3 scripts/flat_timing.py --run --layout "$(LAYOUT)" \
 	    --build $(BUILD) --out $(CHECKS)/flat_timing
 
+# PORT SEARCH TIME
+# Not a check: times single-port path searches on the routed top in the functional mode (slices by their
+# slow views), the kind of search that the sign-off command's audit makes once for each port. It reads the
+# final stage's files as they stand and builds nothing.
+port-search:
+	mkdir -p $(CHECKS)/port_search
+	env CORNER=slow OUT_DIR=$(CHECKS)/port_search SAMPLES=20 TOP_NETLIST=$(TOP)/final/chintz_lce.v \
+	    TOP_SPEF=$(TOP)/final/chintz_lce_slow.spef SDC_FILE=constraints/chintz_lce_func.sdc \
+	    MACRO_LEFS="$(SLICE_VIEWS)/lce_slice.lef" MACRO_LIBS="$(SLICE_VIEWS)/lce_slice_slow.lib" \
+	    $(LAYOUT) flow/port_search.tcl > $(CHECKS)/port_search/log 2>&1 \
+	    || { tail -5 $(CHECKS)/port_search/log; exit 1; }
+	tail -2 $(CHECKS)/port_search/port_search.rpt
+
 # TOP'S FEED POINTS
 # The sign-off configuration's feed points, signoff/chintz_lce.power.toml, are generated from the top's
 # final DEF (its M9 straps) for the assumed bump array; power-sources writes the file again, and
