@@ -272,10 +272,21 @@ checks that had not finished ran again, each in its own folder::
                                                                                     beside it (about 20 GB)
     drc    (chintz_lce.drc)            drc                            OPEN          7 of 10 items fail, 18 markers (below); 7,277 s with
                                                                                     10 cores, 464 of the die's 2,318 windows
-    clocks (chintz_lce.clocks)         clocks, sdc, constrained,      running       see below
+    clocks (chintz_lce.clocks)         clocks, sdc, constrained,      not finished  see below
                                        exceptions
 
-The early run is no sign-off (its best verdict is SIGNOFF PARTIAL): it
+The clock and constraint run timed each mode at each corner in six
+sessions one after another, 24 to 28 minutes each (20:58 to 23:42), then
+began the audit session of the functional mode at the slow corner at 23:45.
+The audit traces the paths from or to each of the top's 4,978 ports in one
+search each, before the exceptions and again after them. By 01:24 its facts
+file held 1,372 ports, about one each 3.2 s, which puts one mode's audit
+near 9 hours; the run before, beside other runs, had stopped at the same
+port after 100 minutes of audit. A session of the project's own on the same
+layout and constraints (``make port-search``, 7f369a9) made 20 searches
+from inputs and 20 to outputs spread over the ports in at most 10 ms each
+(run 33's layout: 15 ms). The four checks are listed as a tool limit. The
+early run is no sign-off (its best verdict is SIGNOFF PARTIAL): it
 judges the constraints with ideal clocks and without parasitics, and traces
 the bits of a bus that the SDC names alike together. It stands in for the
 whole run's sdc, constrained and exceptions checks until those finish.
