@@ -285,7 +285,8 @@ near 9 hours; the run before, beside other runs, had stopped at the same
 port after 100 minutes of audit. A session of the project's own on the same
 layout and constraints (``make port-search``, 7f369a9) made 20 searches
 from inputs and 20 to outputs spread over the ports in at most 10 ms each
-(run 33's layout: 15 ms). The four checks are listed as a tool limit. The
+(run 33's layout: 15 ms). The run was then stopped, to leave the memory to
+run 33's LVS, and the four checks are listed as a tool limit. The
 early run is no sign-off (its best verdict is SIGNOFF PARTIAL): it
 judges the constraints with ideal clocks and without parasitics, and traces
 the bits of a bus that the SDC names alike together. It stands in for the
