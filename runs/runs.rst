@@ -428,3 +428,14 @@ file.
      -
      -
      - ``top_signoff.rst``
+   * - 36
+     - ec5986c (run 33's layout)
+     - ``chintz_lce``
+     - LVS: 6 shorts, VDD to three signal nets among them; no opens
+     -
+     -
+     -
+     -
+     - 6 shorts
+     -
+     - ``top_signoff.rst``

@@ -404,6 +404,21 @@ sign-off command's figure halved with the denser M7 straps, and its worst
 node is still a slice's centre, where its model draws each slice's whole
 current at the centre of each of the 14 M6 supply pins.
 
+Run 33's LVS (ec5986c)
+----------------------
+
+Run 33's trace was first stopped by the system for memory at 20.5 GB, with
+two drop analyses and a timing session beside it, and then ran with only
+the clock checks beside it for its first 20 minutes: OPEN, 6 of 7 items,
+2,226 s, about 23 GB after 35 minutes. It traced 6 shorts: VDD to
+``_061232_``, ``_070525_`` and ``_074518_``; ``_059990_`` to ``_078913_``;
+``_059341_`` to ``net16644``; ``net28405`` to ``net31332``; ``_060646_``
+to ``_060668_``; and one more that the report does not name. The router's
+own report places ``_070525_`` against VDD on M6 at (303.9, 214.3 um), on
+the slices' east edge, where run 28's DRC found its M6 and V6 markers. No
+net is open, every port has its label, every n-well reaches a tap, and the
+cells agree with the database. Run 24's trace had found 23 shorts.
+
 The slice's GDS
 ---------------
 
