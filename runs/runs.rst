@@ -439,3 +439,14 @@ file.
      - 6 shorts
      -
      - ``top_signoff.rst``
+   * - 37
+     - ec5986c (run 33's layout)
+     - ``chintz_lce``
+     - DRC on 464 of 2,318 windows: 11 markers in 4 rules, 9 on the slices' east edge
+     -
+     -
+     -
+     -
+     - 11 markers
+     -
+     - ``top_signoff.rst``

@@ -419,6 +419,24 @@ the slices' east edge, where run 28's DRC found its M6 and V6 markers. No
 net is open, every port has its label, every n-well reaches a tap, and the
 cells agree with the database. Run 24's trace had found 23 shorts.
 
+Run 33's DRC (ec5986c)
+----------------------
+
+At a59cf9a with 14 cores, on the 464 windows that the command draws, in
+5,380 s: OPEN, 3 of 7 items. 788,763 markers lie in 17 rules that stock
+blocks break too (more than run 28's 393,482, with four times the M7
+straps and their vias), which the command does not judge. The 11 it judges::
+
+    rule           markers   where
+    M6.AUX.3       6         x 303.9 um at y 144.2, 214.4 and 435.9 um, the slices' east edge
+    M5.AUX.3       2         (303.7, 436.0 um), the same edge
+    V6.S.1-2-3     1         (303.9, 225.0 um), the same edge
+    M4.S.2         2         (357.4, 388.1 um), in the east strip
+
+The markers west of the column at the lower gap that run 28 had are gone;
+those on the slices' east edge, where the top's wires meet the slices' M6
+pins, remain.
+
 The slice's GDS
 ---------------
 
