@@ -43,11 +43,16 @@ instead moved the 19 to slice 1, so the first line after reset takes one
 cycle more whichever slice takes it. The check therefore holds only the
 worst latency of each slice equal, and reports the shortest as a note.
 
-Not run: the scan shift of the top, and the reset check on a netlist. The
-top's shift (``make scan-shift-chintz_lce``) was started once at 0e4cf16 on
-run 28's netlists: it found 134,713 scan flops, all on chains from a scan
-input to a scan output, and set up a shift of 20,194 cycles; it was stopped
-seven minutes into the simulator's build, at 3 GB and growing, to leave the
-machine's memory to the sign-off runs, so it gave no verdict. The reset check runs on RTL, where an
+The top's shift (``make scan-shift-chintz_lce``) ran at 520f28a on run 33's
+netlists (the flow of ec5986c), on one thread of the simulator, in 2 minutes
+10 seconds: it passes. It found 134,713 scan flops, all on 36 chains from a
+scan input to a scan output (the eight slices' 32 chains of 2,339 or 2,340
+flops, the top's three chains on ``clk`` of 19,938 flops each and its one on
+``cfg_clk`` of 35), shifted 20,194 cycles, and measured each chain's length
+as the count of its flops. An earlier start at 0e4cf16 on run 28's netlists
+had been stopped during the simulator's build to leave memory to the
+sign-off runs.
+
+Not run: the reset check on a netlist. The reset check runs on RTL, where an
 ``if`` on an unknown value takes the ``else`` arm, so it can miss an unknown
 that a netlist would show.
