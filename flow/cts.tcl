@@ -4,11 +4,19 @@ source flow/settings_$design.tcl
 read_db $::env(INPUT_DB)
 set_mode func
 read_sdc $::env(SDC_FILE)
+# WIRE ESTIMATES
+# Either the extraction rules foretell every wire, clock wires too, or the
+# platform's values stand, with the clock as wire of one layer (settings).
+if {$estimate_by_rules} {
+    set_extraction_rules_file -flow $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# The platform takes clock wires at 51 ohm/um. The tree is routed on the
-# clock layers, so it is estimated as wire of the middle one.
-set_wire_rc -clock -layer $clock_wire_layer
+if {!$estimate_by_rules} {
+    # The platform takes clock wires at 51 ohm/um. The tree is routed on the
+    # clock layers, so it is estimated as wire of the middle one.
+    set_wire_rc -clock -layer $clock_wire_layer
+}
 set block [ord::get_db_block]
 
 # CLOCK TREE

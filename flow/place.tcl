@@ -3,6 +3,12 @@ set design $::env(DESIGN)
 source flow/settings_$design.tcl
 read_db $::env(INPUT_DB)
 read_sdc $::env(SDC_FILE)
+# WIRE ESTIMATES
+# Either the extraction rules foretell every wire or the platform's values
+# stand (settings).
+if {$estimate_by_rules} {
+    set_extraction_rules_file -flow $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

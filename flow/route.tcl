@@ -4,8 +4,16 @@ source flow/settings_$design.tcl
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
 set_mode func
+# WIRE ESTIMATES
+# Either the extraction rules foretell every wire, clock wires too, or the
+# platform's values stand, with the clock as wire of one layer (settings).
+if {$estimate_by_rules} {
+    set_extraction_rules_file -flow $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
+if {!$estimate_by_rules} {
+    set_wire_rc -clock -layer $clock_wire_layer
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set stage $::env(STAGE_DIR)
 

@@ -16,6 +16,16 @@ set place_scripts {flow/stations_chintz_lce.tcl flow/channel_chintz_lce.tcl}
 # 176% of the cells' area still free, so it may trade area for time.
 set place_repair_options {-area_per_period 20 -close_reachable 1}
 
+# WIRE ESTIMATES
+# Placement, the tree and global routing estimate wires, clock wires too, as
+# the extraction rules foretell them. With the platform's values and the clock
+# taken as M5 wire, run 33's global routes put the packer's registers' clock
+# at 722 ps at the fast corner, where extraction found 479 (the forecast from
+# the same routes: 476), and the hold repairs of the tree and global-route
+# stages added about 50,000 buffers, up to 20 in series on paths that
+# extraction then found 263 ps over hold and 162 ps short of setup.
+set estimate_by_rules 1
+
 # CLOCK TREE
 # The trunk stands 4 um west of the slice column, beside the slices' clock
 # pins. A BUFx24 takes about 45 ps at the slow corner even on a short wire,

@@ -15,6 +15,11 @@ set place_repair_timing 1
 set place_scripts {}
 set place_repair_options {}
 
+# WIRE ESTIMATES
+# The slice's signed-off layout was made with the platform's wire values and
+# its clock estimated as M5 wire.
+set estimate_by_rules 0
+
 # CLOCK TREE
 set clock_wire_layer M5
 set cts_max_skew 30
