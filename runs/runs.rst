@@ -450,3 +450,36 @@ file.
      - 11 markers
      -
      - ``top_signoff.rst``
+   * - 38
+     - 520f28a (run 33's layout, ec5986c)
+     - ``chintz_lce``
+     - scan shift through all 36 chains, 134,713 scan flops: passes
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``own_checks.rst``
+   * - 39
+     - e9df72f
+     - ``chintz_lce``
+     - final views and GDS (placement, tree and global-route estimates from the extraction rules)
+     - -218.1
+     - -96.01
+     - -20.7
+     - 276
+     - 203
+     - 168,372 (74%)
+     - ``top_layout.rst``
+   * - 40
+     - e9df72f (run 39's layout)
+     - both
+     - flat timing: func slow -218.1 ps, TNS -24.59 ns, hold -8.5 ps; func fast setup -28.7 ps, hold -2.7 ps
+     - -218.1
+     - -24.59
+     - -8.5
+     -
+     -
+     -
+     - ``top_signoff.rst``

@@ -444,6 +444,54 @@ undone, each reported as bringing violations or losing a met check. The
 first would have given -186.3 ps and -11.2 ps of hold with 149 router
 violations, but 15 unconnected pins.
 
+Run 39: estimates from the extraction rules (e9df72f)
+----------------------------------------------------
+
+Why: on run 33's databases, the global routes estimated with the platform's
+wire values and the clock taken as M5 wire put the registers of the packer's
+queue for slice 5 at 722.4 ps at the fast corner, where the extraction of the
+routed layout found 478.6 ps; the trunk's branch into the lower gap read
+112 ps there against 35 ps extracted. The same global routes with the
+extraction rules read as a forecast (set_extraction_rules_file -flow, and no
+clock-as-M5 estimate) gave 475.5 ps. The tree stage's placement estimate had
+read 533.1 ps (the forecast: 439.1 ps). On that picture the tree and
+global-route stages added 31,714 and 19,803 hold buffers; the slices'
+transmit outputs into the packer's queues then carried 20 hold buffers in
+series, and extraction found them 263.2 ps over hold and 162.2 ps short of
+setup at the fast and slow corners.
+
+Change: the top's placement, tree and global-route stages read the
+extraction rules first; the slice keeps the platform's values
+(``estimate_by_rules``), and its stages rebuilt to the same databases byte
+for byte. The stages were built from the committed files in a separate
+build folder, at 8 threads, from the same slice and the same top netlist::
+
+    stage       time      WNS (ps)   TNS (ns)   hold (ps)   notes
+    place       2.9 min     -54.8      -0.07        0.0      162,756 um2 (72%), 179,876 cells
+    cts         5.8 min       0.0       0.00        0.0      28,216 hold buffers; port registers 546.1 to 589.0 ps (mean 556.6)
+    route       5.1 min    -143.1     -11.55        0.0      overflow 276 tracks on 258 gcell edges; 15,759 hold buffers
+    detail     15.1 min    -218.1     -28.88        0.0      203 router violations; 12.7 GB
+    final       4.6 min    -218.1     -96.01      -20.7      168,372 um2 (74%), 244,336 cells, SLVT 9.4%
+
+Each stage before detailed routing reads closer to the routed result than
+before (run 33: -316.7, -78.3 and -358.4 ps), and global routing overflows
+on 276 tracks instead of 665. After detailed routing the worst path is the
+packer's queue head select for slice 5 (``g_data[5].read_select[0]`` into
+``first_head[30]``), which crosses the slice column twice: a BUFx12f at
+x 303.9 um drives 164 ps of wire to a BUFx3 at x 84.7 um, an OA222 of the
+select stands at x 76.9 um, and the path runs back to the east strip through
+another 154 ps of wire. 45 of the packer's queue registers for slice 5 and
+37 of the unpacker's cells stand in the west strip. The final stage's own
+session, with both corners loaded, reads TNS -96.0 ns and hold -20.7 ps
+(``mesh_rx_data`` outputs at the fast corner); the flat timing's sessions, a
+corner each, read TNS -29.6 ns and no hold miss in the top's view
+(``top_signoff.rst``). The router left 203 violations (119 shorts, 43 LEF
+rule, 33 metal spacing, 5 cut spacing, 3 corner spacing), against 188; at 31
+slice pins on the slices' east edge no wire ends half the layer's width
+inside the pin (the router's warning, first at u_slice_0/tx_out_data[2], M4
+at 303.804, 543.900 um), the edge where run 33's DRC markers and one LVS
+short lie.
+
 Sign-off and flat timing
 ------------------------
 

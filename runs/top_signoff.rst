@@ -66,6 +66,24 @@ hold is ``chan_in`` into the first station (-33.9 ps) and the top view's the
 same packer path (-24.5 ps). The port registers' clock spread fell from
 132.8 to 95.9 ps at the slow corner.
 
+On run 39 (``make flat-timing`` at e9df72f, estimates from the extraction
+rules), 3 minutes 55 seconds::
+
+                            setup WNS           setup TNS            hold WNS            hold TNS          port clock
+    mode   corner       top      flat       top      flat       top      flat       top      flat      mean    spread
+    func   slow     -218.10   -218.10    -29.60    -24.59      0.00     -8.50      0.00     -0.07    556.80     95.60
+    func   fast      -22.90    -28.70     -0.03     -0.05      0.00     -2.70      0.00     -0.02    362.70     87.00
+    shift  slow        0.00      0.00      0.00      0.00      0.00     -8.50      0.00     -0.07    556.80     95.60
+    shift  fast        0.00      0.00      0.00      0.00      0.00     -2.70      0.00     -0.02    362.70     87.00
+
+Setup TNS fell to about a third of run 33's and hold is met in the top's
+view at both corners; the flat view's hold misses are ``chan_in`` into the
+first station (-8.5 ps, slow) and ``scan_in[34]`` into the register block
+(-2.7 ps, fast). A setup miss appears at the fast corner: the second
+station's registers into ``chan_out`` (-22.9 ps top, -28.7 ps flat), whose
+segment from the lower gap to the south pins takes 257.3 ps of wire at both
+corners, since the one extraction serves both.
+
 The first run of the check failed on its annotation count: 948 carry
 outputs of adders with no load were counted as loaded, because an adder's
 carry output reaches its sum output through the cell. 20522a1 counts only a
