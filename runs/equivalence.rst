@@ -92,3 +92,7 @@ Both verdicts read: the checker accepted the certificate, with registers
 free (not paired one to one), inputs held at ``scan_en=0`` and
 ``scan_mode=0``.
 
+
+On run 39 (the flow of e9df72f, ``make equivalence`` at 61ccf05): both
+levels equivalent, the slice in 29.7 s and the top in 134.6 s (5.6 GB), with
+the same reading of the certificate.

@@ -49,7 +49,8 @@ netlists (the flow of ec5986c), on one thread of the simulator, in 2 minutes
 scan input to a scan output (the eight slices' 32 chains of 2,339 or 2,340
 flops, the top's three chains on ``clk`` of 19,938 flops each and its one on
 ``cfg_clk`` of 35), shifted 20,194 cycles, and measured each chain's length
-as the count of its flops. An earlier start at 0e4cf16 on run 28's netlists
+as the count of its flops. On run 39's netlists (the flow of e9df72f) it ran again at 61ccf05 in 2
+minutes 15 seconds and passes with the same chains. An earlier start at 0e4cf16 on run 28's netlists
 had been stopped during the simulator's build to leave memory to the
 sign-off runs.
 

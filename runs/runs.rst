@@ -483,3 +483,25 @@ file.
      -
      -
      - ``top_signoff.rst``
+   * - 41
+     - e9df72f and an east-strip fence (not merged)
+     - ``chintz_lce``
+     - placement, stopped (trial: the packer's and the unpacker's 30,772 named cells fenced into the east strip)
+     - -5,352.1
+     - -54,780
+     - 0.0
+     -
+     -
+     - 193,688 (85%)
+     - ``top_layout.rst``
+   * - 42
+     - 61ccf05 (run 39's layout)
+     - both
+     - equivalence of the final netlists with the RTL (slice 29.7 s, top 134.6 s); scan shift through all 36 chains
+     -
+     -
+     -
+     -
+     -
+     - equivalent; shift passes
+     - ``equivalence.rst``, ``own_checks.rst``

@@ -492,6 +492,26 @@ inside the pin (the router's warning, first at u_slice_0/tx_out_data[2], M4
 at 303.804, 543.900 um), the edge where run 33's DRC markers and one LVS
 short lie.
 
+Run 41: the packer and the unpacker fenced into the east strip (stopped)
+------------------------------------------------------------------------
+
+Why: run 39's worst path crosses the slice column twice because some of the
+packer's queue registers for slice 5 and an OA222 of its head select stand in
+the west strip. Change (not merged): the floorplan stage put the packer's and
+the unpacker's 30,772 named cells, registers and a few kept cells, into an
+INCLUSIVE region over the east strip, with the stations' placement script
+told to pass that group by. The placer treats the region as a placement of
+its own (GPL-0014: 11,218 um2 of movable cells at 25% in the region, the
+rest of the top at 44%): the fenced cells crowded the strip's edge beside
+the column, the east half of the strip next to the link pins stayed empty,
+and the logic between the registers was spread over the die. The placement
+stage ended at -5,352.1 ps (a packer ``second_head`` register through eleven
+repeaters of 80 to 95 fF each, 290 to 410 ps apiece), with 491,730 cells,
+73% of them SLVT, and 85% utilization after 21 minutes; the run was stopped
+there. The fence is dropped; the registers' side of the column would need a
+placement guide that does not split the placer's problem, or a netlist whose
+combinational cells carry their module's name.
+
 Sign-off and flat timing
 ------------------------
 
