@@ -505,3 +505,14 @@ file.
      -
      - equivalent; shift passes
      - ``equivalence.rst``, ``own_checks.rst``
+   * - 43
+     - 61ccf05 (run 39's layout)
+     - ``chintz_lce``
+     - sign-off groups: slack and electrical OPEN; parasitics, corners, placement, power (1,003.7 mW), grid and macros PASS; ir OPEN (tool row); DRC 14 markers in 5 rules; own drop check PASS 1.93%
+     - -201.5
+     - -20.56
+     - -6.8 (fast corner)
+     -
+     - 14 markers
+     - die 231,040 um2
+     - ``top_signoff.rst``

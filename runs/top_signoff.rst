@@ -455,6 +455,58 @@ The markers west of the column at the lower gap that run 28 had are gone;
 those on the slices' east edge, where the top's wires meet the slices' M6
 pins, remain.
 
+Run 39's sign-off (e9df72f), group by group
+-------------------------------------------
+
+Run 39's layout (``top_layout.rst``) went through the sign-off command from
+a worktree at 61ccf05 whose build folder held that run, with the slice's
+sign-off run of 0e4cf16 beside it. The timing, layout and DRC runs went side
+by side, each in a folder of its own; LVS followed once the memory allowed.
+Times are each check's finish from its run's start::
+
+    group     check         result                 figure
+    timing    slack         OPEN, 30 of 36         setup -201.5 ps func SS (g_data[5].read_select[0] into first_head[30]),
+                                                   1,013 of 124,913 endpoints, -20.56 ns; -16.2 ps func TT (1 endpoint);
+                                                   output setup -90.5 ps SS (stage_data[348] into scan_out[32], 7 endpoints),
+                                                   -3.8 ps TT (chan_out[269]); hold -6.8 ps FF in both modes (slice 5's
+                                                   tx_out_data[20] into the packer's queue[1][20], 3 endpoints); hold met SS, TT
+    timing    electrical    OPEN, 7 of 13          slew over 320 ps at 962 pins SS, 818 TT, 804 FF, worst 1.203 ns at
+                                                   u_station_b.stage[342] D; 831 of the 962 are the lower station's inputs
+    timing    parasitics    PASS                   (10,852 s)
+    timing    corners       PASS                   (10,870 s)
+    layout    placement     PASS                   (766 s)
+    layout    power         PASS                   1,003.7 mW on the workload (4,624 s)
+    layout    grid, macros  PASS                   (5,123 s and 5,968 s)
+    layout    ir            OPEN (tool row)        6.47% VDD at u_slice_0 (194.8, 569.4 um), 5.08% VSS at u_slice_7 (194.8,
+                                                   38.7 um), as on run 33 (6,947 s)
+    decks     drc           OPEN, 3 of 8           14 markers in 5 rules on 464 of 2,318 windows (9,203 s, 8 cores)
+
+Against run 28's timing group (c95291f): setup -334.4 ps, 1,152 endpoints
+and -43.48 ns; hold -46.2 ps at the fast corner on 697 endpoints; 693 slew
+pins. The sign-off reading of setup (-201.5 ps) is 16.6 ps better than the
+flow's and the flat timing's (-218.1 ps) on the same path. The slew misses
+grew: the lower station's held segments take longer ways than on run 28, as
+the channel's wires left more often off M7 (708 of the 1,200 channel port
+nets with over 20 um elsewhere, against 410 on run 28). The project's drop
+check on the layout run's instance powers (``make ir-check
+POWER_RUN=build/signoff/chintz_lce.layout``) passes at 1.93% on VDD
+(``channel_segment31293``, 160.9, 455.2 um) and 1.79% on VSS
+(``channel_segment31545``, 177.5, 455.0 um), both in the upper station gap.
+
+DRC markers that stock blocks do not break::
+
+    rule            markers   where (um)
+    M4.S.2          8         (359.99 to 361.00, 388.96 to 389.20), east strip
+    M5.S.2          2         (359.34, 388.84 and 388.85), east strip
+    V5.S.1-2-3      1         (359.34, 388.85), east strip
+    M6.S.1          2         (303.91, 214.30 and 214.32), the slices' east edge
+    V6.S.1-2-3      1         (320.50, 448.27), east strip
+
+The M6 marker at (303.91, 214.3 um) lies where the router's report put net
+``_070525_`` against VDD in run 33 and where run 33's LVS traced that net
+to VDD. The east strip's spot near (360, 389 um) held run 33's two M4
+markers too.
+
 The slice's GDS
 ---------------
 
