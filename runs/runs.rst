@@ -508,7 +508,7 @@ file.
    * - 43
      - 61ccf05 (run 39's layout)
      - ``chintz_lce``
-     - sign-off groups: slack and electrical OPEN; parasitics, corners, placement, power (1,003.7 mW), grid and macros PASS; ir OPEN (tool row); DRC 14 markers in 5 rules; own drop check PASS 1.93%
+     - sign-off groups: slack and electrical OPEN; parasitics, corners, placement, power (1,003.7 mW), grid and macros PASS; ir OPEN (tool row); DRC 14 markers in 5 rules; LVS 11 shorts; own drop check PASS 1.93%
      - -201.5
      - -20.56
      - -6.8 (fast corner)

@@ -493,6 +493,14 @@ POWER_RUN=build/signoff/chintz_lce.layout``) passes at 1.93% on VDD
 (``channel_segment31293``, 160.9, 455.2 um) and 1.79% on VSS
 (``channel_segment31545``, 177.5, 455.0 um), both in the upper station gap.
 
+LVS ran after the timing group's sessions had ended, with nothing else of
+size beside it: OPEN, 6 of 7 items, 1,772 s. It traced 11 shorts: VDD to
+``_059990_``, ``net29972`` and ``net30366`` as one joined net;
+``_035345_`` to ``net38172``; ``_035558_`` to ``_070086_``; ``_070228_``
+to ``_070252_``; ``_035470_`` to ``net14971``; and six that the report
+does not name. No net is open, and ports, wells and cells pass. Run 33
+had 6 shorts; the router leaves 119 short markers on run 39 against 109.
+
 DRC markers that stock blocks do not break::
 
     rule            markers   where (um)
