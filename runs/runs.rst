@@ -516,3 +516,14 @@ file.
      - 14 markers
      - die 231,040 um2
      - ``top_signoff.rst``
+   * - 44
+     - 61ccf05 (run 39's layout)
+     - ``chintz_lce``
+     - routing check, stopped after 33 tile sessions: 2,297 rule violations (353 shorts) in those tiles
+     -
+     -
+     -
+     -
+     - 2,297 in 33 tiles
+     -
+     - ``top_signoff.rst``

@@ -501,6 +501,12 @@ to ``_070252_``; ``_035470_`` to ``net14971``; and six that the report
 does not name. No net is open, and ports, wells and cells pass. Run 33
 had 6 shorts; the router leaves 119 short markers on run 39 against 109.
 
+The routing check ran alone afterwards at two cores and was stopped after
+33 tile sessions of about five minutes each, to land: those tiles reported
+2,297 violations (1,395 LEF rule, 353 shorts, 302 metal spacing, 190 corner
+spacing, 57 minimum width, and others); the remaining tiles did not run, so
+the check has no verdict on run 39.
+
 DRC markers that stock blocks do not break::
 
     rule            markers   where (um)
