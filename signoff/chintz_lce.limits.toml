@@ -71,6 +71,12 @@ modes = ["func"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
+# OUTLINE, FROZEN AT RTL FREEZE
+
+[[goal]]
+figure = "die_area_um2"          # 380 x 608 um, from 63% slice utilization
+max = 231040
+
 # THROUGHPUT AND LATENCY, FROM THE TESTBENCH
 
 [[goal]]

@@ -92,10 +92,3 @@ reason = "bits 31:8 of the register port's write data are held by no register"
 [[mutants.keep]]
 module = "lce_tx_frame"
 reason = "tool: the rewritten variable-offset part-select writes of this module simulate wrongly, so it is run as written"
-
-# OUTLINE
-# The die outline that 63% slice utilization gives, declared at RTL freeze:
-# 380 x 608 um. The locked limits do not carry it, so it stands here.
-[[goal]]
-figure = "die_area_um2"
-max = 231040
