@@ -9,6 +9,8 @@ package lce_pkg;
   localparam int CHUNK_BITS = 32 * LANES;       // one chunk of line or frame words
   localparam int CHUNK_HDR_BITS = 64 / CHUNKS;  // message header bits beside each chunk
   localparam int FRAME_CHUNKS = (19 + LANES - 1) / LANES;  // chunks of the longest (raw) frame
+  localparam int PAIR_BITS = 2 * CHUNK_BITS;   // two chunks of a frame, as a frame crosses the slice boundary
+  localparam int FRAME_PAIRS = (FRAME_CHUNKS + 1) / 2;  // chunk pairs of the longest frame
 
   // LINE AND FLIT
   localparam int LINE_BITS = 512;
