@@ -32,10 +32,12 @@ Clocks and resets
   south-west corner. They are asynchronous to each other.
 - ``rst_n`` and ``cfg_rst_n`` may be asserted and released at any time, for
   at least eight cycles of their clock; both edges are synchronized inside.
-  Outputs change only at ``clk`` or ``cfg_clk`` edges, and the port outputs
-  of the ``clk`` domain change to low at the fourth edge after ``rst_n``
-  falls. The
-  neighbours ignore them while ``rst_n`` is low.
+  Outputs change only at rising edges of their own clock: ``reg_ack``,
+  ``reg_error`` and ``reg_rdata`` on ``cfg_clk``, the others on ``clk``.
+  ``link_tx_valid`` and ``mesh_tx_credit`` change to low at the third
+  ``clk`` edge after ``rst_n`` falls, and ``link_rx_ready`` and
+  ``mesh_rx_valid`` at the fourth, so all four are sampled low from the
+  fifth edge on. The neighbours ignore them while ``rst_n`` is low.
 - Port timing is given against the mean clock arrival at the port
   registers: mesh ports 330 ps, link ports 300 ps, through channel 370 ps
   and register port 2.2 ns, in each direction.

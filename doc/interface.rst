@@ -2,8 +2,8 @@ Chintz-LCE interface
 ====================
 
 This is what is seen at the ports and registers of ``chintz_lce``. Every
-signal is sampled on the rising edge of its clock. Widths are for 4 lanes,
-which is the only build.
+signal is sampled on the rising edge of its clock. The ports are the same
+at 2 and 4 lanes. ``ID`` bits 7:4 give LANES.
 
 Clocks, resets and modes
 ------------------------
@@ -80,8 +80,10 @@ Port ``p`` (0 to 3) uses bit ``p`` of the valid and credit vectors, bits
      - in
      - one pulse for each line the mesh stop can take again
 
-The outputs of a port change to low at the fourth ``clk`` edge after
-``rst_n`` falls, so a mesh stop ignores them while ``rst_n`` is low.
+``link_tx_valid`` and ``mesh_tx_credit`` change to low at the third
+``clk`` edge after ``rst_n`` falls, and ``link_rx_ready`` and
+``mesh_rx_valid`` at the fourth, so all four are sampled low from the fifth
+edge on. A mesh stop ignores them while ``rst_n`` is low.
 
 Transmit
    The mesh stop sends a line only while it holds a credit, as beat 0 then
@@ -95,7 +97,7 @@ Receive
    zero after reset. The two beats of a line leave on consecutive cycles. The
    mesh stop must hold back its initial credits until it has received the
    first ingress credit of the same port, which the engine sends only once
-   it can count them.
+   it can count them. A mesh stop gives at most 31 credits.
 
 Link ports
 ----------
@@ -114,7 +116,8 @@ Link ports
      - frames, word ``i`` on bits ``32i+31:32i``
    * - ``link_tx_start[4:0]``
      - out
-     - word of the first header that begins in the flit, 16 for none
+     - word of the first frame header that begins in the flit, 16 when no
+       frame begins in the flit. The end-of-flit header does not count.
    * - ``link_tx_flush``
      - out
      - a flush flit
@@ -153,7 +156,8 @@ Register port
      - 1 for a write
    * - ``reg_addr[15:0]``
      - in
-     - byte address, word aligned
+     - byte address, word aligned. Any address outside the map, one that is
+       not word aligned included, gives ``reg_error``.
    * - ``reg_wdata[31:0]``
      - in
      - write data
@@ -172,10 +176,13 @@ address, direction and write data, and holds them all stable. The engine
 performs the access once and raises ``reg_ack`` with ``reg_rdata`` and
 ``reg_error`` stable. The requester lowers ``reg_req``, and the engine then
 lowers ``reg_ack``. A new request may be raised once ``reg_ack`` is low.
+``reg_ack`` is high by the seventh ``cfg_clk`` edge after ``reg_req``
+rises, unless the ``clk`` domain is in reset or its clear walk.
 
 No acknowledge is given while the ``clk`` domain is in reset; the request
 waits and is performed after it. A reset of ``cfg_clk`` alone lowers
-``reg_ack`` and drops a request that has not yet reached the ``clk`` domain.
+``reg_ack`` at the third ``cfg_clk`` edge after ``cfg_rst_n`` falls, and
+drops a request that has not yet reached the ``clk`` domain.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -194,8 +201,10 @@ waits and is performed after it. A reset of ``cfg_clk`` alone lowers
      - ``ENABLE``
      - RW
      - 0xFF
-     - bits 7:0 enable slices; a write starts a flush and takes effect at
-       its drain point; a read gives the enables in force; zero is refused
+     - bits 7:0 enable slices. A write starts a flush and takes effect at
+       its drain point, and a read gives the enables in force. Bits 31:8 are
+       ignored on write and read as zero. A write whose bits 7:0 are zero is
+       refused.
    * - 0x0008
      - ``FLUSH``
      - W
@@ -205,9 +214,13 @@ waits and is performed after it. A reset of ``cfg_clk`` alone lowers
      - ``STATUS``
      - R
      - 
-     - bit 0 transmit flush running, bit 1 enable change waiting, bit 2 a
-       clear walk running, bit 3 link synchronized (a flush flit seen since
-       reset), bit 4 receive flush running
+     - bit 0 transmit flush running, from the request until the ingress
+       grants again, its clear walk included, and from reset until the
+       reset's flush ends. Bit 1 enable change waiting, bit 2 a clear walk
+       running, bit 3 link synchronized (a flush flit seen since reset).
+       Bit 4 receive flush running, from the cycle in which the receiver
+       reaches the flush flit, behind any earlier frames, until
+       ``link_rx_ready`` rises again. Bits 31:5 read as zero.
    * - 0x0010
      - ``RX_DISCARD``
      - R

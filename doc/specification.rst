@@ -277,12 +277,14 @@ starts at word 0 of the next flit. A frame may straddle two flits.
      - frames back to back on 32-bit boundaries
    * - start
      - 5
-     - word offset of the first line header that begins in this flit, 16 when
-       none does
+     - word offset of the first line header that begins in this flit, 16
+       when no frame begins in the flit. The end-of-flit header does not
+       count.
    * - flush
      - 1
-     - a flush flit: word 0 holds a flush header (code 15, length 0) and every
-       other word is zero; start is 0
+     - a flush flit. Bits 15:0 of word 0 hold the flush header (code 15,
+       slice 0, length 0 and the flush-back bit), and every other bit of the
+       flit is zero. Start is 0.
 
 Receive path
 ------------
@@ -383,7 +385,8 @@ A receiver that sees a flush flit:
    mesh egress ports;
 4. clears its mirror banks, raises ``link_rx_ready`` again, and, if the
    flush-back bit was set, starts an ordinary transmit flush with the bit
-   clear.
+   clear. ``link_rx_ready`` rises 150 to 160 cycles after the later of the
+   flush flit and the last beat of the last earlier line.
 
 Holding the link until the egress ports are empty keeps lines of one address
 in order when an enable change moves the address to another slice.
@@ -408,18 +411,20 @@ none other. In scan mode the synchronizers are bypassed.
 Reset of ``clk`` alone
    ``rst_n`` is held low for at least eight ``clk`` cycles. Lines in flight
    are lost. The synchronizer takes two edges, and one more register stage
-   carries the reset to each region of the block, so the outputs
-   ``link_tx_valid``, ``link_rx_ready``, ``mesh_tx_credit`` and
-   ``mesh_rx_valid`` change to low at the fourth ``clk`` edge after
-   ``rst_n`` falls, so they are sampled low from the fifth edge on, and stay
+   carries the reset to each region of the block. ``link_tx_valid`` and
+   ``mesh_tx_credit`` change to low at the third ``clk`` edge after
+   ``rst_n`` falls, and ``link_rx_ready`` and ``mesh_rx_valid`` at the
+   fourth, so all four are sampled low from the fifth edge on. They stay
    low until the clear walk after release has ended. Until then they may
    still carry a transfer, so the neighbours ignore them while ``rst_n`` is
    low. No port accepts a transfer while the
    logic behind it is in reset or clearing. Credit counters start at zero.
-   After the walk each ingress port returns four credits. The first flit is
-   a flush flit with the flush-back bit set. The receiver discards data
-   flits, and counts them, until it has seen a flush flit. The register
-   port gives no acknowledge while the ``clk`` domain is in reset.
+   After the walk each ingress port returns four credits. The reset starts
+   a flush. Its flush flit, the first flit sent, carries the flush-back bit,
+   and its clear walk follows that flit before the ingress grants. The
+   receiver discards data flits, and counts them, until it has seen a flush
+   flit. The register port gives no acknowledge while the ``clk`` domain is
+   in reset.
 
 Reset of ``cfg_clk`` alone
    Only the register port's handshake is reset. The registers live in the
