@@ -78,8 +78,8 @@ module lce_regs_tb;
   end
 
   // ACCESSES
-  task automatic access(input logic write, input logic [15:0] address, input logic [31:0] data,
-                        input logic [31:0] expected, input logic expected_error);
+  task automatic request(input logic write, input logic [15:0] address, input logic [31:0] data,
+                         output logic [31:0] read_data, output logic read_error);
     @(posedge cfg_clk);
     #0.5;
     reg_req = 1'b1;
@@ -88,11 +88,8 @@ module lce_regs_tb;
     reg_wdata = data;
     while (!reg_ack) @(posedge cfg_clk);
     #0.1;
-    if (reg_rdata !== expected || reg_error !== expected_error) begin
-      $error("%s 0x%04h: data 0x%08h error %0d, expected 0x%08h error %0d", write ? "write" : "read",
-             address, reg_rdata, reg_error, expected, expected_error);
-      errors++;
-    end
+    read_data = reg_rdata;
+    read_error = reg_error;
     @(posedge cfg_clk);
     #0.5;
     reg_req = 1'b0;
@@ -100,6 +97,78 @@ module lce_regs_tb;
     reg_addr = 16'hDEAD;
     reg_wdata = 32'hDEAD_BEEF;
     while (reg_ack) @(posedge cfg_clk);
+  endtask
+
+  task automatic access(input logic write, input logic [15:0] address, input logic [31:0] data,
+                        input logic [31:0] expected, input logic expected_error);
+    logic [31:0] read_data;
+    logic read_error;
+
+    request(write, address, data, read_data, read_error);
+    if (read_data !== expected || read_error !== expected_error) begin
+      $error("%s 0x%04h: data 0x%08h error %0d, expected 0x%08h error %0d", write ? "write" : "read",
+             address, read_data, read_error, expected, expected_error);
+      errors++;
+    end
+  endtask
+
+  // A write of 0x86 to ENABLE, registered at cfg_clk edge E1 and cut by cfg_rst_n the given
+  // time after E1. The requester then lowers reg_req and moves its write data to 0xBA, which
+  // nobody asked for. ENABLE must end at 0xFF (dropped) or 0x86 (performed).
+  int cuts_performed = 0;
+  int cuts_dropped = 0;
+
+  task automatic cut_enable_write(input realtime cut);
+    logic [31:0] read_data;
+    logic read_error;
+
+    access(0, REG_ENABLE, '0, 32'h0000_00FF, 0);
+    repeat (2) @(posedge cfg_clk);
+    #0.5;
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = REG_ENABLE;
+    reg_wdata = 32'h0000_0086;
+    @(posedge cfg_clk);
+    #0.01;
+    if (dut.cfg_request !== 1'b1) begin
+      $error("cut %0.2f ns: the request was not registered at E1", cut);
+      errors++;
+    end
+
+    #(cut - 0.01);
+    cfg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    reg_wdata = 32'h0000_00BA;
+    repeat (8) begin
+      @(posedge cfg_clk);
+      if (reg_ack) begin
+        $error("cut %0.2f ns: acknowledge during cfg reset", cut);
+        errors++;
+      end
+    end
+    #(cut);
+    cfg_rst_n = 1'b1;
+    repeat (4) begin
+      @(posedge cfg_clk);
+      if (reg_ack) begin
+        $error("cut %0.2f ns: acknowledge after cfg reset", cut);
+        errors++;
+      end
+    end
+
+    request(0, REG_ENABLE, '0, read_data, read_error);
+    if (read_data === 32'h0000_0086 && !read_error) begin
+      cuts_performed++;
+      access(1, REG_ENABLE, 32'h0000_00FF, 32'h0, 0);
+    end else if (read_data === 32'h0000_00FF && !read_error) begin
+      cuts_dropped++;
+    end else begin
+      $error("cut %0.2f ns: ENABLE reads 0x%08h error %0d, expected 0xFF or 0x86", cut, read_data,
+             read_error);
+      errors++;
+      access(1, REG_ENABLE, 32'h0000_00FF, 32'h0, 0);
+    end
   endtask
 
   task automatic expect_count(input string name, input int seen, input int expected);
@@ -266,6 +335,13 @@ module lce_regs_tb;
     expect_count("enable across clk reset", enable_writes, writes_before + 1);
     access(0, REG_ID, '0, 32'h4C43_4541, 0);
     access(0, REG_ENABLE, '0, 32'h0000_00FF, 0);
+
+    // cfg_clk reset just after a write was registered, swept over four clk periods
+    // The 50 ps steps put the cut at every phase of clk against the sampling edge.
+    for (int step = 0; step < 60; step++) begin
+      cut_enable_write(0.05 + 0.05 * step);
+    end
+    $display("cut writes: %0d performed, %0d dropped", cuts_performed, cuts_dropped);
 
     if (errors == 0) begin
       $display("lce_regs_tb PASS");
