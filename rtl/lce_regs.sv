@@ -40,6 +40,13 @@ module lce_regs
   logic engine_ack;        // clk acknowledge level
   logic [31:0] read_data;  // held in clk until the request falls
   logic read_error;
+  logic request_set;
+
+  logic [15:0] request_address;      // taken with the request, not reset
+  logic request_write;
+  logic [SLICES-1:0] request_data;
+
+  assign request_set = reg_req && !cfg_request && !reg_ack && !ack_sync;
 
   lce_sync u_ack_sync (
     .clk      (cfg_clk),
@@ -65,8 +72,19 @@ module lce_regs
       reg_ack <= 1'b0;
       reg_error <= 1'b0;
       reg_rdata <= '0;
-    end else if (reg_req && !cfg_request && !reg_ack && !ack_sync) begin
+    end else if (request_set) begin
       cfg_request <= 1'b1;
+    end
+  end
+
+  // The requester holds its outputs only while reg_req is high, and a cfg_clk reset lets it
+  // drop them at once. The address, direction and write data are therefore registered with
+  // the request and kept through the reset, for a request that has already reached clk.
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst_n && request_set) begin
+      request_address <= reg_addr;
+      request_write <= reg_write;
+      request_data <= reg_wdata[SLICES-1:0];
     end
   end
 
@@ -92,13 +110,16 @@ module lce_regs
   assign start = !taken && !engine_ack && request_sync && access_open;
   assign perform = taken && wait_count == '0;
 
-  // The address and write data are held stable by the requester while the request is high,
-  // so they are taken straight from the port when the synchronized request is seen.
+  // The copies load only at the edge that raises cfg_request. That edge needs the previous
+  // acknowledge to have fallen in both domains, or a cfg_clk reset of eight cycles, far longer
+  // than clk takes to see the request fall, so the copies hold from that edge until start takes
+  // them. They leave with the request, and are taken at least two clk periods after the request
+  // reaches the first synchronizer stage, so their path is bounded to one clk period.
   always_ff @(posedge clk) begin
     if (start) begin
-      address <= reg_addr;
-      write <= reg_write;
-      write_data <= reg_wdata[SLICES-1:0];
+      address <= request_address;
+      write <= request_write;
+      write_data <= request_data;
     end
   end
 
