@@ -19,13 +19,14 @@ set_timing_derate -late 1.05
 
 # CLOCK DOMAIN CROSSINGS
 # The register port's request and acknowledge pass two-stage synchronizers.
-# Address, direction and write data are held at the port while the request is
-# high and are taken into clk straight from the port, at least one cfg_clk
-# period and two clk periods after they were launched, and read data and error
-# wait two cfg_clk periods for the synchronized acknowledge. Every path between
-# the clocks, the port's own 2.2 ns included, is therefore bounded by one
-# cfg_clk period and has no hold relation.
-set_max_delay 5000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+# Address, direction and write data are registered on cfg_clk at the edge that
+# raises the request and kept, through a cfg_clk reset too, until the next
+# request. The clk side takes these copies at least two clk periods after the
+# request reaches its first synchronizer stage, so the paths into clk are
+# bounded by one clk period. Read data and error are held in clk and wait two
+# cfg_clk periods for the synchronized acknowledge, so the paths back are
+# bounded by one cfg_clk period. Neither direction has a hold relation.
+set_max_delay 740.7 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]

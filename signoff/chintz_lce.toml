@@ -56,8 +56,9 @@ reason = "outside resets, taken through two-stage synchronizers on both edges"
 
 # The register port's four-phase handshake: the request level goes into clk
 # and the acknowledge level back into cfg_clk, each through a two-stage
-# synchronizer, and the address, direction, write data, read data and error
-# are held while they cross (the interface description, register port).
+# synchronizer. The address, direction and write data are registered on
+# cfg_clk with the request, and these copies, the read data and the error are
+# held while they cross (the interface description, register port).
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.cfg_request", "u_regs.engine_ack"]
@@ -65,9 +66,9 @@ reason = "request and acknowledge levels of the register port's handshake, each 
 
 [[crossing]]
 scheme = "qualified"
-from = ["reg_addr", "reg_write", "reg_wdata"]
+from = ["u_regs.request_address", "u_regs.request_write", "u_regs.request_data"]
 to = ["u_regs.address", "u_regs.write", "u_regs.write_data"]
-reason = "held at the port while reg_req is high, and taken into clk only at the start of an access, which follows the synchronized request"
+reason = "registered on cfg_clk at the edge that raises the request and kept through a cfg_clk reset until the next request, and taken into clk only at the start of an access, which follows the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
