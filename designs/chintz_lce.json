@@ -68,13 +68,13 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=encodings",
-      "+test=collisions",
-      "+test=flush",
-      "+test=enables",
+      "+test=encodings,collisions",
+      "+test=rates",
+      "+test=flush,enables",
       "+test=backpressure",
       "+test=reset_clk",
       "+test=reset_cfg",
+      "+test=cut_write",
       "+test=far_end",
       "+test=registers",
       "+test=order"

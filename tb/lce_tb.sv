@@ -12,8 +12,8 @@ module lce_tb;
   localparam int FAR_FLITS_MAX = 256;
   localparam int FAR_LINES_MAX = 256;
   localparam int LATENCY_LIMIT = 14 + 32 / LANES;  // cycles, each way
-  localparam int RAW_TX_LATENCY = 22;           // 4 + 13 + 5 in the transmit table at 4 lanes
-  localparam int RAW_RX_LATENCY = 21;           // 5 + 1 + 12 + 3 in the receive table at 4 lanes
+  localparam int RAW_TX_LATENCY = 22;           // 4 + 13 + 5 in the transmit table, which is for 4 lanes only
+  localparam int RAW_RX_LATENCY = 21;           // 5 + 1 + 12 + 3 in the receive table, likewise
 
   typedef struct {
     line_t   line;
@@ -44,6 +44,7 @@ module lce_tb;
     frame_t     expected;
     logic [2:0] slice;
     logic [3:0] code;
+    int         frame_words;
   } record_t;
 
   // CLOCKS AND RESETS
@@ -172,6 +173,14 @@ module lce_tb;
   int window_link_rx;
   int window_egress;
   int window_words;
+
+  // Line rates and receive latency of single lines
+  int tx_probe_slice;                           // slice whose frames are timed at the link, or -1
+  int rx_probe_slice;                           // slice whose far-end lines are timed at the egress ports, or -1
+  longint probe_times [$];
+  logic keep_latency;                           // note the receive latency of every far-end line
+  int delivered_latency [header_t];
+  int egress_mismatches;
 
   // Reset tracking on clk
   int reset_edges;                              // edges with rst_n low, counted from its fall
@@ -342,6 +351,7 @@ module lce_tb;
     record.expected = '0;
     record.slice = '0;
     record.code = '0;
+    record.frame_words = 0;
     return record;
   endfunction
 
@@ -452,6 +462,9 @@ module lce_tb;
     model_tx_hits[slice] += hits;
     model_tx_misses[slice] += 16 - hits;
     code_count[frame.bits[3:0]] += 1;
+    if (int'(slice) == tx_probe_slice) begin
+      probe_times.push_back(last_cycle);
+    end
 
     if (!records.exists(header)) begin
       fail($sformatf("link transmit: a line that was never sent (header %016h)", header));
@@ -495,6 +508,7 @@ module lce_tb;
     records[header].link_tx_cycle = last_cycle;
     records[header].slice = slice;
     records[header].code = frame.bits[3:0];
+    records[header].frame_words = frame.words;
     records[header].link_order = slice_link_count[slice];
     slice_link_count[slice] += 1;
     if (!link_loopback && !records[header].lost) begin
@@ -518,6 +532,7 @@ module lce_tb;
     end
     if (record.line != line) begin
       fail($sformatf("egress port %0d: line %016h differs from the line sent", port, header));
+      egress_mismatches += 1;
     end
     if (record.dropped) begin
       fail($sformatf("egress port %0d: line %016h should have been dropped", port, header));
@@ -531,6 +546,12 @@ module lce_tb;
     end
     if (record.port >= 0 && !record.at_link) begin
       fail($sformatf("egress port %0d: line %016h came out before its frame crossed the link", port, header));
+    end
+    if (record.port < 0 && int'(record.slice) == rx_probe_slice) begin
+      probe_times.push_back(cycle);
+    end
+    if (keep_latency && record.link_rx_cycle >= 0) begin
+      delivered_latency[header] = int'(cycle - record.link_rx_cycle);
     end
 
     // order of one slice at one port, and of one address from one mesh port
@@ -1087,6 +1108,7 @@ module lce_tb;
   logic [31:0] far_words [$];
   int far_start;
   int far_link_count [SLICES];
+  header_t far_last_header;                     // the last line that the far end encoded
 
   function automatic void far_emit();
     flit_t flit;
@@ -1123,6 +1145,7 @@ module lce_tb;
     far_link_count[slice] += 1;
     record.dropped = words >= 0;
     records[header] = record;
+    far_last_header = header;
     count = (words >= 0) ? words : int'(info.words);
     for (int i = 0; i < count; i++) begin
       if (i == 0 && far_start == NO_START) begin
@@ -1403,6 +1426,56 @@ module lce_tb;
     $display("FIGURE rx_lines_per_cycle %0.3f", real'(rx_count) / real'(window));
   endtask
 
+  // Lines that a case leaves inside would stall every later case, so the run ends there.
+  task automatic end_if_stuck();
+    if (outstanding > 0) begin
+      $display("%0d lines are still inside the engine, so the run ends here", outstanding);
+      finish_run();
+    end
+  endtask
+
+  // The first line after reset cannot be compressed. It must leave as a raw frame of 19 words, and the
+  // slice must go on taking lines of every encoding after it.
+  task automatic first_line_raw();
+    header_t header;
+    int slice;
+    int waited;
+    int words;
+    int latency;
+    slice = 3;
+    header = send_new(0, incompressible_line(), slice, 1);
+    waited = 0;
+    while ((submissions.size() > 0 || (records.exists(header) && !records[header].at_link)) && waited < 200) begin
+      @(posedge clk);
+      waited += 1;
+    end
+    words = 0;
+    latency = 0;
+    if (records.exists(header) && records[header].at_link) begin
+      words = records[header].frame_words;
+      latency = int'(records[header].link_tx_cycle - records[header].first_beat);
+      if (records[header].code != ENC_RAW || words != FRAME_WORDS_MAX) begin
+        fail($sformatf("the first line after reset left as code %0d in %0d words, not raw in %0d",
+                       records[header].code, words, FRAME_WORDS_MAX));
+      end
+      if (latency > LATENCY_LIMIT) begin
+        fail($sformatf("the first line after reset reached the link in %0d cycles, over %0d", latency, LATENCY_LIMIT));
+      end
+    end else begin
+      fail($sformatf("the first line after reset, incompressible, for slice %0d did not reach the link in %0d cycles",
+                     slice, waited));
+    end
+    $display("FIGURE first_raw_frame_words %0d", words);
+    $display("FIGURE first_raw_tx_latency %0d", latency);
+
+    for (int code = ENC_ZERO; code <= ENC_RAW; code++) begin
+      void'(send_new(code % PORTS, make_line(code), slice, code % PORTS));
+    end
+    void'(send_new(0, incompressible_line(), slice, 2));
+    wait_drain(1000);
+    end_if_stuck();
+  endtask
+
   // One line at a time over every slice and encoding, every port taking part.
   task automatic run_latency();
     dict_t trial;
@@ -1418,6 +1491,7 @@ module lce_tb;
     int rx_max;
     int tx_spread_low;
     int rx_spread_low;
+    first_line_raw();
     latency_run = 1'b1;
     for (int s = 0; s < SLICES; s++) begin
       tx_latency_max[s] = 0;
@@ -1481,7 +1555,7 @@ module lce_tb;
     if (tx_max > LATENCY_LIMIT || rx_max > LATENCY_LIMIT) begin
       fail($sformatf("latency over the limit of %0d cycles", LATENCY_LIMIT));
     end
-    if (code_tx_latency_max[ENC_RAW] != RAW_TX_LATENCY || code_rx_latency_max[ENC_RAW] != RAW_RX_LATENCY) begin
+    if (LANES == 4 && (code_tx_latency_max[ENC_RAW] != RAW_TX_LATENCY || code_rx_latency_max[ENC_RAW] != RAW_RX_LATENCY)) begin
       fail($sformatf("raw lines take %0d cycles to the link and %0d back, the specification gives %0d and %0d",
                      code_tx_latency_max[ENC_RAW], code_rx_latency_max[ENC_RAW], RAW_TX_LATENCY, RAW_RX_LATENCY));
     end
@@ -1645,8 +1719,13 @@ module lce_tb;
     wait_drain(8000);
   endtask
 
+  // The reference files hold the frames of a 4-lane engine, whose lanes split the dictionary differently.
   task automatic run_encodings();
-    run_encoding_file();
+    if (LANES == 4) begin
+      run_encoding_file();
+    end else begin
+      $display("encodings: tests/cases/encodings.hex holds 4-lane frames and is not read at %0d lanes", LANES);
+    end
     run_encoding_model();
     for (int c = ENC_ZERO; c <= ENC_RAW; c++) begin
       $display("encodings: code %0d seen %0d times", c, code_count[c]);
@@ -1701,6 +1780,145 @@ module lce_tb;
     end
     wait_drain(3000);
     fairness_check = 1'b0;
+  endtask
+
+  // LINE RATES
+  // Times of the probed slice's lines, after `skip` lines that fill the pipeline.
+  function automatic real cycles_per_line(int skip);
+    int last;
+    last = probe_times.size() - 1;
+    if (last <= skip) begin
+      return 0.0;
+    end
+    return real'(probe_times[last] - probe_times[skip]) / real'(last - skip);
+  endfunction
+
+  // The ports share `lines` for one slice and send them at full rate. The slice's frames are timed at the
+  // link, which is always ready.
+  task automatic slice_tx_rate(input string figure, input int slice, input line_t lines [$]);
+    real period;
+    probe_times.delete();
+    tx_probe_slice = slice;
+    foreach (lines[i]) begin
+      void'(send_new(i % PORTS, lines[i], slice, i % PORTS));
+    end
+    wait_drain(3 * CHUNKS * lines.size() + 500);
+    tx_probe_slice = -1;
+    period = cycles_per_line(16);
+    $display("FIGURE %s %0.2f", figure, period);
+    if (probe_times.size() != lines.size() || period > real'(CHUNKS) + 0.05) begin
+      fail($sformatf("slice %0d took %0d of %0d lines at one every %0.2f cycles, not every %0d (%s)",
+                     slice, probe_times.size(), lines.size(), period, CHUNKS, figure));
+    end
+    end_if_stuck();
+  endtask
+
+  // Line k of port p goes to slice p + 4 (k mod 2), so every slice is offered a line every four cycles.
+  // Short lines and dictionary lines take turns at each port, 8 words a frame on average, or slice 4's lines
+  // are raw and all others zero lines.
+  task automatic block_tx_rate(input string figure, input logic raw_slice);
+    line_t line;
+    int warmup;
+    int window;
+    int lines_per_port;
+    int slice;
+    real rate;
+    warmup = 100;
+    window = 400;
+    lines_per_port = (warmup + window) / 2 + 60;
+    reset_window();
+    for (int k = 0; k < lines_per_port; k++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        slice = p + 4 * (k % 2);
+        if (raw_slice) begin
+          line = (slice == 4) ? incompressible_line() : '0;
+        end else if (k % 2 == 0) begin
+          line = (LANES == 4) ? '0 : make_line(ENC_REPEAT);
+        end else begin
+          line = hits_line((LANES == 4) ? 8 : 11);
+        end
+        void'(send_new(p, line, slice, (p + k) % PORTS));
+      end
+    end
+    while (queued_lines() >= PORTS * lines_per_port) begin
+      @(posedge clk);
+    end
+    window_start = cycle + warmup;
+    window_end = window_start + window;
+    while (cycle < window_end) begin
+      @(posedge clk);
+    end
+    wait_drain(12 * PORTS * lines_per_port);
+    rate = real'(window_link_tx) / real'(window);
+    $display("rates: %0d frames sent in a window of %0d cycles, %0.2f words a frame", window_link_tx, window,
+             real'(window_words) / real'((window_link_tx > 0) ? window_link_tx : 1));
+    $display("FIGURE %s %0.3f", figure, rate);
+    if (window_link_tx < LANES / 2 * window - 2) begin
+      fail($sformatf("the block sent %0.3f lines a cycle, not %0d (%s)", rate, LANES / 2, figure));
+    end
+    reset_window();
+    end_if_stuck();
+  endtask
+
+  // The far end sends raw frames for one slice back to back, and the slice's lines are timed at the
+  // egress ports, every credit available.
+  task automatic slice_rx_rate(input string figure, input int slice);
+    real period;
+    int count;
+    count = 64;
+    probe_times.delete();
+    rx_probe_slice = slice;
+    for (int i = 0; i < count; i++) begin
+      far_send(incompressible_line(), slice, i % PORTS, -1);
+    end
+    far_order(FAR_CLOSE, 0);
+    wait_drain(3 * CHUNKS * count + 500);
+    rx_probe_slice = -1;
+    period = cycles_per_line(16);
+    $display("FIGURE %s %0.2f", figure, period);
+    if (probe_times.size() != count || period > real'(CHUNKS) + 0.05) begin
+      fail($sformatf("slice %0d delivered %0d of %0d raw lines at one every %0.2f cycles, not every %0d",
+                     slice, probe_times.size(), count, period, CHUNKS));
+    end
+    end_if_stuck();
+  endtask
+
+  // The far end model feeds the receive side, and the link takes every transmitted flit at once.
+  task automatic run_rates();
+    line_t lines [$];
+    int waited;
+
+    // the far end answers the reset's flush-back
+    far_order(FAR_FLUSH, 0);
+    waited = 0;
+    while (rx_flush_count == 0 && waited < 600) begin
+      @(posedge clk);
+      waited += 1;
+    end
+    wait_flushes_done("the far end's flush");
+
+    slice_rx_rate("slice_rx_cycles_raw", 6);
+
+    // 13-word dictionary frames into one slice, then the block
+    for (int i = 0; i < 96; i++) begin
+      lines.push_back(hits_line(8));
+    end
+    if (line_frame_words(lines[0]) != 13) begin
+      fail($sformatf("bench: a line of 8 hits gives a frame of %0d words", line_frame_words(lines[0])));
+    end
+    slice_tx_rate("slice_tx_cycles_13_words", 2, lines);
+    block_tx_rate("block_tx_lines_per_cycle_8_words", 1'b0);
+
+    // frames of 17, 18 and 19 words into one slice, then the block with one slice's lines raw
+    lines.delete();
+    for (int i = 0; i < 96; i++) begin
+      lines.push_back((i % 4 == 3) ? incompressible_line() : hits_line(3 - i % 4));
+      if (line_frame_words(lines[i]) != ((i % 4 == 3) ? 19 : 17 + i % 4)) begin
+        fail($sformatf("bench: line %0d of the long frames gives %0d words", i, line_frame_words(lines[i])));
+      end
+    end
+    slice_tx_rate("slice_tx_cycles_17_to_19_words", 5, lines);
+    block_tx_rate("block_tx_lines_per_cycle_raw_slice", 1'b1);
   endtask
 
   // Raw lines for one slice, more than its buffers and the packer's ring hold, so that a blocked link
@@ -2082,6 +2300,60 @@ module lce_tb;
     change_enables(8'hFF);
   endtask
 
+  // Phase of a time within the clk period, 0 at a rising edge.
+  function automatic real clk_phase(realtime at);
+    real cycles;
+    cycles = (at - period_ns / 2.0) / period_ns;
+    return cycles - $floor(cycles);
+  endfunction
+
+  // A write of 0x86 to ENABLE, registered at cfg_clk edge E1 and cut by cfg_rst_n a little later. The
+  // requester lowers reg_req at the cut and its write data becomes 0xBA, as its outputs are free from then.
+  // The write must be dropped (ENABLE stays 0xFF, no flush) or performed with its own data (0x86, one
+  // flush). E1 falls in each quarter of the clk period in turn.
+  task automatic run_cut_write();
+    real cuts [6];
+    real phase;
+    logic [31:0] value;
+    int count;
+    int flushes;
+    int wrong;
+    cuts = '{0.05, 0.45, 0.85, 1.25, 1.65, 2.05};
+    wrong = 0;
+    enables_pending_valid = 1'b0;
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      foreach (cuts[c]) begin
+        do begin
+          @(posedge cfg_clk);
+          phase = clk_phase($realtime + 5.0);
+        end while (int'($floor(phase * 4.0)) != quarter);
+        count = tx_flush_count;
+        drive_request(1'b1, 1'b1, REG_ENABLE, 32'h86);
+        @(posedge cfg_clk);
+        #(cuts[c]);
+        cfg_rst_n = 1'b0;
+        reg_req = 1'b0;
+        reg_wdata = 32'hBA;
+        repeat (8) @(posedge cfg_clk);
+        #0.9;
+        cfg_rst_n = 1'b1;
+        wait_flushes_done("a cut write of ENABLE");
+        register_read(REG_ENABLE, value);
+        flushes = tx_flush_count - count;
+        if (!((value == 32'hFF && flushes == 0) || (value == 32'h86 && flushes == 1))) begin
+          wrong += 1;
+          fail($sformatf("a write of 86 to ENABLE cut %0.2f ns after the edge that took it (clk phase %0.2f): ENABLE reads %02h after %0d flushes",
+                         cuts[c], phase, value, flushes));
+        end
+        if (value[7:0] != 8'hFF) begin
+          enables_force = value[7:0];
+          change_enables(8'hFF);
+        end
+      end
+    end
+    $display("FIGURE cut_enable_writes_wrong %0d", wrong);
+  endtask
+
   // The receive counters of the loopback side match the transmit counters and the model.
   task automatic check_counters();
     logic [31:0] value [4];
@@ -2230,6 +2502,74 @@ module lce_tb;
     end
   endtask
 
+  // For every slice, filler frames for other slices and egress ports fill a flit to word 14, and a raw frame
+  // follows in words 14 and 15, the whole next flit and word 0 of the third. The flits come back to back.
+  task automatic raw_over_three_flits();
+    header_t header;
+    int egress;
+    int latency [SLICES];
+    int worst;
+    int best;
+    wait_flushes_done("the far end's flush");
+    keep_latency = 1'b1;
+    worst = 0;
+    best = 1 << 30;
+    for (int s = 0; s < SLICES; s++) begin
+      egress = s % PORTS;
+      far_order(FAR_CLOSE, 0);
+      far_send(make_line(ENC_REPEAT), (s + 1) % SLICES, (egress + 1) % PORTS, -1);
+      for (int k = 2; k <= 4; k++) begin
+        far_send('0, (s + k) % SLICES, (egress + k) % PORTS, -1);
+      end
+      far_send(incompressible_line(), s, egress, -1);
+      far_order(FAR_CLOSE, 0);
+      while (far_commands.size() > 0) begin
+        @(posedge clk);
+      end
+      header = far_last_header;
+      wait_drain(400);
+      latency[s] = delivered_latency.exists(header) ? delivered_latency[header] : 0;
+      worst = (latency[s] > worst) ? latency[s] : worst;
+      best = (latency[s] < best) ? latency[s] : best;
+      wait_cycles(8);
+    end
+    keep_latency = 1'b0;
+    delivered_latency.delete();
+    $display("far_end: a raw frame over three flits takes %0d to %0d cycles", best, worst);
+    $display("FIGURE rx_latency_three_flits %0d", worst);
+    if (worst > LATENCY_LIMIT || best != worst || best == 0) begin
+      fail($sformatf("a raw frame over three flits took %0d to %0d cycles from link to mesh port, the limit is %0d for every slice",
+                     best, worst, LATENCY_LIMIT));
+    end
+    end_if_stuck();
+  endtask
+
+  // For each slice a random line A (raw), A again (sixteen hits), A with one word changed for every third
+  // word, and A with word 14 equal to word 10, all packed back to back.
+  task automatic receive_dictionary_frames();
+    line_t line;
+    line_t changed;
+    int mismatches_before;
+    mismatches_before = egress_mismatches;
+    for (int s = 0; s < SLICES; s++) begin
+      line = incompressible_line();
+      far_send(line, s, 0, -1);
+      far_send(line, s, 1, -1);
+      for (int w = 0; w < 16; w += 3) begin
+        changed = line;
+        changed[32*w +: 32] = $urandom() | 32'h0100_0000;
+        far_send(changed, s, (w / 3) % PORTS, -1);
+      end
+      changed = line;
+      changed[32*14 +: 32] = line[32*10 +: 32];
+      far_send(changed, s, 2, -1);
+    end
+    far_order(FAR_CLOSE, 0);
+    wait_drain(3000);
+    $display("FIGURE rx_dictionary_lines_wrong %0d", egress_mismatches - mismatches_before);
+    end_if_stuck();
+  endtask
+
   task automatic run_far_end();
     int count;
     int waited;
@@ -2248,6 +2588,8 @@ module lce_tb;
       @(posedge clk);
       waited += 1;
     end
+    raw_over_three_flits();
+    receive_dictionary_frames();
     send_random(100);
     for (int i = 0; i < 60; i++) begin
       far_send(make_line(pick_code()), int'($urandom_range(SLICES - 1)), int'($urandom_range(PORTS - 1)), -1);
@@ -2300,7 +2642,11 @@ module lce_tb;
     end
     wait_drain(3000);
 
-    run_far_end_file();
+    if (LANES == 4) begin
+      run_far_end_file();
+    end else begin
+      $display("far_end: tests/cases/far_end.hex holds 4-lane frames and is not read at %0d lanes", LANES);
+    end
     register_check(REG_RX_DISCARD, rx_discard_expected);
     register_read(REG_STATUS, value);
     if (!value[3]) begin
@@ -2349,105 +2695,173 @@ module lce_tb;
   endtask
 
 
-  // Each run has a process of its own, which keeps the compiled processes small.
-  event engine_started;
+  // Each run has a process of its own, which keeps the compiled processes small. A run list such as
+  // +test=encodings,collisions runs them one after another on one engine, with the first one's settings.
+  string known_runs [$] = '{"workload", "latency", "encodings", "collisions", "rates", "flush", "enables", "backpressure", "reset_clk", "reset_cfg", "cut_write", "far_end", "registers", "order"};
+  string run_names [$];
+  string current_run;
+  event run_start;
   logic run_done;
 
   initial begin : workload_process
-    @(engine_started);
-    if (test_name == "workload") begin
-      run_workload();
-      run_done = 1'b1;
+    forever begin
+      @(run_start);
+      if (current_run == "workload") begin
+        run_workload();
+        run_done = 1'b1;
+      end
     end
   end
 
   initial begin : latency_process
-    @(engine_started);
-    if (test_name == "latency") begin
-      run_latency();
-      run_done = 1'b1;
+    forever begin
+      @(run_start);
+      if (current_run == "latency") begin
+        run_latency();
+        run_done = 1'b1;
+      end
     end
   end
 
   initial begin : encodings_process
-    @(engine_started);
-    if (test_name == "encodings") begin
-      run_encodings();
-      run_done = 1'b1;
+    forever begin
+      @(run_start);
+      if (current_run == "encodings") begin
+        run_encodings();
+        run_done = 1'b1;
+      end
     end
   end
 
   initial begin : collisions_process
-    @(engine_started);
-    if (test_name == "collisions") begin
-      run_collisions();
-      run_done = 1'b1;
+    forever begin
+      @(run_start);
+      if (current_run == "collisions") begin
+        run_collisions();
+        run_done = 1'b1;
+      end
+    end
+  end
+
+  initial begin : rates_process
+    forever begin
+      @(run_start);
+      if (current_run == "rates") begin
+        run_rates();
+        run_done = 1'b1;
+      end
     end
   end
 
   initial begin : flush_process
-    @(engine_started);
-    if (test_name == "flush") begin
-      run_flush();
-      run_done = 1'b1;
+    forever begin
+      @(run_start);
+      if (current_run == "flush") begin
+        run_flush();
+        run_done = 1'b1;
+      end
     end
   end
 
   initial begin : enables_process
-    @(engine_started);
-    if (test_name == "enables") begin
-      run_enables();
-      run_done = 1'b1;
+    forever begin
+      @(run_start);
+      if (current_run == "enables") begin
+        run_enables();
+        run_done = 1'b1;
+      end
     end
   end
 
   initial begin : backpressure_process
-    @(engine_started);
-    if (test_name == "backpressure") begin
-      run_backpressure();
-      run_done = 1'b1;
+    forever begin
+      @(run_start);
+      if (current_run == "backpressure") begin
+        run_backpressure();
+        run_done = 1'b1;
+      end
     end
   end
 
   initial begin : reset_clk_process
-    @(engine_started);
-    if (test_name == "reset_clk") begin
-      run_reset_clk();
-      run_done = 1'b1;
+    forever begin
+      @(run_start);
+      if (current_run == "reset_clk") begin
+        run_reset_clk();
+        run_done = 1'b1;
+      end
     end
   end
 
   initial begin : reset_cfg_process
-    @(engine_started);
-    if (test_name == "reset_cfg") begin
-      run_reset_cfg();
-      run_done = 1'b1;
+    forever begin
+      @(run_start);
+      if (current_run == "reset_cfg") begin
+        run_reset_cfg();
+        run_done = 1'b1;
+      end
+    end
+  end
+
+  initial begin : cut_write_process
+    forever begin
+      @(run_start);
+      if (current_run == "cut_write") begin
+        run_cut_write();
+        run_done = 1'b1;
+      end
     end
   end
 
   initial begin : far_end_process
-    @(engine_started);
-    if (test_name == "far_end") begin
-      run_far_end();
-      run_done = 1'b1;
+    forever begin
+      @(run_start);
+      if (current_run == "far_end") begin
+        run_far_end();
+        run_done = 1'b1;
+      end
     end
   end
 
   initial begin : registers_process
-    @(engine_started);
-    if (test_name == "registers") begin
-      run_registers();
-      run_done = 1'b1;
+    forever begin
+      @(run_start);
+      if (current_run == "registers") begin
+        run_registers();
+        run_done = 1'b1;
+      end
     end
   end
 
   initial begin : order_process
-    @(engine_started);
-    if (test_name == "order") begin
-      run_order();
-      run_done = 1'b1;
+    forever begin
+      @(run_start);
+      if (current_run == "order") begin
+        run_order();
+        run_done = 1'b1;
+      end
     end
   end
+
+  function automatic void split_runs(string list);
+    int from;
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.getc(i) == 8'h2C) begin
+        run_names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
+
+  function automatic logic known_run(string name);
+    foreach (known_runs[i]) begin
+      if (known_runs[i] == name) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   // MAIN
   initial begin : main
@@ -2467,7 +2881,6 @@ module lce_tb;
 
     errors = 0;
     finished = 1'b0;
-    run_done = 1'b0;
     register_issued = 0;
     register_served = 0;
     cycle = 0;
@@ -2479,6 +2892,10 @@ module lce_tb;
     enables_pending_valid = 1'b0;
     latency_run = 1'b0;
     fairness_check = 1'b0;
+    tx_probe_slice = -1;
+    rx_probe_slice = -1;
+    keep_latency = 1'b0;
+    egress_mismatches = 0;
     reset_window();
     reset_edges = 0;
     release_edges = 0;
@@ -2569,8 +2986,9 @@ module lce_tb;
     scan_mode = 1'b0;
     scan_in = '0;
 
-    case (test_name)
-      "far_end": link_loopback = 1'b0;
+    split_runs(test_name);
+    case (run_names[0])
+      "far_end", "rates": link_loopback = 1'b0;
       "backpressure": begin
         egress_entries[0] = 2;
         egress_entries[1] = 1;
@@ -2579,13 +2997,21 @@ module lce_tb;
       default: ;
     endcase
 
+    foreach (run_names[i]) begin
+      if (!known_run(run_names[i])) begin
+        fail($sformatf("unknown test %s", run_names[i]));
+        finish_run();
+      end
+    end
+
     start_engine();
-    -> engine_started;
-    case (test_name)
-      "workload", "latency", "encodings", "collisions", "flush", "enables", "backpressure", "reset_clk", "reset_cfg",
-      "far_end", "registers", "order": wait (run_done);
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (run_names[i]) begin
+      current_run = run_names[i];
+      run_done = 1'b0;
+      -> run_start;
+      wait (run_done);
+      @(posedge clk);
+    end
     wait_drain(3000);
     finish_run();
   end

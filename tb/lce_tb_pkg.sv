@@ -728,6 +728,50 @@ package lce_tb_pkg;
     return info.code == ENC_DICT && info.bits[80] && info.bits[96 +: 8] == {1'b1, set};
   endfunction
 
+  // No byte is zero, so no base-plus-delta code applies and every lookup misses.
+  function automatic line_t incompressible_line();
+    /* verilator no_inline_task */
+    line_t line;
+    for (int b = 0; b < 64; b++) begin
+      line[8*b +: 8] = 8'(1 + $urandom_range(254));
+    end
+    return line;
+  endfunction
+
+  // A dictionary line with exactly `hits` hits whatever the dictionary holds: a hit repeats the previous word
+  // of its lane, and a miss is a new nonzero word.
+  function automatic line_t hits_line(int hits);
+    /* verilator no_inline_task */
+    line_t line;
+    logic [15:0] hit;
+    int places [$];
+    int pick;
+    hit = '0;
+    for (int i = LANES; i < 16; i++) begin
+      places.push_back(i);
+    end
+    for (int k = 0; k < hits && places.size() > 0; k++) begin
+      pick = int'($urandom_range(places.size() - 1));
+      hit[places[pick]] = 1'b1;
+      places.delete(pick);
+    end
+    for (int i = 0; i < 16; i++) begin
+      line[32*i +: 32] = hit[i] ? line[32*(i-LANES) +: 32] : ($urandom() | 32'h0100_0000);
+    end
+    return line;
+  endfunction
+
+  // Frame words of a line when it is encoded alone; hits_line and incompressible_line give the same
+  // length against any dictionary contents.
+  function automatic int line_frame_words(line_t line);
+    /* verilator no_inline_task */
+    dict_t scratch;
+    frame_info_t info;
+    dict_clear(scratch);
+    info = encode_line(scratch, line, '0);
+    return int'(info.words);
+  endfunction
+
   function automatic line_t pool_line();
     /* verilator no_inline_task */
     line_t line;
