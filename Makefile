@@ -4,7 +4,8 @@ LEVELS := lce_slice chintz_lce
 SIGNOFF ?= signoff
 JOBS ?= 4
 
-.PHONY: all test ci bench verify mutants coverage unit unit-faults early check-flow scripts-test signoff signoff-groups clean
+.PHONY: all test ci bench verify mutants coverage unit unit-faults early check-flow scripts-test signoff signoff-groups clean \
+        two-lane-bench
 
 all: place
 
@@ -29,6 +30,31 @@ verify: $(LEVELS:%=verify-%)
 
 verify-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/$*.verify
+
+# The top's testbench on the RTL with LANES = 2 in its package and nothing else changed. Each run
+# fails the target on an error line of the simulator or without its pass line. The reference files
+# of encodings and far_end hold the 4-lane stream, so those two runs skip them at 2 lanes.
+TWO_LANES = $(BUILD)/two_lanes
+TWO_LANE_RUNS = workload latency encodings,collisions rates flush,enables backpressure reset_clk reset_cfg \
+    cut_write far_end registers order
+
+two-lane-bench:
+	@mkdir -p $(TWO_LANES)
+	sed 's/^\(  localparam int LANES = \)4;/\12;/' rtl/lce_pkg.sv > $(TWO_LANES)/lce_pkg.sv
+	@[ "$$(diff rtl/lce_pkg.sv $(TWO_LANES)/lce_pkg.sv | grep -c '^>')" = 1 ] \
+	    && grep -q '^  localparam int LANES = 2;' $(TWO_LANES)/lce_pkg.sv \
+	    || { echo "rtl/lce_pkg.sv: no line 'localparam int LANES = 4;' to change"; exit 1; }
+	printf '%s\n' $(TWO_LANES)/lce_pkg.sv $(filter-out rtl/lce_pkg.sv,$(RTL_FILES_chintz_lce)) $(SIM_MODELS) \
+	    tb/lce_tb_pkg.sv tb/lce_tb.sv > $(TWO_LANES)/files.f
+	@status=0; for run in $(TWO_LANE_RUNS); do \
+	    log=$(TWO_LANES)/$$run.log; \
+	    timeout 300 $(call SIM_RTL,$(TWO_LANES)/files.f,lce_tb,+test=$$run) > $$log 2>&1; \
+	    if grep -qE '$(SIM_ERROR)' $$log || ! grep -qx 'BENCH PASS' $$log; then \
+	        echo "FAIL  +test=$$run: $$(grep -m1 -E '^ERROR|$(SIM_ERROR)' $$log), see $$log"; status=1; \
+	    else \
+	        echo "PASS  +test=$$run"; \
+	    fi; \
+	done; exit $$status
 
 coverage: $(LEVELS:%=coverage-%)
 
@@ -85,7 +111,7 @@ scripts-test:
 # other jobs of make -j beside it.
 test: ci
 
-ci: check-flow equivalence place early check-floorplan verify coverage unit model-test scripts-test
+ci: check-flow equivalence place early check-floorplan verify two-lane-bench coverage unit model-test scripts-test
 
 clean:
 	rm -rf build/*
