@@ -215,6 +215,53 @@ formats. ``make cases-check`` regenerates them and compares.
        of the slice hits W in way 0, or X in way 1, with word 0
        (``encodings.hex``, and ``far_end.hex`` slices 2 and 6).
 
+Line rates, two lanes and cut register writes
+---------------------------------------------
+
+A few runs hold the engine to figures that the models do not reach. The
+``rates`` run feeds the receive side from the far end model and lets the
+link take every transmitted flit at once. It times one slice receiving raw
+frames back to back, one slice fed at full rate by all four mesh ports, and
+the whole block with each slice offered a line every four cycles. The
+``cut_write`` run cuts a write of 0x86 to ``ENABLE`` with ``cfg_rst_n`` from
+50 ps to 2.05 ns after the ``cfg_clk`` edge that registered it, with that
+edge in each quarter of the ``clk`` period, and changes the write data to
+0xBA at the cut. The ``latency`` run starts with an incompressible line, and
+``far_end`` adds a raw frame over three flits for every slice and dictionary
+frames that hit the words of the line before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Figure
+     - Required
+   * - ``rates``
+     - ``slice_rx_cycles_raw``, ``slice_tx_cycles_13_words``,
+       ``slice_tx_cycles_17_to_19_words``
+     - at most 16 / LANES cycles a line
+   * - ``rates``
+     - ``block_tx_lines_per_cycle_8_words``,
+       ``block_tx_lines_per_cycle_raw_slice``
+     - LANES / 2 lines a cycle, at most two lines short in the window
+   * - ``latency``
+     - ``first_raw_frame_words``, ``first_raw_tx_latency``
+     - 19 words, within the latency limit, and every later line delivered
+   * - ``far_end``
+     - ``rx_latency_three_flits``, ``rx_dictionary_lines_wrong``
+     - within the latency limit for every slice, and no line wrong
+   * - ``cut_write``
+     - ``cut_enable_writes_wrong``
+     - none: ``ENABLE`` reads 0xFF with no flush or 0x86 with one
+
+``make two-lane-bench`` runs every bench entry on the RTL with ``LANES = 2``
+in its package and nothing else changed, and CI runs it. At 2 lanes the
+reference files of ``encodings`` and ``far_end`` are not read, because they
+hold the frames of a 4-lane engine, and the raw latency table, which is for
+4 lanes, is not applied. A bench entry may name several runs, such as
+``+test=encodings,collisions``, which then run one after another on one
+engine, so that the bench stays within twelve entries.
+
 Mutants left alive
 ------------------
 
