@@ -316,7 +316,13 @@ module lce_slice_tx_tb;
 
   task automatic send_line(input logic [LINE_BITS-1:0] line, input logic [63:0] header);
     frame_t frame;
-    while (credits_received == credits_used) @(negedge clk);
+    int     waited;
+    waited = 0;
+    while (credits_received == credits_used) begin
+      @(negedge clk);
+      waited++;
+      if (waited == 2000) $fatal(1, "lce_slice_tx_tb FAIL: cycle %0d: no line credit for %0d cycles", cycle, waited);
+    end
     credits_used++;
     frame = encode(line, header);
     frame.sent_cycle = cycle;
@@ -342,15 +348,43 @@ module lce_slice_tx_tb;
 
   // PACKER MODEL
   // Chunk credits are returned after a random delay, or held back while the packer stalls.
+  // At full rate they are returned as the packer's queue returns them with the link ready: a
+  // chunk enters a queue head in the cycle after it arrives, but no earlier than the cycle in
+  // which the chunk two before it leaves the heads, three cycles after that one arrived, and
+  // the packer's credit register adds a cycle.
   int  chunk_credits_given = 0;
   int  chunks_received = 0;
   int  credit_delay = 0;
   bit  packer_stalled = 1'b0;
   int  return_delay_max = 3;
+  bit  packer_full_rate = 1'b0;
+  int  head_fill_last = -100;
+  int  arrival_last = -100;
+  int  arrival_before = -100;
+  int  credit_due [$];
+
+  always @(posedge clk) begin
+    if (rst_n && tx_out_valid && packer_full_rate) begin
+      int fill;
+      fill = cycle + 1;
+      if (fill < head_fill_last + 1) fill = head_fill_last + 1;
+      if (fill < arrival_before + 4) fill = arrival_before + 4;
+      head_fill_last = fill;
+      arrival_before = arrival_last;
+      arrival_last = cycle;
+      credit_due.push_back(fill + 1);
+    end
+  end
 
   always @(negedge clk) begin
     tx_out_credit = 1'b0;
-    if (rst_n && !packer_stalled && PACK_CHUNK_CREDITS + chunks_received > chunk_credits_given) begin
+    if (packer_full_rate) begin
+      if (credit_due.size() > 0 && credit_due[0] == cycle) begin
+        void'(credit_due.pop_front());
+        tx_out_credit = 1'b1;
+        chunk_credits_given++;
+      end
+    end else if (rst_n && !packer_stalled && PACK_CHUNK_CREDITS + chunks_received > chunk_credits_given) begin
       if (credit_delay > 0) begin
         credit_delay--;
       end else begin
@@ -371,6 +405,8 @@ module lce_slice_tx_tb;
   int     latency_last_max = 0;
   longint counted_hits = 0;
   longint counted_misses = 0;
+  int     frame_starts [$];
+  int     rate_words [$];
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -384,6 +420,7 @@ module lce_slice_tx_tb;
       chunks_received++;
       if (chunks_received > chunk_credits_given) fail("chunk sent without a packer credit");
       if (tx_out_first) begin
+        frame_starts.push_back(cycle);
         if (in_frame) fail("frame started inside another frame");
         if (expected.size() == 0) begin
           fail("frame without a line");
@@ -391,6 +428,7 @@ module lce_slice_tx_tb;
           current = expected.pop_front();
           in_frame = 1'b1;
           chunk_index = 0;
+          rate_words.push_back(current.words);
           if (tx_out_words != 5'(current.words)) begin
             fail($sformatf("frame %0d: %0d words, expected %0d (encoding %0d)",
                            frames_checked, tx_out_words, current.words, current.encoding));
@@ -422,6 +460,55 @@ module lce_slice_tx_tb;
       fail("gap inside a frame");
     end
   end
+
+  // FULL RATE
+  // Fresh random words miss, and a word repeated eight words later hits in its own lane, so
+  // a line of m misses and 16 - m hits gives a dictionary frame of 2 + 4m + (16 - m) bytes.
+  function automatic logic [LINE_BITS-1:0] make_misses(input int misses);
+    logic [LINE_BITS-1:0] line;
+    for (int i = 0; i < 16; i++) begin
+      line[32*i +: 32] = i < misses ? $urandom : line[32*(i-8) +: 32];
+    end
+    return line;
+  endfunction
+
+  // The slice gets a line every CHUNKS cycles and must send a frame as often. The frames
+  // after the first twenty are timed, so that the buffer has settled.
+  task automatic rate_check(input string name, input int misses_low, input int misses_high);
+    int lines;
+    int first;
+    int last;
+    int words_low;
+    int words_high;
+    real interval;
+    wait_idle();
+    repeat (20) @(negedge clk);
+    if (chunk_credits_given - chunks_received != PACK_CHUNK_CREDITS) fail("packer credits not all back before the rate run");
+    packer_full_rate = 1'b1;
+    frame_starts.delete();
+    rate_words.delete();
+    lines = 100;
+    for (int n = 0; n < lines; n++) begin
+      send_line(make_misses(misses_low + n % (misses_high - misses_low + 1)), {$urandom, $urandom});
+    end
+    wait_idle();
+    first = frame_starts[20];
+    last = frame_starts[lines - 1];
+    interval = real'(last - first) / real'(lines - 1 - 20);
+    words_low = 19;
+    words_high = 0;
+    foreach (rate_words[n]) begin
+      if (rate_words[n] < words_low) words_low = rate_words[n];
+      if (rate_words[n] > words_high) words_high = rate_words[n];
+    end
+    $display("full rate, %s frames (%0d to %0d words): a line every %0.2f cycles, %0d expected",
+             name, words_low, words_high, interval, CHUNKS);
+    if (last - first > (lines - 1 - 20) * CHUNKS) begin
+      fail($sformatf("%s frames at a line every %0.2f cycles, slower than one every %0d", name, interval, CHUNKS));
+    end
+    repeat (20) @(negedge clk);
+    packer_full_rate = 1'b0;
+  endtask
 
   // SEQUENCE
   task automatic wait_idle();
@@ -470,7 +557,8 @@ module lce_slice_tx_tb;
     repeat (TX_LINE_CREDITS + 2) @(negedge clk);
     if (credits_received != TX_LINE_CREDITS) fail($sformatf("%0d line credits after reset", credits_received));
 
-    // the reference model's cases, from a cleared dictionary
+    // the reference model's cases, from a cleared dictionary; the case file holds the frames
+    // of a 4-lane dictionary, so at 2 lanes only its lines are used
     begin
       logic [1279:0] cases [CASES];
       int            count;
@@ -480,6 +568,10 @@ module lce_slice_tx_tb;
         frame_t frame;
         frame = encode(cases[count][511:0], cases[count][575:512]);
         encoding_seen[frame.encoding]--;
+        if (LANES != 4) begin
+          count++;
+          continue;
+        end
         if (frame.encoding != int'(cases[count][583:576]) || frame.words != int'(cases[count][599:592])) begin
           fail($sformatf("case %0d: model gives encoding %0d in %0d words, the case file %0d in %0d",
                          count, frame.encoding, frame.words, cases[count][583:576], cases[count][599:592]));
@@ -554,6 +646,10 @@ module lce_slice_tx_tb;
       if (n % 500 == 0) refresh_pools();
       send_random(n % 3 == 0 ? 4 : 0);
     end
+
+    // one line every CHUNKS cycles with 13-word frames, and with 17- to 19-word frames
+    rate_check("13-word", 8, 8);
+    rate_check("17- to 19-word", 13, 16);
 
     // the packer stalls with a full set of chunk credits in the slice, so one raw frame
     // leaves and the buffer then holds as many raw frames as there are line credits
