@@ -115,7 +115,7 @@ module chintz_lce
   logic [SLICES-1:0]                slice_tx_out_valid;
   logic [SLICES-1:0]                slice_tx_out_first;
   logic [SLICES*5-1:0]              slice_tx_out_words;
-  logic [SLICES*CHUNK_BITS-1:0]     slice_tx_out_data;
+  logic [SLICES*PAIR_BITS-1:0]      slice_tx_out_data;
   logic [SLICES-1:0]                slice_tx_out_credit;
   logic [SLICES-1:0]                slice_rx_in_valid;
   logic [SLICES-1:0]                slice_rx_in_first;
@@ -178,7 +178,7 @@ module chintz_lce
     .tx_out_valid   (slice_tx_out_valid[0]),
     .tx_out_first   (slice_tx_out_first[0]),
     .tx_out_words   (slice_tx_out_words[0*5 +: 5]),
-    .tx_out_data    (slice_tx_out_data[0*CHUNK_BITS +: CHUNK_BITS]),
+    .tx_out_data    (slice_tx_out_data[0*PAIR_BITS +: PAIR_BITS]),
     .tx_out_credit  (slice_tx_out_credit[0]),
     .rx_in_valid    (slice_rx_in_valid[0]),
     .rx_in_first    (slice_rx_in_first[0]),
@@ -214,7 +214,7 @@ module chintz_lce
     .tx_out_valid   (slice_tx_out_valid[1]),
     .tx_out_first   (slice_tx_out_first[1]),
     .tx_out_words   (slice_tx_out_words[1*5 +: 5]),
-    .tx_out_data    (slice_tx_out_data[1*CHUNK_BITS +: CHUNK_BITS]),
+    .tx_out_data    (slice_tx_out_data[1*PAIR_BITS +: PAIR_BITS]),
     .tx_out_credit  (slice_tx_out_credit[1]),
     .rx_in_valid    (slice_rx_in_valid[1]),
     .rx_in_first    (slice_rx_in_first[1]),
@@ -250,7 +250,7 @@ module chintz_lce
     .tx_out_valid   (slice_tx_out_valid[2]),
     .tx_out_first   (slice_tx_out_first[2]),
     .tx_out_words   (slice_tx_out_words[2*5 +: 5]),
-    .tx_out_data    (slice_tx_out_data[2*CHUNK_BITS +: CHUNK_BITS]),
+    .tx_out_data    (slice_tx_out_data[2*PAIR_BITS +: PAIR_BITS]),
     .tx_out_credit  (slice_tx_out_credit[2]),
     .rx_in_valid    (slice_rx_in_valid[2]),
     .rx_in_first    (slice_rx_in_first[2]),
@@ -286,7 +286,7 @@ module chintz_lce
     .tx_out_valid   (slice_tx_out_valid[3]),
     .tx_out_first   (slice_tx_out_first[3]),
     .tx_out_words   (slice_tx_out_words[3*5 +: 5]),
-    .tx_out_data    (slice_tx_out_data[3*CHUNK_BITS +: CHUNK_BITS]),
+    .tx_out_data    (slice_tx_out_data[3*PAIR_BITS +: PAIR_BITS]),
     .tx_out_credit  (slice_tx_out_credit[3]),
     .rx_in_valid    (slice_rx_in_valid[3]),
     .rx_in_first    (slice_rx_in_first[3]),
@@ -322,7 +322,7 @@ module chintz_lce
     .tx_out_valid   (slice_tx_out_valid[4]),
     .tx_out_first   (slice_tx_out_first[4]),
     .tx_out_words   (slice_tx_out_words[4*5 +: 5]),
-    .tx_out_data    (slice_tx_out_data[4*CHUNK_BITS +: CHUNK_BITS]),
+    .tx_out_data    (slice_tx_out_data[4*PAIR_BITS +: PAIR_BITS]),
     .tx_out_credit  (slice_tx_out_credit[4]),
     .rx_in_valid    (slice_rx_in_valid[4]),
     .rx_in_first    (slice_rx_in_first[4]),
@@ -358,7 +358,7 @@ module chintz_lce
     .tx_out_valid   (slice_tx_out_valid[5]),
     .tx_out_first   (slice_tx_out_first[5]),
     .tx_out_words   (slice_tx_out_words[5*5 +: 5]),
-    .tx_out_data    (slice_tx_out_data[5*CHUNK_BITS +: CHUNK_BITS]),
+    .tx_out_data    (slice_tx_out_data[5*PAIR_BITS +: PAIR_BITS]),
     .tx_out_credit  (slice_tx_out_credit[5]),
     .rx_in_valid    (slice_rx_in_valid[5]),
     .rx_in_first    (slice_rx_in_first[5]),
@@ -394,7 +394,7 @@ module chintz_lce
     .tx_out_valid   (slice_tx_out_valid[6]),
     .tx_out_first   (slice_tx_out_first[6]),
     .tx_out_words   (slice_tx_out_words[6*5 +: 5]),
-    .tx_out_data    (slice_tx_out_data[6*CHUNK_BITS +: CHUNK_BITS]),
+    .tx_out_data    (slice_tx_out_data[6*PAIR_BITS +: PAIR_BITS]),
     .tx_out_credit  (slice_tx_out_credit[6]),
     .rx_in_valid    (slice_rx_in_valid[6]),
     .rx_in_first    (slice_rx_in_first[6]),
@@ -430,7 +430,7 @@ module chintz_lce
     .tx_out_valid   (slice_tx_out_valid[7]),
     .tx_out_first   (slice_tx_out_first[7]),
     .tx_out_words   (slice_tx_out_words[7*5 +: 5]),
-    .tx_out_data    (slice_tx_out_data[7*CHUNK_BITS +: CHUNK_BITS]),
+    .tx_out_data    (slice_tx_out_data[7*PAIR_BITS +: PAIR_BITS]),
     .tx_out_credit  (slice_tx_out_credit[7]),
     .rx_in_valid    (slice_rx_in_valid[7]),
     .rx_in_first    (slice_rx_in_first[7]),

@@ -1,16 +1,16 @@
-// Transmit packer: chunk queues, word offsets, assembly ring and the link output register.
+// Transmit packer: pair queues, word offsets, assembly ring and the link output register.
 module lce_packer
   import lce_pkg::*;
 (
   input  logic                          clk,
   input  logic                          rst_n,
-  output logic                          busy,           // a chunk is in a stage or a queue
+  output logic                          busy,           // a pair is in a stage or a queue
 
   // SLICE OUTPUTS
   input  logic [SLICES-1:0]             slice_valid,
   input  logic [SLICES-1:0]             slice_first,
   input  logic [SLICES*5-1:0]           slice_words,
-  input  logic [SLICES*CHUNK_BITS-1:0]  slice_data,
+  input  logic [SLICES*PAIR_BITS-1:0]   slice_data,
   output logic [SLICES-1:0]             slice_credit,
 
   // LINK
@@ -27,27 +27,31 @@ module lce_packer
 );
 
   localparam int RING_FLITS = 5;        // a slot lives up to five cycles at one flit a cycle
-  localparam int DEPTH = PACK_CHUNK_CREDITS;
+  localparam int DEPTH = PACK_PAIR_CREDITS;
   localparam int COUNT_BITS = $clog2(DEPTH);
   localparam int WORD_BITS = $clog2(FLIT_WORDS);
-  localparam int LANE_BITS = $clog2(LANES);
+  localparam int PAIR_WORDS = 2 * LANES;
+  localparam int PAIR_LANE_BITS = $clog2(PAIR_WORDS);
 
-  // Flit numbers wrap at 32. A slice holds at most ten chunks that are not yet in the
-  // ring, so the queues hold at most 20 flits of words that are given out, and a frame
-  // never runs more than 25 flits ahead of the oldest.
-  localparam int SEQ_BITS = 5;
+  // A slice holds at most DEPTH + 2 pairs that are not yet in the ring (its queue and two
+  // heads), so the queues hold at most AHEAD_FLITS flits of words that are given out, 32
+  // at 4 lanes and 18 at 2. The allocation then runs at most AHEAD_FLITS + RING_FLITS
+  // flits ahead of the oldest slot, and up to RING_FLITS - 1 slots stand ahead of the
+  // allocation, so flit numbers wrap above both together: at 64 at 4 lanes, at 32 at 2.
+  localparam int AHEAD_FLITS = SLICES * (DEPTH + 2) * PAIR_WORDS / FLIT_WORDS;
+  localparam int SEQ_BITS = $clog2(AHEAD_FLITS + 2 * RING_FLITS);
   localparam int POSITION_BITS = SEQ_BITS + WORD_BITS;
 
-  // Each slice's chunks wait in two queues that keep the same order. The data queue stands
-  // beside the slice and takes the chunk from the partition pins, together with a copy of
+  // Each slice's pairs wait in two queues that keep the same order. The data queue stands
+  // beside the slice and takes the pair from the partition pins, together with a copy of
   // its valid, first and length bits, which reaches the offset logic a cycle later. The
   // position queue stands beside the ring. Only flop-to-flop wires run between the two
   // along the strip, in both directions.
   typedef struct packed {
     logic                  first;
-    logic [SEQ_BITS-1:0]   seq;         // flit of the chunk's first word
+    logic [SEQ_BITS-1:0]   seq;         // flit of the pair's first word
     logic [WORD_BITS-1:0]  word;        // and its word in that flit
-    logic [WORD_BITS:0]    stop;        // word after the chunk's last, up to 19
+    logic [WORD_BITS:0]    stop;        // word after the pair's last, up to 23
   } place_t;
 
   localparam int DATA_ENTRIES = DEPTH;       // plus two heads
@@ -56,33 +60,25 @@ module lce_packer
   logic [SLICES-1:0]     take;
 
   // DATA QUEUES
-  // A chunk is always written into its data queue and moves on to two head registers, the
-  // oldest first. It is credited as it enters a head, so the queue holds as many chunks as
+  // A pair is always written into its data queue and moves on to two head registers, the
+  // oldest first. It is credited as it enters a head, so the queue holds as many pairs as
   // the credits. The ring's decision reaches the data queue a cycle late, as taken_last,
-  // so the queue drops a taken chunk one cycle after the ring wrote it, and the ring reads
+  // so the queue drops a taken pair one cycle after the ring wrote it, and the ring reads
   // the second head in that cycle. taken_last has a copy at each end, one for the drop and
   // one for the ring's choice of head, so that neither crosses the strip before it is used.
-  logic [SLICES-1:0]     taken_last;     // the ring took a chunk of this slice in the last cycle
-  logic [SLICES-1:0]     taken_last_ring;
-  logic [SLICES-1:0]     side_valid;     // chunk bits registered beside each slice
+  // Each chunk of the pair has a queue of its own with its own copies of the selects and
+  // flags, so that no select drives more than a chunk's bits.
+  logic [SLICES-1:0]     side_valid;     // pair bits registered beside each slice
   logic [SLICES-1:0]     side_first;
   logic [4:0]            side_words [SLICES];
-  logic [CHUNK_BITS-1:0] head_data [SLICES];
+  logic [1:0]            taken_last_ring [SLICES];   // a copy for each chunk of the head
+  logic [PAIR_BITS-1:0]  head_data [SLICES];
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_data
     logic                    side_rst_n;   // reset copy for the flops beside the slice
-    logic [CHUNK_BITS-1:0]   framed;
-    logic [CHUNK_BITS-1:0]   queue [DATA_ENTRIES];
-    logic [CHUNK_BITS-1:0]   queue_out;
-    logic [DATA_ENTRIES-1:0] read_select;      // one-hot
-    logic [DATA_ENTRIES-1:0] write_select;     // one-hot
-    logic [DATA_ENTRIES-1:0] filled;           // entries 0 to n - 1 set for n chunks waiting
-    logic [CHUNK_BITS-1:0]   first_head;
-    logic [CHUNK_BITS-1:0]   second_head;
-    logic                    first_valid;
-    logic                    second_valid;
-    logic                    kept_first;       // first head still held after this cycle's drop
-    logic                    fill;
+    logic [PAIR_BITS-1:0]    framed;
+    logic [CHUNK_BITS-1:0]   head_chunk [2];
+    logic [1:0]              fill;
 
     always_ff @(posedge clk) begin
       side_rst_n <= rst_n;
@@ -91,10 +87,8 @@ module lce_packer
     always_ff @(posedge clk) begin
       if (!side_rst_n) begin
         side_valid[slice] <= 1'b0;
-        taken_last[slice] <= 1'b0;
       end else begin
         side_valid[slice] <= slice_valid[slice];
-        taken_last[slice] <= take[slice];
       end
     end
 
@@ -104,76 +98,97 @@ module lce_packer
     end
 
     always_comb begin
-      framed = slice_data[CHUNK_BITS*slice +: CHUNK_BITS];
+      framed = slice_data[PAIR_BITS*slice +: PAIR_BITS];
       if (slice_first[slice]) begin
         framed[6:4] = 3'(slice);
       end
-      queue_out = '0;
-      for (int entry = 0; entry < DATA_ENTRIES; entry++) begin
-        queue_out = queue_out | (queue[entry] & {CHUNK_BITS{read_select[entry]}});
-      end
     end
 
-    // The queue's fill level is a thermometer code, so the valid bit from the pins only
-    // shifts it.
-    assign kept_first = taken_last[slice] ? second_valid : first_valid;
-    assign fill = filled[0] && !(kept_first && second_valid && !taken_last[slice]);
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      logic                    taken_last;       // the ring took a pair of this slice in the last cycle
+      logic [CHUNK_BITS-1:0]   queue [DATA_ENTRIES];
+      logic [CHUNK_BITS-1:0]   queue_out;
+      logic [DATA_ENTRIES-1:0] read_select;      // one-hot
+      logic [DATA_ENTRIES-1:0] write_select;     // one-hot
+      logic [DATA_ENTRIES-1:0] filled;           // entries 0 to n - 1 set for n pairs waiting
+      logic [CHUNK_BITS-1:0]   first_head;
+      logic [CHUNK_BITS-1:0]   second_head;
+      logic                    first_valid;
+      logic                    second_valid;
+      logic                    kept_first;       // first head still held after this cycle's drop
 
-    always_ff @(posedge clk) begin
-      if (!side_rst_n) begin
-        first_valid <= 1'b0;
-        second_valid <= 1'b0;
-        read_select <= DATA_ENTRIES'(1);
-        write_select <= DATA_ENTRIES'(1);
-        filled <= '0;
-      end else begin
-        first_valid <= kept_first || fill;
-        second_valid <= (second_valid && !taken_last[slice]) || (fill && kept_first);
-        if (fill) begin
-          read_select <= {read_select[DATA_ENTRIES-2:0], read_select[DATA_ENTRIES-1]};
+      always_comb begin
+        queue_out = '0;
+        for (int entry = 0; entry < DATA_ENTRIES; entry++) begin
+          queue_out = queue_out | (queue[entry] & {CHUNK_BITS{read_select[entry]}});
         end
-        if (slice_valid[slice]) begin
-          write_select <= {write_select[DATA_ENTRIES-2:0], write_select[DATA_ENTRIES-1]};
-        end
-        case ({slice_valid[slice], fill})
-          2'b10:   filled <= {filled[DATA_ENTRIES-2:0], 1'b1};
-          2'b01:   filled <= {1'b0, filled[DATA_ENTRIES-1:1]};
-          default: filled <= filled;
-        endcase
       end
+
+      // The queue's fill level is a thermometer code, so the valid bit from the pins only
+      // shifts it.
+      assign kept_first = taken_last ? second_valid : first_valid;
+      assign fill[half] = filled[0] && !(kept_first && second_valid && !taken_last);
+
+      always_ff @(posedge clk) begin
+        if (!side_rst_n) begin
+          taken_last <= 1'b0;
+          first_valid <= 1'b0;
+          second_valid <= 1'b0;
+          read_select <= DATA_ENTRIES'(1);
+          write_select <= DATA_ENTRIES'(1);
+          filled <= '0;
+        end else begin
+          taken_last <= take[slice];
+          first_valid <= kept_first || fill[half];
+          second_valid <= (second_valid && !taken_last) || (fill[half] && kept_first);
+          if (fill[half]) begin
+            read_select <= {read_select[DATA_ENTRIES-2:0], read_select[DATA_ENTRIES-1]};
+          end
+          if (slice_valid[slice]) begin
+            write_select <= {write_select[DATA_ENTRIES-2:0], write_select[DATA_ENTRIES-1]};
+          end
+          case ({slice_valid[slice], fill[half]})
+            2'b10:   filled <= {filled[DATA_ENTRIES-2:0], 1'b1};
+            2'b01:   filled <= {1'b0, filled[DATA_ENTRIES-1:1]};
+            default: filled <= filled;
+          endcase
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        for (int entry = 0; entry < DATA_ENTRIES; entry++) begin
+          if (slice_valid[slice] && write_select[entry]) begin
+            queue[entry] <= framed[CHUNK_BITS*half +: CHUNK_BITS];
+          end
+        end
+        if (taken_last) begin
+          first_head <= second_valid ? second_head : queue_out;
+        end else if (!first_valid) begin
+          first_head <= queue_out;
+        end
+        if (fill[half] && kept_first) begin
+          second_head <= queue_out;
+        end
+      end
+
+      assign head_chunk[half] = taken_last_ring[slice][half] ? second_head : first_head;
     end
 
-    always_ff @(posedge clk) begin
-      for (int entry = 0; entry < DATA_ENTRIES; entry++) begin
-        if (slice_valid[slice] && write_select[entry]) begin
-          queue[entry] <= framed;
-        end
-      end
-      if (taken_last[slice]) begin
-        first_head <= second_valid ? second_head : queue_out;
-      end else if (!first_valid) begin
-        first_head <= queue_out;
-      end
-      if (fill && kept_first) begin
-        second_head <= queue_out;
-      end
-    end
+    assign head_data[slice] = {head_chunk[1], head_chunk[0]};
 
-    assign head_data[slice] = taken_last_ring[slice] ? second_head : first_head;
-
-    // CHUNK CREDITS
+    // PAIR CREDITS
     // Credits still owed after reset wait in the counter.
     logic [COUNT_BITS:0] credits_owed;
     logic                credit_pulse;
 
-    assign credit_pulse = credits_owed != '0 || fill;
+    assign credit_pulse = credits_owed != '0 || fill[0];
 
     always_ff @(posedge clk) begin
       if (!side_rst_n) begin
         credits_owed <= (COUNT_BITS+1)'(DEPTH);
         slice_credit[slice] <= 1'b0;
       end else begin
-        credits_owed <= credits_owed + (COUNT_BITS+1)'(fill) - (COUNT_BITS+1)'(credit_pulse);
+        credits_owed <= credits_owed + (COUNT_BITS+1)'(fill[0]) - (COUNT_BITS+1)'(credit_pulse);
         slice_credit[slice] <= credit_pulse;
       end
     end
@@ -187,10 +202,12 @@ module lce_packer
   end
 
   always_ff @(posedge clk) begin
-    if (!ring_rst_n) begin
-      taken_last_ring <= '0;
-    end else begin
-      taken_last_ring <= take;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (!ring_rst_n) begin
+        taken_last_ring[slice] <= '0;
+      end else begin
+        taken_last_ring[slice] <= {2{take[slice]}};
+      end
     end
   end
 
@@ -222,8 +239,8 @@ module lce_packer
   logic                     any_arrival;
   logic [4:0]               length [SLICES];
   logic [POSITION_BITS-1:0] position [SLICES+1];   // flit and word of each arriving frame
-  logic [POSITION_BITS-1:0] second_position [SLICES]; // and of its second chunk
-  logic [WORD_BITS:0]       first_stop [SLICES];      // word after its first chunk's last
+  logic [POSITION_BITS-1:0] second_position [SLICES]; // and of its second pair
+  logic [WORD_BITS:0]       first_stop [SLICES];      // word after its first pair's last
 
   assign arrival = a_valid & a_first;
   assign any_arrival = |arrival;
@@ -239,11 +256,12 @@ module lce_packer
       end
     end
     for (int slice = 0; slice < SLICES; slice++) begin
-      logic [LANE_BITS:0] first_words;
-      logic [WORD_BITS:0] start_sum;
-      logic [WORD_BITS:0] stop_sum;
-      first_words = a_words[slice] >= 5'(LANES) ? (LANE_BITS+1)'(LANES) : a_words[slice][LANE_BITS:0];
-      second_position[slice] = {alloc_seq, alloc_word} + POSITION_BITS'(LANES);
+      logic [PAIR_LANE_BITS:0] first_words;
+      logic [WORD_BITS:0]      start_sum;
+      logic [WORD_BITS:0]      stop_sum;
+      first_words = a_words[slice] >= 5'(PAIR_WORDS) ? (PAIR_LANE_BITS+1)'(PAIR_WORDS)
+                                                     : a_words[slice][PAIR_LANE_BITS:0];
+      second_position[slice] = {alloc_seq, alloc_word} + POSITION_BITS'(PAIR_WORDS);
       start_sum = (WORD_BITS+1)'(alloc_word);
       stop_sum = (WORD_BITS+1)'(alloc_word) + (WORD_BITS+1)'(first_words);
       for (int earlier = 0; earlier < slice; earlier++) begin
@@ -259,7 +277,7 @@ module lce_packer
 
   // RING SLOTS
   // Slot k follows slot k - 1 in flit order except after the newest slot, so the slot of
-  // a chunk's spill is found from the slot of its first word without a second compare.
+  // a pair's spill is found from the slot of its first word without a second compare.
   logic [SEQ_BITS-1:0]   slot_seq [RING_FLITS];
   logic [RING_FLITS-1:0] oldest;
   logic [RING_FLITS-1:0] newest;
@@ -271,9 +289,9 @@ module lce_packer
   logic [SLICES-1:0]     head_valid;
   logic [SLICES-1:0]     head_first;
   logic [WORD_BITS-1:0]  head_word [SLICES];
-  logic [CHUNK_BITS-1:0] head_lanes [SLICES];          // data head rotated to its lanes
+  logic [PAIR_BITS-1:0]  head_lanes [SLICES];          // data head rotated to its lanes
   logic [FLIT_WORDS-1:0] head_lanes_first [SLICES];
-  logic [LANES-2:0]      head_lanes_second [SLICES];   // a chunk spills at most LANES - 1 words
+  logic [PAIR_WORDS-2:0] head_lanes_second [SLICES];   // a pair spills at most PAIR_WORDS - 1 words
   logic [RING_FLITS-1:0] hit_first [SLICES];
   logic [RING_FLITS-1:0] hit_second [SLICES];
 
@@ -291,35 +309,35 @@ module lce_packer
     logic                     queued_valid;
     logic                     head_load;
     logic                     queue_write;
-    logic [POSITION_BITS-1:0] next_position;    // of the frame's next chunk
+    logic [POSITION_BITS-1:0] next_position;    // of the frame's next pair
     logic [4:0]               next_left;
-    logic [POSITION_BITS-1:0] chunk_position;
-    logic [4:0]               chunk_left;
-    logic [LANE_BITS:0]       chunk_words;
+    logic [POSITION_BITS-1:0] pair_position;
+    logic [4:0]               pair_left;
+    logic [PAIR_LANE_BITS:0]  pair_words;
     logic                     spill;
 
     always_ff @(posedge clk) begin
       place_rst_n <= rst_n;
     end
 
-    // arriving chunk
-    assign chunk_position = a_first[slice] ? position[slice] : next_position;
-    assign chunk_left = a_first[slice] ? a_words[slice] : next_left;
-    assign chunk_words = chunk_left >= 5'(LANES) ? (LANE_BITS+1)'(LANES) : chunk_left[LANE_BITS:0];
+    // arriving pair
+    assign pair_position = a_first[slice] ? position[slice] : next_position;
+    assign pair_left = a_first[slice] ? a_words[slice] : next_left;
+    assign pair_words = pair_left >= 5'(PAIR_WORDS) ? (PAIR_LANE_BITS+1)'(PAIR_WORDS) : pair_left[PAIR_LANE_BITS:0];
 
-    // The first chunk's stop word and the second chunk's position are sums of their own,
+    // The first pair's stop word and the second pair's position are sums of their own,
     // beside the position, so that none of them waits for another adder.
     always_comb begin
       arriving.first = a_first[slice];
-      {arriving.seq, arriving.word} = chunk_position;
+      {arriving.seq, arriving.word} = pair_position;
       arriving.stop = a_first[slice] ? first_stop[slice]
-                      : (WORD_BITS+1)'(next_position[WORD_BITS-1:0]) + (WORD_BITS+1)'(chunk_words);
+                      : (WORD_BITS+1)'(next_position[WORD_BITS-1:0]) + (WORD_BITS+1)'(pair_words);
     end
 
     always_ff @(posedge clk) begin
       if (a_valid[slice]) begin
-        next_position <= a_first[slice] ? second_position[slice] : next_position + POSITION_BITS'(LANES);
-        next_left <= chunk_left - 5'(chunk_words);
+        next_position <= a_first[slice] ? second_position[slice] : next_position + POSITION_BITS'(PAIR_WORDS);
+        next_left <= pair_left - 5'(pair_words);
       end
     end
 
@@ -372,19 +390,19 @@ module lce_packer
     end
 
     // head
-    // The data head holds the chunk unrotated, and its first word goes to the lane of the
-    // chunk's word in the flit.
+    // The data head holds the pair unrotated, and its first word goes to the lane of the
+    // pair's word in the flit.
     assign spill = head_stop > (WORD_BITS+1)'(FLIT_WORDS);
 
     always_comb begin
-      for (int lane = 0; lane < LANES; lane++) begin
+      for (int lane = 0; lane < PAIR_WORDS; lane++) begin
         head_lanes[slice][32*lane +: 32] =
-          head_data[slice][32*LANE_BITS'(LANE_BITS'(lane) - head_word[slice][LANE_BITS-1:0]) +: 32];
+          head_data[slice][32*PAIR_LANE_BITS'(PAIR_LANE_BITS'(lane) - head_word[slice][PAIR_LANE_BITS-1:0]) +: 32];
       end
       for (int lane = 0; lane < FLIT_WORDS; lane++) begin
         head_lanes_first[slice][lane] = lane >= int'(head_word[slice]) && lane < int'(head_stop);
       end
-      for (int lane = 0; lane < LANES - 1; lane++) begin
+      for (int lane = 0; lane < PAIR_WORDS - 1; lane++) begin
         head_lanes_second[slice][lane] = lane + FLIT_WORDS < int'(head_stop);
       end
       for (int slot = 0; slot < RING_FLITS; slot++) begin
@@ -394,13 +412,13 @@ module lce_packer
                           & ~{newest[RING_FLITS-2:0], newest[RING_FLITS-1]};
     end
 
-    // A chunk is written only when every flit that it touches is in the ring.
+    // A pair is written only when every flit that it touches is in the ring.
     assign take[slice] = head_valid[slice] && |hit_first[slice] && (!spill || |hit_second[slice]);
   end
 
   // BUSY
   // Registered twice, once beside the queues and once on the way, because the control
-  // block sits at the other edge of the die. A chunk in the registers beside its slice
+  // block sits at the other edge of the die. A pair in the registers beside its slice
   // shows two cycles later, which the control block's wait for eight quiet cycles covers.
   logic busy_here;
 
@@ -432,12 +450,12 @@ module lce_packer
         write_word[slot][lane] = '0;
         for (int slice = 0; slice < SLICES; slice++) begin
           source = take[slice] && hit_first[slice][slot] && head_lanes_first[slice][lane];
-          if (lane < LANES - 1) begin
+          if (lane < PAIR_WORDS - 1) begin
             source = source || (take[slice] && hit_second[slice][slot] && head_lanes_second[slice][lane]);
           end
           write_enable[slot][lane] = write_enable[slot][lane] | source;
           write_word[slot][lane] = write_word[slot][lane]
-                                   | (head_lanes[slice][32*(lane % LANES) +: 32] & {32{source}});
+                                   | (head_lanes[slice][32*(lane % PAIR_WORDS) +: 32] & {32{source}});
           header_mark[slot][lane] = header_mark[slot][lane]
                                     | (take[slice] && head_first[slice] && hit_first[slice][slot]
                                        && int'(head_word[slice]) == lane);
@@ -475,7 +493,7 @@ module lce_packer
       logic [FLIT_WORDS-1:0] given_mask;
       behind = alloc_seq - slot_seq[slot];
       is_alloc[slot] = behind == '0;
-      closed[slot] = behind != '0 && behind[SEQ_BITS-1:SEQ_BITS-3] != 3'b111;
+      closed[slot] = behind != '0 && !(&behind[SEQ_BITS-1:2]);   // slots ahead read as -4 to -1
       given = closed[slot] ? slot_end[slot] : is_alloc[slot] ? 5'(alloc_word) : 5'd0;
       for (int lane = 0; lane < FLIT_WORDS; lane++) begin
         given_mask[lane] = lane < int'(given);

@@ -40,7 +40,14 @@ package lce_pkg;
 
   // CREDITS AND BUFFERS AT THE SLICE BOUNDARY
   localparam int TX_LINE_CREDITS = 4;           // lines a slice takes from the transmit crossbar
-  localparam int PACK_CHUNK_CREDITS = 8;        // chunks of a slice's input queue in the packer
+  // Pairs of a slice's input queue in the packer. A frame takes its credits as it starts in
+  // cycle 0, and pair j is counted again in the slice from cycle j + 5 (the pins, the queue,
+  // the packer's credit register, the slice's input register and its count). The queue's two
+  // heads each hold a pair for three cycles, so from the third pair of a burst on a pair
+  // waits one cycle more. The next line starts CHUNKS cycles later and needs its own frame's
+  // pairs besides those still out: 3 + 3 at 4 lanes (back in cycles 5, 6 and 8 against 4),
+  // 5 + 2 at 2 lanes (back in cycles 5, 6, 8, 9 and 10 against 8).
+  localparam int PACK_PAIR_CREDITS = LANES == 2 ? 7 : 6;
   localparam int RX_LINE_CREDITS = 4;           // lines a slice takes from its receive buffer
   localparam int MERGE_LINE_CREDITS = 2;        // lines of a slice's queue in the receive crossbar
   localparam int MESH_CREDITS = 4;              // ingress line buffer entries per mesh port

@@ -26,9 +26,9 @@ module lce_slice
   // TRANSMIT OUTPUT, to the packer (east)
   output logic                        tx_out_valid,
   output logic                        tx_out_first,
-  output logic [4:0]                  tx_out_words,   // frame length in words, with the first chunk
-  output logic [CHUNK_BITS-1:0]       tx_out_data,
-  input  logic                        tx_out_credit,  // one chunk slot freed
+  output logic [4:0]                  tx_out_words,   // frame length in words, with the first pair
+  output logic [PAIR_BITS-1:0]        tx_out_data,
+  input  logic                        tx_out_credit,  // one pair slot freed
 
   // RECEIVE INPUT, from the receive buffer (east)
   input  logic                        rx_in_valid,

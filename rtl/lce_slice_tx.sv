@@ -21,7 +21,7 @@ module lce_slice_tx
   output logic                        tx_out_valid,
   output logic                        tx_out_first,
   output logic [4:0]                  tx_out_words,
-  output logic [CHUNK_BITS-1:0]       tx_out_data,
+  output logic [PAIR_BITS-1:0]        tx_out_data,
   input  logic                        tx_out_credit,
 
   // COUNTERS

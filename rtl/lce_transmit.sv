@@ -31,7 +31,7 @@ module lce_transmit
   input  logic [SLICES-1:0]             slice_tx_out_valid,
   input  logic [SLICES-1:0]             slice_tx_out_first,
   input  logic [SLICES*5-1:0]           slice_tx_out_words,
-  input  logic [SLICES*CHUNK_BITS-1:0]  slice_tx_out_data,
+  input  logic [SLICES*PAIR_BITS-1:0]   slice_tx_out_data,
   output logic [SLICES-1:0]             slice_tx_out_credit,
 
   // CONTROL

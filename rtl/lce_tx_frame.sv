@@ -28,11 +28,11 @@ module lce_tx_frame
   output logic                      out_valid,
   output logic                      out_first,
   output logic [4:0]                out_words,
-  output logic [CHUNK_BITS-1:0]     out_data,
-  input  logic                      out_credit,     // one chunk slot freed in the packer
+  output logic [PAIR_BITS-1:0]      out_data,
+  input  logic                      out_credit,     // one pair slot freed in the packer
 
   // STATUS
-  output logic                      frame_sent,     // the last chunk of a frame left the buffer
+  output logic                      frame_sent,     // the last pair of a frame left the buffer
   output logic                      holding         // a line owns a buffer slot
 );
 
@@ -44,11 +44,12 @@ module lce_tx_frame
   localparam int MASK_BITS = 16;
   localparam int POINTER_BITS = $clog2(SLOTS);
   localparam int INDEX_BITS = $clog2(CHUNKS);
-  localparam int READ_BITS = $clog2(FRAME_CHUNKS);
-  localparam int CREDIT_BITS = $clog2(PACK_CHUNK_CREDITS + 1);
+  localparam int PAIR_WORDS = 2 * LANES;
+  localparam int READ_BITS = $clog2(FRAME_PAIRS);
+  localparam int CREDIT_BITS = $clog2(PACK_PAIR_CREDITS + 1);
 
   // BUFFER STATE
-  // Every line owns a slot from its first chunk to its last frame chunk, and the slice never
+  // Every line owns a slot from its first chunk to its last frame pair, and the slice never
   // holds more lines than slots, so the raw line is kept in its slot until the frame replaces it.
   logic [SLOT_BITS-1:0]    slot [SLOTS];
   logic [4:0]              slot_words [SLOTS];
@@ -245,18 +246,18 @@ module lce_tx_frame
   logic [READ_BITS-1:0]   read_index;
   logic [CREDIT_BITS-1:0] credits;
   logic [4:0]             head_words;
-  logic [READ_BITS:0]     head_chunks;
-  logic [READ_BITS-1:0]   chunk_select;
+  logic [READ_BITS:0]     head_pairs;
+  logic [READ_BITS-1:0]   pair_select;
   logic                   start;
   logic                   finish;
-  logic [(2**READ_BITS)*CHUNK_BITS-1:0] head_frame;  // zeros past the slot pad the last frame word
+  logic [(2**READ_BITS)*PAIR_BITS-1:0] head_frame;  // zeros past the slot pad the last frame word
 
   assign head_words = slot_words[read_pointer];
-  assign head_chunks = (READ_BITS+1)'((head_words + 5'(LANES - 1)) / 5'(LANES));
-  assign start = !sending && slot_ready[read_pointer] && credits >= CREDIT_BITS'(head_chunks);
-  assign chunk_select = sending ? read_index : '0;
-  assign finish = (start || sending) && chunk_select == READ_BITS'(head_chunks - 1'b1);
-  assign head_frame = ((2**READ_BITS)*CHUNK_BITS)'(slot[read_pointer]);
+  assign head_pairs = (READ_BITS+1)'((head_words + 5'(PAIR_WORDS - 1)) / 5'(PAIR_WORDS));
+  assign start = !sending && slot_ready[read_pointer] && credits >= CREDIT_BITS'(head_pairs);
+  assign pair_select = sending ? read_index : '0;
+  assign finish = (start || sending) && pair_select == READ_BITS'(head_pairs - 1'b1);
+  assign head_frame = ((2**READ_BITS)*PAIR_BITS)'(slot[read_pointer]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -271,8 +272,8 @@ module lce_tx_frame
       end else if (start) begin
         sending <= 1'b1;
       end
-      read_index <= chunk_select + 1'b1;
-      credits <= credits + CREDIT_BITS'(out_credit) - (start ? CREDIT_BITS'(head_chunks) : '0);
+      read_index <= pair_select + 1'b1;
+      credits <= credits + CREDIT_BITS'(out_credit) - (start ? CREDIT_BITS'(head_pairs) : '0);
       out_valid <= start || sending;
       if (start) begin
         out_words <= head_words;
@@ -282,7 +283,7 @@ module lce_tx_frame
 
   always_ff @(posedge clk) begin
     out_first <= !sending;
-    out_data <= head_frame[CHUNK_BITS*chunk_select +: CHUNK_BITS];
+    out_data <= head_frame[PAIR_BITS*pair_select +: PAIR_BITS];
   end
 
   assign frame_sent = finish;

@@ -21,7 +21,7 @@ module lce_slice_tb;
   logic                      tx_out_valid;
   logic                      tx_out_first;
   logic [4:0]                tx_out_words;
-  logic [CHUNK_BITS-1:0]     tx_out_data;
+  logic [PAIR_BITS-1:0]      tx_out_data;
   logic                      tx_out_credit = 1'b0;
   logic                      rx_in_valid = 1'b0;
   logic                      rx_in_first = 1'b0;
@@ -137,8 +137,9 @@ module lce_slice_tb;
   endtask
 
   // PACKER AND RECEIVE BUFFER MODEL
-  // Frames are taken from the transmit output under chunk credits and handed back to the
-  // receive input under line credits, with the slice number written into the header.
+  // Frames are taken from the transmit output as pairs under pair credits, kept as chunks,
+  // and handed back to the receive input under line credits, with the slice number written
+  // into the header.
   typedef struct {
     logic [CHUNK_BITS-1:0] chunk [FRAME_CHUNKS];
     int                    chunks;
@@ -154,9 +155,9 @@ module lce_slice_tb;
   int           model_checked;
   frame_t       building;
   int           building_words;
-  int     frame_chunk;
+  int     frame_pair;
   int     pack_credits_given;
-  int     pack_chunks_taken;
+  int     pack_pairs_taken;
   int     pack_returns [$];
   int     tx_latency [$];
   int     encodings [$];
@@ -166,25 +167,25 @@ module lce_slice_tb;
     if (!rst_n) begin
       tx_out_credit <= 1'b0;
       pack_credits_given = 0;
-      pack_chunks_taken = 0;
-      frame_chunk = 0;
+      pack_pairs_taken = 0;
+      frame_pair = 0;
       pack_returns.delete();
     end else begin
       tx_out_credit <= 1'b0;
-      if (pack_credits_given < PACK_CHUNK_CREDITS
+      if (pack_credits_given < PACK_PAIR_CREDITS
           || (pack_returns.size() != 0 && pack_returns[0] <= cycle)) begin
-        if (pack_credits_given >= PACK_CHUNK_CREDITS) void'(pack_returns.pop_front());
+        if (pack_credits_given >= PACK_PAIR_CREDITS) void'(pack_returns.pop_front());
         tx_out_credit <= 1'b1;
         pack_credits_given++;
       end
       if (tx_out_valid) begin
-        pack_chunks_taken++;
-        if (pack_chunks_taken > pack_credits_given) begin
-          $error("transmit chunk without a credit at cycle %0d", cycle);
+        pack_pairs_taken++;
+        if (pack_pairs_taken > pack_credits_given) begin
+          $error("transmit pair without a credit at cycle %0d", cycle);
           errors++;
         end
         pack_returns.push_back(cycle + $urandom_range(stall_max));
-        if (tx_out_first != (frame_chunk == 0)) begin
+        if (tx_out_first != (frame_pair == 0)) begin
           $error("transmit first flag out of step at cycle %0d", cycle);
           errors++;
         end
@@ -194,9 +195,12 @@ module lce_slice_tb;
           tx_latency.push_back(cycle - tx_start_cycle.pop_front());
           encodings.push_back(int'(tx_out_data[3:0]));
         end
-        building.chunk[frame_chunk] = tx_out_data;
-        frame_chunk++;
-        if (frame_chunk == building.chunks && model_frames.size() != 0) begin
+        building.chunk[2*frame_pair] = tx_out_data[CHUNK_BITS-1:0];
+        if (2 * frame_pair + 1 < building.chunks) begin
+          building.chunk[2*frame_pair+1] = tx_out_data[PAIR_BITS-1:CHUNK_BITS];
+        end
+        frame_pair++;
+        if (2 * frame_pair >= building.chunks && model_frames.size() != 0) begin
           model_frame_t want;
           want = model_frames.pop_front();
           model_checked++;
@@ -208,10 +212,10 @@ module lce_slice_tb;
             end
           end
         end
-        if (frame_chunk == building.chunks) begin
+        if (2 * frame_pair >= building.chunks) begin
           building.chunk[0][6:4] = 3'd5;
           frames.push_back(building);
-          frame_chunk = 0;
+          frame_pair = 0;
         end
       end
     end
@@ -380,12 +384,13 @@ module lce_slice_tb;
       $error("tests/cases/encodings.hex not read");
       errors++;
     end
+    // The case file's frames come from a 4-lane dictionary, so at 2 lanes only its lines are used.
     for (int r = 0; r < $size(cases) && !(&cases[r]); r++) begin
       lines.push_back('{cases[r][511:0], cases[r][575:512]});
-      model_frames.push_back('{int'(cases[r][599:592]), (CHUNK_BITS*FRAME_CHUNKS)'(cases[r][1207:600])});
+      if (LANES == 4) model_frames.push_back('{int'(cases[r][599:592]), (CHUNK_BITS*FRAME_CHUNKS)'(cases[r][1207:600])});
     end
     run_lines();
-    if (model_checked == 0 || model_frames.size() != 0) begin
+    if ((LANES == 4 && model_checked == 0) || model_frames.size() != 0) begin
       $error("%0d reference frames checked, %0d left", model_checked, model_frames.size());
       errors++;
     end

@@ -19,7 +19,7 @@ module lce_slice_tx_tb;
   logic                      tx_out_valid;
   logic                      tx_out_first;
   logic [4:0]                tx_out_words;
-  logic [CHUNK_BITS-1:0]     tx_out_data;
+  logic [PAIR_BITS-1:0]      tx_out_data;
   logic                      tx_out_credit = 1'b0;
   logic [2:0]                hit_count;
   logic [2:0]                miss_count;
@@ -60,9 +60,9 @@ module lce_slice_tx_tb;
     int          encoding;
     int          length;
     int          words;
-    logic [31:0] data [FRAME_CHUNKS*LANES];
+    logic [31:0] data [FRAME_PAIRS*2*LANES];
     int          sent_cycle;
-    int          chunks;
+    int          pairs;
   endclass
 
   int encoding_seen [16];
@@ -217,7 +217,7 @@ module lce_slice_tx_tb;
     for (int b = 0; b < 8; b++) bytes[2 + b] = header[8*b +: 8];
     foreach (payload[b]) bytes[10 + b] = payload[b];
     frame.words = (111 + 8 * frame.length) / 32;
-    frame.chunks = (frame.words + LANES - 1) / LANES;
+    frame.pairs = (frame.words + 2 * LANES - 1) / (2 * LANES);
     foreach (frame.data[w]) begin
       frame.data[w] = w < frame.words ? {bytes[4*w+3], bytes[4*w+2], bytes[4*w+1], bytes[4*w]} : '0;
     end
@@ -347,13 +347,13 @@ module lce_slice_tx_tb;
   endtask
 
   // PACKER MODEL
-  // Chunk credits are returned after a random delay, or held back while the packer stalls.
+  // Pair credits are returned after a random delay, or held back while the packer stalls.
   // At full rate they are returned as the packer's queue returns them with the link ready: a
-  // chunk enters a queue head in the cycle after it arrives, but no earlier than the cycle in
-  // which the chunk two before it leaves the heads, three cycles after that one arrived, and
+  // pair enters a queue head in the cycle after it arrives, but no earlier than the cycle in
+  // which the pair two before it leaves the heads, three cycles after that one arrived, and
   // the packer's credit register adds a cycle.
-  int  chunk_credits_given = 0;
-  int  chunks_received = 0;
+  int  pair_credits_given = 0;
+  int  pairs_received = 0;
   int  credit_delay = 0;
   bit  packer_stalled = 1'b0;
   int  return_delay_max = 3;
@@ -382,14 +382,14 @@ module lce_slice_tx_tb;
       if (credit_due.size() > 0 && credit_due[0] == cycle) begin
         void'(credit_due.pop_front());
         tx_out_credit = 1'b1;
-        chunk_credits_given++;
+        pair_credits_given++;
       end
-    end else if (rst_n && !packer_stalled && PACK_CHUNK_CREDITS + chunks_received > chunk_credits_given) begin
+    end else if (rst_n && !packer_stalled && PACK_PAIR_CREDITS + pairs_received > pair_credits_given) begin
       if (credit_delay > 0) begin
         credit_delay--;
       end else begin
         tx_out_credit = 1'b1;
-        chunk_credits_given++;
+        pair_credits_given++;
         credit_delay = $urandom_range(0, return_delay_max);
       end
     end
@@ -397,7 +397,7 @@ module lce_slice_tx_tb;
 
   // MONITOR
   frame_t current;
-  int     chunk_index = 0;
+  int     pair_index = 0;
   bit     in_frame = 1'b0;
   int     frames_checked = 0;
   int     latency_first_min = 1000;
@@ -417,8 +417,8 @@ module lce_slice_tx_tb;
       fail("busy low while a line is inside");
     end
     if (rst_n && tx_out_valid) begin
-      chunks_received++;
-      if (chunks_received > chunk_credits_given) fail("chunk sent without a packer credit");
+      pairs_received++;
+      if (pairs_received > pair_credits_given) fail("pair sent without a packer credit");
       if (tx_out_first) begin
         frame_starts.push_back(cycle);
         if (in_frame) fail("frame started inside another frame");
@@ -427,7 +427,7 @@ module lce_slice_tx_tb;
         end else begin
           current = expected.pop_front();
           in_frame = 1'b1;
-          chunk_index = 0;
+          pair_index = 0;
           rate_words.push_back(current.words);
           if (tx_out_words != 5'(current.words)) begin
             fail($sformatf("frame %0d: %0d words, expected %0d (encoding %0d)",
@@ -437,20 +437,20 @@ module lce_slice_tx_tb;
           if (cycle - current.sent_cycle > latency_first_max) latency_first_max = cycle - current.sent_cycle;
         end
       end else if (!in_frame) begin
-        fail("chunk outside a frame");
+        fail("pair outside a frame");
       end
       if (in_frame) begin
-        for (int lane = 0; lane < LANES; lane++) begin
+        for (int lane = 0; lane < 2 * LANES; lane++) begin
           logic [31:0] want;
-          want = current.data[LANES*chunk_index + lane];
+          want = current.data[2*LANES*pair_index + lane];
           if (tx_out_data[32*lane +: 32] !== want) begin
             fail($sformatf("frame %0d (encoding %0d, %0d words) word %0d: %h, expected %h",
-                           frames_checked, current.encoding, current.words, LANES*chunk_index + lane,
+                           frames_checked, current.encoding, current.words, 2*LANES*pair_index + lane,
                            tx_out_data[32*lane +: 32], want));
           end
         end
-        chunk_index++;
-        if (chunk_index == current.chunks) begin
+        pair_index++;
+        if (pair_index == current.pairs) begin
           in_frame = 1'b0;
           frames_checked++;
           if (cycle - current.sent_cycle > latency_last_max) latency_last_max = cycle - current.sent_cycle;
@@ -483,7 +483,7 @@ module lce_slice_tx_tb;
     real interval;
     wait_idle();
     repeat (20) @(negedge clk);
-    if (chunk_credits_given - chunks_received != PACK_CHUNK_CREDITS) fail("packer credits not all back before the rate run");
+    if (pair_credits_given - pairs_received != PACK_PAIR_CREDITS) fail("packer credits not all back before the rate run");
     packer_full_rate = 1'b1;
     frame_starts.delete();
     rate_words.delete();
@@ -576,7 +576,7 @@ module lce_slice_tx_tb;
           fail($sformatf("case %0d: model gives encoding %0d in %0d words, the case file %0d in %0d",
                          count, frame.encoding, frame.words, cases[count][583:576], cases[count][599:592]));
         end
-        foreach (frame.data[w]) begin
+        for (int w = 0; w < FRAME_CHUNKS * LANES; w++) begin
           if (frame.data[w] !== cases[count][600 + 32*w +: 32]) begin
             fail($sformatf("case %0d word %0d: model %h, case file %h", count, w, frame.data[w],
                            cases[count][600 + 32*w +: 32]));
@@ -615,7 +615,7 @@ module lce_slice_tx_tb;
       fail($sformatf("uncontended first-chunk latency %0d to %0d, expected %0d",
                      latency_first_min, latency_first_max, FIRST_LATENCY));
     end
-    $display("latency: first chunk %0d cycles, last chunk at most %0d cycles", latency_first_max, latency_last_max);
+    $display("latency: first chunk %0d cycles, last pair at most %0d cycles", latency_first_max, latency_last_max);
 
     // a line sent again with some words changed, so that the dictionary ties with
     // B2D1 (11 hits, 33 bytes) or with B8D4 (10 hits, 36 bytes)
@@ -651,20 +651,20 @@ module lce_slice_tx_tb;
     rate_check("13-word", 8, 8);
     rate_check("17- to 19-word", 13, 16);
 
-    // the packer stalls with a full set of chunk credits in the slice, so one raw frame
-    // leaves and the buffer then holds as many raw frames as there are line credits
+    // the packer stalls with a full set of pair credits in the slice, so as many raw frames
+    // leave as the credits cover, and the buffer then holds a raw frame per line credit
     wait_idle();
     repeat (50) @(negedge clk);
     packer_stalled = 1'b1;
     begin
-      int chunks_before;
-      chunks_before = chunks_received;
-      for (int n = 0; n <= TX_LINE_CREDITS; n++) begin
+      int pairs_before;
+      pairs_before = pairs_received;
+      for (int n = 0; n < TX_LINE_CREDITS + PACK_PAIR_CREDITS / FRAME_PAIRS; n++) begin
         send_line(make_line(GEN_RANDOM), {$urandom, $urandom});
       end
       repeat (100) @(negedge clk);
       if (credits_received != credits_used) fail("line credit returned while the buffer was full");
-      if (chunks_received - chunks_before != PACK_CHUNK_CREDITS / FRAME_CHUNKS * FRAME_CHUNKS) fail("chunks sent beyond the packer credits");
+      if (pairs_received - pairs_before != PACK_PAIR_CREDITS / FRAME_PAIRS * FRAME_PAIRS) fail("pairs sent beyond the packer credits");
       if (expected.size() != TX_LINE_CREDITS) fail("buffer does not hold a raw frame per line credit");
     end
     packer_stalled = 1'b0;

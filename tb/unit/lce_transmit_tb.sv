@@ -4,9 +4,11 @@ module lce_transmit_tb;
   import lce_pkg::*;
 
   localparam int MAX_LINES = 65536;
-  localparam int SLICE_DELAY = 6;       // last input chunk to first output chunk
+  localparam int SLICE_DELAY = 6;       // last input chunk to first output pair
   localparam int INPUT_CYCLES = 4;      // first beat at a mesh port to first chunk at the slice
-  localparam int OUTPUT_CYCLES = 5;     // last frame chunk at the packer to its flit at the link
+  localparam int OUTPUT_CYCLES = 5;     // last frame pair at the packer to its flit at the link
+  localparam int CREDIT_CYCLES = 2;     // a pair credit at the slice to the count that starts a frame
+  localparam int PAIR_WORDS = 2 * LANES;
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -40,7 +42,7 @@ module lce_transmit_tb;
   logic [SLICES-1:0]                slice_tx_out_valid = '0;
   logic [SLICES-1:0]                slice_tx_out_first = '0;
   logic [SLICES*5-1:0]              slice_tx_out_words = '0;
-  logic [SLICES*CHUNK_BITS-1:0]     slice_tx_out_data = '0;
+  logic [SLICES*PAIR_BITS-1:0]      slice_tx_out_data = '0;
   logic [SLICES-1:0]                slice_tx_out_credit;
   logic [SLICES-1:0]                slice_enable = '1;
   logic                             open = 1'b0;
@@ -194,8 +196,10 @@ module lce_transmit_tb;
   end
 
   // SLICES
-  // Each slice takes a line as four chunks, frames it after SLICE_DELAY cycles (or longer for
-  // slice_extra_delay), and sends the frame once it holds the chunk credits for all of it.
+  // Each slice takes a line as chunks, frames it after SLICE_DELAY cycles (or longer for
+  // slice_extra_delay), and sends the frame as pairs once it holds the pair credits for all
+  // of it. A pair credit counts CREDIT_CYCLES after it arrives, as in the slice, and the words
+  // past the frame's end in its last pair are random.
   int                      slice_extra_delay [SLICES];
   bit                      slice_stop_credits [SLICES];
   int                      slice_chunk [SLICES];
@@ -204,12 +208,13 @@ module lce_transmit_tb;
   int                      slice_queue [SLICES][$];
   int                      slice_ready [SLICES][$];
   int                      slice_line_credits_owed [SLICES];
-  int                      slice_chunk_credits [SLICES];
+  int                      slice_pair_credits [SLICES];
+  int                      slice_credit_arrivals [SLICES][$];
   bit                      slice_sending [SLICES];
-  int                      slice_send_chunk [SLICES];
-  int                      slice_send_chunks [SLICES];
+  int                      slice_send_pair [SLICES];
+  int                      slice_send_pairs [SLICES];
   int                      slice_send_tag [SLICES];
-  logic [19*32-1:0]        slice_frame [SLICES];
+  logic [FRAME_PAIRS*PAIR_BITS-1:0] slice_frame [SLICES];
   int                      slice_first_grants [SLICES];
   int                      slice_in_cycle [SLICES];
   bit                      hold_random = 1'b0;
@@ -235,7 +240,8 @@ module lce_transmit_tb;
         slice_queue[slice].delete();
         slice_ready[slice].delete();
         slice_line_credits_owed[slice] = TX_LINE_CREDITS;
-        slice_chunk_credits[slice] = 0;
+        slice_pair_credits[slice] = 0;
+        slice_credit_arrivals[slice].delete();
         slice_sending[slice] = 1'b0;
       end else begin
 
@@ -280,11 +286,15 @@ module lce_transmit_tb;
           slice_line_credits_owed[slice]--;
         end
 
-        // chunk credits
+        // pair credits
         if (slice_tx_out_credit[slice]) begin
-          slice_chunk_credits[slice]++;
-          if (slice_chunk_credits[slice] > PACK_CHUNK_CREDITS) begin
-            fail($sformatf("slice %0d holds %0d chunk credits", slice, slice_chunk_credits[slice]));
+          slice_credit_arrivals[slice].push_back(cycle);
+        end
+        while (slice_credit_arrivals[slice].size() > 0 && slice_credit_arrivals[slice][0] + CREDIT_CYCLES <= cycle) begin
+          void'(slice_credit_arrivals[slice].pop_front());
+          slice_pair_credits[slice]++;
+          if (slice_pair_credits[slice] > PACK_PAIR_CREDITS) begin
+            fail($sformatf("slice %0d holds %0d pair credits", slice, slice_pair_credits[slice]));
           end
         end
 
@@ -294,25 +304,28 @@ module lce_transmit_tb;
           int length;
           tag = slice_queue[slice][0];
           length = int'(line_data[tag][LINE_BITS-1 -: 7]);
-          if (slice_chunk_credits[slice] >= (frame_words_of(length) + LANES - 1) / LANES) begin
+          if (slice_pair_credits[slice] >= (frame_words_of(length) + PAIR_WORDS - 1) / PAIR_WORDS) begin
             void'(slice_queue[slice].pop_front());
             void'(slice_ready[slice].pop_front());
             slice_sending[slice] = 1'b1;
-            slice_send_chunk[slice] = 0;
-            slice_send_chunks[slice] = (frame_words_of(length) + LANES - 1) / LANES;
+            slice_send_pair[slice] = 0;
+            slice_send_pairs[slice] = (frame_words_of(length) + PAIR_WORDS - 1) / PAIR_WORDS;
             slice_send_tag[slice] = tag;
-            slice_frame[slice] = expected_frame(tag, 0);
+            slice_frame[slice] = (FRAME_PAIRS*PAIR_BITS)'(expected_frame(tag, 0));
+            for (int word = frame_words_of(length); word < FRAME_PAIRS * PAIR_WORDS; word++) begin
+              slice_frame[slice][32*word +: 32] = $urandom;
+            end
             slice_line_credits_owed[slice]++;
           end
         end
         if (slice_sending[slice]) begin
           slice_tx_out_valid[slice] <= 1'b1;
-          slice_tx_out_first[slice] <= slice_send_chunk[slice] == 0;
+          slice_tx_out_first[slice] <= slice_send_pair[slice] == 0;
           slice_tx_out_words[5*slice +: 5] <= 5'(frame_words_of(int'(line_data[slice_send_tag[slice]][LINE_BITS-1 -: 7])));
-          slice_tx_out_data[CHUNK_BITS*slice +: CHUNK_BITS] <= slice_frame[slice][CHUNK_BITS*slice_send_chunk[slice] +: CHUNK_BITS];
-          slice_chunk_credits[slice]--;
-          slice_send_chunk[slice]++;
-          if (slice_send_chunk[slice] == slice_send_chunks[slice]) begin
+          slice_tx_out_data[PAIR_BITS*slice +: PAIR_BITS] <= slice_frame[slice][PAIR_BITS*slice_send_pair[slice] +: PAIR_BITS];
+          slice_pair_credits[slice]--;
+          slice_send_pair[slice]++;
+          if (slice_send_pair[slice] == slice_send_pairs[slice]) begin
             slice_sending[slice] = 1'b0;
             line_out_cycle[slice_send_tag[slice]] = cycle + 1;
           end
@@ -519,6 +532,8 @@ module lce_transmit_tb;
   int    lengths [10] = '{0, 8, 15, 19, 22, 33, 34, 36, 64, 3};
   int    frame_lengths [3] = '{15, 20, -1};
   string frame_names [3] = '{"7-word", "8-word", "3- and 13-word"};
+  int    long_lengths [4] = '{57, 61, 63, 64};   // 17, 18, 19 and 19 (raw) words
+  string single_names [2] = '{"13-word", "17- to 19-word"};
   int    latency_in [SLICES];
   int latency_out [SLICES];
   int latency_total [SLICES];
@@ -621,6 +636,16 @@ module lce_transmit_tb;
     link_tx_ready <= 1'b0;
     for (int line = 0; line < 240; line++) begin
       send_line(line % PORTS, $urandom_range(0, SLICES - 1), lengths[$urandom_range(0, 9)], 0);
+    end
+    wait_cycles(400);
+    link_tx_ready <= 1'b1;
+    wait_all_done(4000);
+
+    // The same with 16-word frames, which fill every pair, so that the offsets given out
+    // reach the bound of the flit numbering.
+    link_tx_ready <= 1'b0;
+    for (int line = 0; line < 160; line++) begin
+      send_line(line % PORTS, (line / PORTS + line % PORTS) % SLICES, 52, 0);
     end
     wait_cycles(400);
     link_tx_ready <= 1'b1;
@@ -792,6 +817,32 @@ module lce_transmit_tb;
     end
     lower_hold();
 
+    // ONE SLICE AT FULL RATE
+    // Every port sends to slice 5, which gets a line every CHUNKS cycles and must send a
+    // frame as often, with 13-word frames and with 17- to 19-word frames.
+    foreach (single_names[index]) begin
+      int window_start;
+      int window_lines;
+      int window_cycles;
+      for (int line = 0; line < 120; line++) begin
+        for (int port = 0; port < PORTS; port++) begin
+          send_line(port, 5, index == 0 ? 40 : long_lengths[(line + port) % 4], 0);
+        end
+      end
+      wait_cycles(200);
+      window_start = lines_done;
+      window_cycles = 100 * CHUNKS;
+      wait_cycles(window_cycles);
+      window_lines = lines_done - window_start;
+      $display("lce_transmit_tb: one slice, %s frames, a line every %0.2f cycles", single_names[index],
+               real'(window_cycles) / real'(window_lines));
+      if (window_lines < window_cycles / CHUNKS - 1) begin
+        fail($sformatf("one slice with %s frames took %0d lines in %0d cycles, under one every %0d",
+                       single_names[index], window_lines, window_cycles, CHUNKS));
+      end
+      wait_all_done(20000);
+    end
+
     // THROUGHPUT
     // Port p sends its n-th line to slice (n + 2p) mod 8, so every slice is fed in turn.
     foreach (frame_lengths[index]) begin
@@ -812,8 +863,8 @@ module lce_transmit_tb;
       window_lines = lines_done - window_start;
       rate = real'(window_lines) / real'(window_cycles);
       $display("lce_transmit_tb: %s frames, %0.3f lines per cycle", frame_names[index], rate);
-      if (rate < 1.995) begin
-        fail("throughput below 2 lines per cycle");
+      if (rate < real'(LANES) / 2.0 - 0.005) begin
+        fail($sformatf("throughput below %0d / 2 lines per cycle", LANES));
       end
       wait_all_done(20000);
     end
