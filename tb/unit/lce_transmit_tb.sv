@@ -531,7 +531,8 @@ module lce_transmit_tb;
 
   int    lengths [10] = '{0, 8, 15, 19, 22, 33, 34, 36, 64, 3};
   int    frame_lengths [3] = '{15, 20, -1};
-  string frame_names [3] = '{"7-word", "8-word", "3- and 13-word"};
+  string frame_names [5] = '{"7-word", "8-word", "3- and 13-word", "alternating short and long",
+                             "zero and, for slice 4, raw"};
   int    long_lengths [4] = '{57, 61, 63, 64};   // 17, 18, 19 and 19 (raw) words
   string single_names [2] = '{"13-word", "17- to 19-word"};
   int    latency_in [SLICES];
@@ -844,16 +845,26 @@ module lce_transmit_tb;
     end
 
     // THROUGHPUT
-    // Port p sends its n-th line to slice (n + 2p) mod 8, so every slice is fed in turn.
-    foreach (frame_lengths[index]) begin
+    // In the first three runs port p sends its n-th line to slice (n + 2p) mod 8, so every
+    // slice is fed in turn. In the last two it sends it to slice p + 4 (n mod 2), so that
+    // every slice gets a line every four cycles: zero lines to slices 0 to 3 and 13-word
+    // frames to slices 4 to 7 (5- and 11-word frames at 2 lanes), then raw lines to slice 4
+    // and zero lines to every other slice.
+    foreach (frame_names[index]) begin
       int window_start;
       int window_lines;
       int window_cycles;
       real rate;
       for (int line = 0; line < 1200; line++) begin
         for (int port = 0; port < PORTS; port++) begin
-          send_line(port, (line + 2 * port) % SLICES, frame_lengths[index] < 0 ? (line % 2 == 0 ? 0 : 40)
-                                                                              : frame_lengths[index], 0);
+          if (index < 3) begin
+            send_line(port, (line + 2 * port) % SLICES, frame_lengths[index] < 0 ? (line % 2 == 0 ? 0 : 40)
+                                                                                : frame_lengths[index], 0);
+          end else if (index == 3) begin
+            send_line(port, port + 4 * (line % 2), line % 2 == 0 ? (LANES == 4 ? 0 : 8) : (LANES == 4 ? 40 : 33), 0);
+          end else begin
+            send_line(port, port + 4 * (line % 2), port + 4 * (line % 2) == 4 ? 64 : 0, 0);
+          end
         end
       end
       wait_cycles(400);
