@@ -49,6 +49,40 @@ lanes of a slice. It is 4. Values of 2 and 4 are accepted.
    * - Latency limit, each way
      - 14 + 32 / LANES cycles
      - 22 cycles
+   * - Chunk pairs of the longest (raw) frame
+     - chunks of 19 words, halved and rounded up
+     - 3
+   * - Pair credits of a slice at the packer
+     - derived below
+     - 6 (7 at 2 lanes)
+
+A frame leaves its slice as chunk pairs, one pair a cycle, so that a raw
+frame of 19 words leaves within the line time of 16 / LANES cycles. The
+packer keeps a queue of pairs for each slice and returns a credit for each
+pair as it moves from the queue into one of the queue's two heads. A slice
+starts a frame only when it holds the credits for all its pairs, so the
+credits must hold the longest frame and cover the credit loop at the line
+rate:
+
+- A frame takes its credits in the cycle in which it starts (cycle 0). Pair
+  ``j`` reaches the packer in cycle ``j + 1``, enters a queue head in cycle
+  ``j + 2`` and is counted again in the slice from cycle ``j + 5``.
+- Each head holds a pair for three cycles, so from the third pair of a
+  burst on, a pair waits one cycle more for a head.
+- The next line starts 16 / LANES cycles later and needs its own pairs
+  besides those still out. At 4 lanes the three pairs of a raw frame are
+  back in cycles 5, 6 and 8, all after cycle 4, which makes 3 + 3 = 6
+  credits. At 2 lanes its five pairs are back in cycles 5, 6, 8, 9 and 10,
+  two of them after cycle 8, which makes 5 + 2 = 7.
+
+One credit fewer gives a raw frame every 5 cycles (9 at 2 lanes).
+
+Besides one pair per credit, the queue of a slice has its two heads, so up
+to (credits + 2) x 2 x LANES words of a slice are given out ahead of the
+ring: 32 flits for all slices at 4 lanes and 18 at 2. With the five ring
+slots the allocation runs at most 37 flits (23) ahead of the oldest slot,
+and up to four slots stand ahead of the allocation, so flit numbers take 6
+bits at 4 lanes and 5 at 2.
 
 Data conventions
 ----------------
@@ -246,18 +280,19 @@ The dictionary payload is a 16-bit hit mask (bit ``i`` set when word ``i``
 hit) followed by one code per word, in word order. A hit is one byte, set in
 bits 6:0 and way in bit 7. A miss is the 32-bit word.
 
-A frame leaves the slice unrotated, first chunk first, with its length in
-words beside the first chunk. Words past the end of the frame in its last
-chunk are zero. The slice field is zero there. An output buffer lets a
+A frame leaves the slice unrotated, as chunk pairs, first pair first, with
+its length in words beside the first pair. Words past the end of the frame
+in its last pair are zero. The slice field is zero there. An output buffer lets a
 stalled link stop the frames without stopping the encode pipeline.
 
 Packer
 ~~~~~~
 
-When the first chunk of a frame arrives, the packer gives it the next word
+When the first pair of a frame arrives, the packer gives it the next word
 offset in the flit stream (frames arriving in one cycle in increasing slice
-order), writes the slice number into its header, rotates each of its chunks
+order), writes the slice number into its header, rotates each of its pairs
 to that offset and writes them into an assembly ring of at least five flits.
+The packer takes a pair a cycle from every slice.
 No offset goes back to a slice.
 
 A flit leaves on ``link_tx`` as soon as it is full, or as soon as every word
@@ -460,14 +495,14 @@ equal for all eight slices.
    * - mesh input register, hash and offer, two crossbar stages, to the
        slice's input register
      - 4
-   * - slice: first input chunk to last output chunk (13 for a frame of
-       five chunks)
-     - 12
+   * - slice: first input chunk to last output pair (9 for a frame of one
+       pair, 11 for a frame of three pairs)
+     - 10
    * - packer: two stages beside the slices, the queue head, offset and
        rotation, ring write, link output register
      - 5
-   * - total (22 for a frame of five chunks)
-     - 21
+   * - total (18 for a frame of one pair, 20 for a frame of three pairs)
+     - 19
 
 .. list-table:: Receive latency at 4 lanes, in cycles
    :header-rows: 1
@@ -500,7 +535,12 @@ Partition interface
 Every transfer between the top and a slice moves a line or a frame as
 consecutive chunks, valid for one chunk per cycle with ``first`` on chunk 0.
 Chunk ``k`` of a line carries words ``4k+3:4k`` and message header bits
-``16k+15:16k``. Chunk ``k`` of a frame carries frame words ``4k+3:4k``. A
+``16k+15:16k``. Chunk ``k`` of a frame carries frame words ``4k+3:4k``.
+From a slice to the packer a frame moves as chunk pairs instead, one pair a
+cycle with ``first`` on pair 0 and the frame length in words beside it. Pair
+``k`` carries frame words ``8k+7:8k``, chunk ``2k`` in its low half and
+chunk ``2k+1`` in its high half, and words past the end of the frame are
+ignored by the packer. A
 sender starts a line or a frame only when it holds the credits for all of
 it. Credit counters start at zero after reset, and each receiver returns its
 depth as credit pulses once it can take lines.
@@ -517,8 +557,8 @@ depth as credit pulses once it can take lines.
      - 4 lines
      - the slice, after its clear walk
    * - transmit output (slice to packer)
-     - chunk
-     - 8 chunks
+     - chunk pair
+     - 6 pairs (7 at 2 lanes)
      - the packer
    * - receive input (receive buffer to slice)
      - frame
