@@ -477,6 +477,9 @@ module lce_packer
   // FLIT STATUS
   // A flit is closed once the allocation has moved past it. The allocation flit itself
   // leaves as soon as its words are written and no frame arrives, so it never waits.
+  // The allocation never falls behind the oldest slot, so a slot is closed when neither it
+  // nor an older slot holds the allocation flit. Equal compares take the place of a flit
+  // distance, whose subtraction grows with the flit numbers.
   logic [RING_FLITS-1:0] is_alloc;
   logic [RING_FLITS-1:0] closed;
   logic [RING_FLITS-1:0] filled;
@@ -488,12 +491,20 @@ module lce_packer
 
   always_comb begin
     for (int slot = 0; slot < RING_FLITS; slot++) begin
-      logic [SEQ_BITS-1:0] behind;
-      logic [4:0]          given;
+      is_alloc[slot] = slot_seq[slot] == alloc_seq;
+    end
+    for (int slot = 0; slot < RING_FLITS; slot++) begin
+      logic                  older;
+      logic [4:0]            given;
       logic [FLIT_WORDS-1:0] given_mask;
-      behind = alloc_seq - slot_seq[slot];
-      is_alloc[slot] = behind == '0;
-      closed[slot] = behind != '0 && !(&behind[SEQ_BITS-1:2]);   // slots ahead read as -4 to -1
+      closed[slot] = !is_alloc[slot];
+      older = 1'b1;
+      for (int back = 1; back < RING_FLITS; back++) begin
+        older = older && !oldest[(slot - back + 1 + RING_FLITS) % RING_FLITS];
+        if (older && is_alloc[(slot - back + RING_FLITS) % RING_FLITS]) begin
+          closed[slot] = 1'b0;
+        end
+      end
       given = closed[slot] ? slot_end[slot] : is_alloc[slot] ? 5'(alloc_word) : 5'd0;
       for (int lane = 0; lane < FLIT_WORDS; lane++) begin
         given_mask[lane] = lane < int'(given);
