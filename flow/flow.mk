@@ -169,7 +169,7 @@ floorplan-chintz_lce: synth-chintz_lce
 
 place-chintz_lce: floorplan-chintz_lce
 	$(call run_stage,$(TOP)/place,$(TOP)/floorplan/chintz_lce.odb $(TOP_SDC) $(SLICE_VIEWS)/lce_slice_slow.lib \
-	    $(FLOW_SCRIPTS) flow/settings_chintz_lce.tcl flow/place.tcl flow/scan_stitch.tcl flow/stations_chintz_lce.tcl \
+	    $(FLOW_SCRIPTS) flow/settings_chintz_lce.tcl flow/place.tcl flow/scan_stitch.tcl flow/sides_chintz_lce.tcl flow/stations_chintz_lce.tcl \
 	    flow/channel_chintz_lce.tcl flow/reports.tcl flow/picture.tcl,\
 	    env $(TOP_ENV) STAGE_DIR=$(TOP)/place INPUT_DB=$(TOP)/floorplan/chintz_lce.odb $(LAYOUT) flow/place.tcl \
 	    && env $(TOP_ENV) STAGE_DIR=$(TOP)/place $(PICTURE) flow/picture.tcl)

@@ -53,6 +53,7 @@ foreach bterm [$block getBTerms] {
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -incremental -timing_driven -density $place_density
+foreach script $global_place_scripts { source $script }
 estimate_parasitics -placement
 # The scan enable reaches every flop, and its tree is built here although the
 # functional mode holds it constant.

@@ -11,6 +11,7 @@ set scan_stripe 10
 # PLACEMENT
 set place_density 0.60
 set place_repair_timing 1
+set global_place_scripts {flow/sides_chintz_lce.tcl}
 set place_scripts {flow/stations_chintz_lce.tcl flow/channel_chintz_lce.tcl}
 # The top's area is set by the slice column, and repair at placement reported
 # 176% of the cells' area still free, so it may trade area for time.

@@ -12,6 +12,7 @@ set scan_chains {clk {0 1 2 3}}
 # PLACEMENT
 set place_density 0.70
 set place_repair_timing 1
+set global_place_scripts {}
 set place_scripts {}
 set place_repair_options {}
 
