@@ -119,7 +119,7 @@ module chintz_lce
   logic [SLICES-1:0]                slice_tx_out_credit;
   logic [SLICES-1:0]                slice_rx_in_valid;
   logic [SLICES-1:0]                slice_rx_in_first;
-  logic [SLICES*CHUNK_BITS-1:0]     slice_rx_in_data;
+  logic [SLICES*PAIR_BITS-1:0]      slice_rx_in_data;
   logic [SLICES-1:0]                slice_rx_in_credit;
   logic [SLICES-1:0]                slice_rx_out_valid;
   logic [SLICES-1:0]                slice_rx_out_first;
@@ -182,7 +182,7 @@ module chintz_lce
     .tx_out_credit  (slice_tx_out_credit[0]),
     .rx_in_valid    (slice_rx_in_valid[0]),
     .rx_in_first    (slice_rx_in_first[0]),
-    .rx_in_data     (slice_rx_in_data[0*CHUNK_BITS +: CHUNK_BITS]),
+    .rx_in_data     (slice_rx_in_data[0*PAIR_BITS +: PAIR_BITS]),
     .rx_in_credit   (slice_rx_in_credit[0]),
     .rx_out_valid   (slice_rx_out_valid[0]),
     .rx_out_first   (slice_rx_out_first[0]),
@@ -218,7 +218,7 @@ module chintz_lce
     .tx_out_credit  (slice_tx_out_credit[1]),
     .rx_in_valid    (slice_rx_in_valid[1]),
     .rx_in_first    (slice_rx_in_first[1]),
-    .rx_in_data     (slice_rx_in_data[1*CHUNK_BITS +: CHUNK_BITS]),
+    .rx_in_data     (slice_rx_in_data[1*PAIR_BITS +: PAIR_BITS]),
     .rx_in_credit   (slice_rx_in_credit[1]),
     .rx_out_valid   (slice_rx_out_valid[1]),
     .rx_out_first   (slice_rx_out_first[1]),
@@ -254,7 +254,7 @@ module chintz_lce
     .tx_out_credit  (slice_tx_out_credit[2]),
     .rx_in_valid    (slice_rx_in_valid[2]),
     .rx_in_first    (slice_rx_in_first[2]),
-    .rx_in_data     (slice_rx_in_data[2*CHUNK_BITS +: CHUNK_BITS]),
+    .rx_in_data     (slice_rx_in_data[2*PAIR_BITS +: PAIR_BITS]),
     .rx_in_credit   (slice_rx_in_credit[2]),
     .rx_out_valid   (slice_rx_out_valid[2]),
     .rx_out_first   (slice_rx_out_first[2]),
@@ -290,7 +290,7 @@ module chintz_lce
     .tx_out_credit  (slice_tx_out_credit[3]),
     .rx_in_valid    (slice_rx_in_valid[3]),
     .rx_in_first    (slice_rx_in_first[3]),
-    .rx_in_data     (slice_rx_in_data[3*CHUNK_BITS +: CHUNK_BITS]),
+    .rx_in_data     (slice_rx_in_data[3*PAIR_BITS +: PAIR_BITS]),
     .rx_in_credit   (slice_rx_in_credit[3]),
     .rx_out_valid   (slice_rx_out_valid[3]),
     .rx_out_first   (slice_rx_out_first[3]),
@@ -326,7 +326,7 @@ module chintz_lce
     .tx_out_credit  (slice_tx_out_credit[4]),
     .rx_in_valid    (slice_rx_in_valid[4]),
     .rx_in_first    (slice_rx_in_first[4]),
-    .rx_in_data     (slice_rx_in_data[4*CHUNK_BITS +: CHUNK_BITS]),
+    .rx_in_data     (slice_rx_in_data[4*PAIR_BITS +: PAIR_BITS]),
     .rx_in_credit   (slice_rx_in_credit[4]),
     .rx_out_valid   (slice_rx_out_valid[4]),
     .rx_out_first   (slice_rx_out_first[4]),
@@ -362,7 +362,7 @@ module chintz_lce
     .tx_out_credit  (slice_tx_out_credit[5]),
     .rx_in_valid    (slice_rx_in_valid[5]),
     .rx_in_first    (slice_rx_in_first[5]),
-    .rx_in_data     (slice_rx_in_data[5*CHUNK_BITS +: CHUNK_BITS]),
+    .rx_in_data     (slice_rx_in_data[5*PAIR_BITS +: PAIR_BITS]),
     .rx_in_credit   (slice_rx_in_credit[5]),
     .rx_out_valid   (slice_rx_out_valid[5]),
     .rx_out_first   (slice_rx_out_first[5]),
@@ -398,7 +398,7 @@ module chintz_lce
     .tx_out_credit  (slice_tx_out_credit[6]),
     .rx_in_valid    (slice_rx_in_valid[6]),
     .rx_in_first    (slice_rx_in_first[6]),
-    .rx_in_data     (slice_rx_in_data[6*CHUNK_BITS +: CHUNK_BITS]),
+    .rx_in_data     (slice_rx_in_data[6*PAIR_BITS +: PAIR_BITS]),
     .rx_in_credit   (slice_rx_in_credit[6]),
     .rx_out_valid   (slice_rx_out_valid[6]),
     .rx_out_first   (slice_rx_out_first[6]),
@@ -434,7 +434,7 @@ module chintz_lce
     .tx_out_credit  (slice_tx_out_credit[7]),
     .rx_in_valid    (slice_rx_in_valid[7]),
     .rx_in_first    (slice_rx_in_first[7]),
-    .rx_in_data     (slice_rx_in_data[7*CHUNK_BITS +: CHUNK_BITS]),
+    .rx_in_data     (slice_rx_in_data[7*PAIR_BITS +: PAIR_BITS]),
     .rx_in_credit   (slice_rx_in_credit[7]),
     .rx_out_valid   (slice_rx_out_valid[7]),
     .rx_out_first   (slice_rx_out_first[7]),

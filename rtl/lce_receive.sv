@@ -21,7 +21,7 @@ module lce_receive
   // SLICE RECEIVE INPUTS
   output logic [SLICES-1:0]                 slice_rx_in_valid,
   output logic [SLICES-1:0]                 slice_rx_in_first,
-  output logic [SLICES*CHUNK_BITS-1:0]      slice_rx_in_data,
+  output logic [SLICES*PAIR_BITS-1:0]       slice_rx_in_data,
   input  logic [SLICES-1:0]                 slice_rx_in_credit,
 
   // SLICE RECEIVE OUTPUTS

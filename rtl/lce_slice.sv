@@ -31,10 +31,10 @@ module lce_slice
   input  logic                        tx_out_credit,  // one chunk slot freed
 
   // RECEIVE INPUT, from the receive buffer (east)
-  input  logic                        rx_in_valid,
+  input  logic                        rx_in_valid,    // a chunk pair of a frame
   input  logic                        rx_in_first,
-  input  logic [CHUNK_BITS-1:0]       rx_in_data,
-  output logic                        rx_in_credit,   // one line slot freed
+  input  logic [PAIR_BITS-1:0]        rx_in_data,
+  output logic                        rx_in_credit,   // one frame slot freed
 
   // RECEIVE OUTPUT, to the receive crossbar (west)
   output logic                        rx_out_valid,

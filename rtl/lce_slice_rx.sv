@@ -10,7 +10,7 @@ module lce_slice_rx
 
   input  logic                        rx_in_valid,
   input  logic                        rx_in_first,
-  input  logic [CHUNK_BITS-1:0]       rx_in_data,
+  input  logic [PAIR_BITS-1:0]        rx_in_data,
   output logic                        rx_in_credit,
 
   output logic                        rx_out_valid,
@@ -23,7 +23,10 @@ module lce_slice_rx
   output logic [2:0]                  miss_count
 );
 
-  localparam int SLOT_BITS = $clog2(FRAME_CHUNKS);
+  localparam int PAIR_WORDS = 2 * LANES;
+  localparam int FRAME_WORDS = 19;               // longest (raw) frame
+  localparam int SLOT_BITS = $clog2(FRAME_PAIRS);
+  localparam int MASK_PAIR = 2 / PAIR_WORDS;     // the pair that carries frame word 2, the hit mask
   localparam int CHUNK_INDEX_BITS = $clog2(CHUNKS);
   localparam int OUT_LINES = 2;                  // lines between the feed and the output
   localparam int BUFFER_CHUNKS = OUT_LINES * CHUNKS;
@@ -44,32 +47,33 @@ module lce_slice_rx
   end
 
   // FRAME ASSEMBLY
-  // The input chunk goes straight into its frame slot, which is the port register.
-  logic [CHUNK_BITS-1:0]              frame_chunk [FRAME_CHUNKS];
-  logic [CHUNK_BITS*FRAME_CHUNKS-1:0] frame;
-  logic [SLOT_BITS-1:0]               next_slot;
-  logic [SLOT_BITS-1:0]               in_slot;
-  logic                               chunk_valid;  // a chunk was written at the last edge
-  logic [SLOT_BITS-1:0]               chunk_slot;
+  // The input pair goes straight into its frame slot, which is the port register. Only the
+  // words that a frame can have are kept.
+  logic [31:0]               frame_word [FRAME_WORDS];
+  logic [32*FRAME_WORDS-1:0] frame;
+  logic [SLOT_BITS-1:0]      next_slot;
+  logic [SLOT_BITS-1:0]      in_slot;
+  logic                      pair_valid;   // a pair was written at the last edge
+  logic [SLOT_BITS-1:0]      pair_slot;
 
   assign in_slot = rx_in_first ? '0 : next_slot;
 
-  for (genvar s = 0; s < FRAME_CHUNKS; s++) begin : gen_slot
+  for (genvar w = 0; w < FRAME_WORDS; w++) begin : gen_slot
     always_ff @(posedge clk) begin
-      if (rx_in_valid && in_slot == SLOT_BITS'(s)) begin
-        frame_chunk[s] <= rx_in_data;
+      if (rx_in_valid && in_slot == SLOT_BITS'(w / PAIR_WORDS)) begin
+        frame_word[w] <= rx_in_data[32*(w % PAIR_WORDS) +: 32];
       end
     end
 
-    assign frame[CHUNK_BITS*s +: CHUNK_BITS] = frame_chunk[s];
+    assign frame[32*w +: 32] = frame_word[w];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_slot <= '0;
-      chunk_valid <= 1'b0;
+      pair_valid <= 1'b0;
     end else begin
-      chunk_valid <= rx_in_valid;
+      pair_valid <= rx_in_valid;
       if (rx_in_valid) begin
         next_slot <= in_slot + 1'b1;
       end
@@ -77,7 +81,7 @@ module lce_slice_rx
   end
 
   always_ff @(posedge clk) begin
-    chunk_slot <= in_slot;
+    pair_slot <= in_slot;
   end
 
   // FRAME FIELDS
@@ -87,15 +91,30 @@ module lce_slice_rx
   logic [527:0]            payload;
   logic [4:0]              words_minus_one;
   logic [SLOT_BITS-1:0]    last_slot;
+  logic                    last_pair;
+  logic                    walk_first;    // the frame ends with the pair of its hit mask
   logic                    frame_done;
+  logic                    walk_wait;
 
   assign encoding = frame[3:0];
   assign length = frame[13:7];
   assign message_header = frame[79:16];
   assign payload = frame[80 +: 528];
   assign words_minus_one = frame_words(length) - 1'b1;
-  assign last_slot = SLOT_BITS'(words_minus_one >> $clog2(LANES));
-  assign frame_done = chunk_valid && chunk_slot == last_slot;
+  assign last_slot = SLOT_BITS'(words_minus_one >> $clog2(PAIR_WORDS));
+  assign last_pair = pair_valid && pair_slot == last_slot;
+  assign walk_first = pair_slot == SLOT_BITS'(MASK_PAIR) && encoding == ENC_DICT;
+  assign frame_done = last_pair && !walk_first;
+
+  // A dictionary frame that ends with the pair of its hit mask is done a cycle later, once the
+  // walk has taken the mask. The sender leaves that cycle free of pairs, so the frame slots hold.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_wait <= 1'b0;
+    end else begin
+      walk_wait <= last_pair && walk_first;
+    end
+  end
 
   // DECODERS
   logic [LINE_BITS-1:0] bdi_line;
@@ -108,10 +127,11 @@ module lce_slice_rx
     .line     (bdi_line)
   );
 
-  // The hit mask lies in chunk 0, so the code walk runs while the later chunks arrive.
+  // The hit mask is frame word 2, so the walk takes it in the cycle after its pair arrives and runs
+  // while the later pairs arrive.
   lce_dict_dec u_dict_dec (
     .clk         (clk),
-    .walk_enable (chunk_valid && chunk_slot == '0),
+    .walk_enable (pair_valid && pair_slot == SLOT_BITS'(MASK_PAIR)),
     .walk_mask   (payload[15:0]),
     .payload     (payload),
     .hit         (dict_hit),
@@ -212,7 +232,7 @@ module lce_slice_rx
   logic [15:0]                 head_by_code;
   logic [MSG_HDR_BITS-1:0]     head_header;
 
-  assign frame_ready = frame_done || frame_waiting;
+  assign frame_ready = frame_done || walk_wait || frame_waiting;
   assign feed_free = !feed_active || feed_chunk == CHUNK_INDEX_BITS'(CHUNKS - 1);
   assign load = feed_free && lines_held != HELD_BITS'(OUT_LINES) && !walk_active && (frame_ready || !queue_empty);
   assign load_direct = load && queue_empty;
@@ -420,7 +440,7 @@ module lce_slice_rx
     if (!rst_n) begin
       busy <= 1'b0;
     end else begin
-      busy <= rx_in_valid || chunk_valid || frame_waiting || !queue_empty || feed_active
+      busy <= rx_in_valid || pair_valid || walk_wait || frame_waiting || !queue_empty || feed_active
               || header_pointer != read_pointer || rx_out_valid;
     end
   end
@@ -439,6 +459,9 @@ module lce_slice_rx
 
   slot_free: assert property (@(posedge clk) disable iff (!rst_n || reset_low != 4'd8)
     rx_in_valid |-> !frame_waiting);
+
+  walk_free: assert property (@(posedge clk) disable iff (!rst_n || reset_low != 4'd8)
+    rx_in_valid |-> !(last_pair && walk_first));
 
   buffer_room: assert property (@(posedge clk) disable iff (!rst_n || reset_low != 4'd8)
     (BUFFER_BITS + 1)'(header_pointer - read_pointer) <= (BUFFER_BITS + 1)'(BUFFER_CHUNKS));

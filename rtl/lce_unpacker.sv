@@ -17,7 +17,7 @@ module lce_unpacker
   // SLICE RECEIVE INPUTS
   output logic [SLICES-1:0]             slice_valid,
   output logic [SLICES-1:0]             slice_first,
-  output logic [SLICES*CHUNK_BITS-1:0]  slice_data,
+  output logic [SLICES*PAIR_BITS-1:0]   slice_data,
   input  logic [SLICES-1:0]             slice_credit,
 
   // CONTROL
@@ -37,6 +37,7 @@ module lce_unpacker
   localparam int VISITS = 6;                             // headers that can begin in one flit
   localparam int RANKS = VISITS - 1;                     // earlier frames of the same slice, at most
   localparam int CREDIT_BITS = $clog2(RX_LINE_CREDITS + 1);
+  localparam int PAIR_WORDS = 2 * LANES;                 // frame words in a chunk pair
 
   // one step along a chain of header positions
   function automatic logic [POSITIONS-1:0] step(input logic [POSITIONS-1:0] from,
@@ -502,53 +503,55 @@ module lce_unpacker
   end
 
   // DRAIN TO THE SLICES
-  // Each chunk is selected from registered state and registered twice on its way to the slice,
+  // Each chunk pair is selected from registered state and registered twice on its way to the slice,
   // because the buffers sit with the placement stage and the slices lie up to the die's height away.
   logic [SLICES-1:0]                     drain_busy;
-  logic [SLICES-1:0][FRAME_CHUNKS-1:0]   drain_chunk;     // one-hot chunk after the first
-  logic [SLICES-1:0][FLIT_WORDS-1:0]     drain_offset;    // one-hot offset of the next chunk's lane 0
+  logic [SLICES-1:0]                     drain_idle;      // a frame may start
+  logic [SLICES-1:0][FRAME_PAIRS-1:0]    drain_pair;      // one-hot pair after the first
+  logic [SLICES-1:0][FLIT_WORDS-1:0]     drain_offset;    // one-hot offset of the next pair's lane 0
   logic [SLICES-1:0][CREDIT_BITS-1:0]    drain_credit;
   logic [SLICES-1:0]                     read_entry;
   logic [SLICES-1:0]                     drain_start;
   logic [SLICES-1:0]                     drain_active;
   logic [SLICES-1:0]                     drain_last;
   logic [SLICES-1:0]                     drain_free;      // announce the entry as free in the next cycle
-  logic [SLICES-1:0][FRAME_CHUNKS-1:0]   chunk_now;
+  logic [SLICES-1:0][FRAME_PAIRS-1:0]    pair_now;
   logic [SLICES-1:0][FLIT_WORDS-1:0]     offset_now;
-  logic [SLICES-1:0][CHUNK_BITS-1:0]     drain_word;
-  logic [SLICES-1:0][LANES-1:0]          drain_lanes;     // lanes that carry frame words
+  logic [SLICES-1:0][PAIR_BITS-1:0]      drain_word;
+  logic [SLICES-1:0][PAIR_WORDS-1:0]     drain_lanes;     // lanes that carry frame words
   logic [SLICES-1:0]                     stage_valid;
   logic [SLICES-1:0]                     stage_first;
-  logic [SLICES-1:0][LANES-1:0]          stage_lanes;
-  logic [SLICES-1:0][CHUNK_BITS-1:0]     stage_data;
+  logic [SLICES-1:0][PAIR_WORDS-1:0]     stage_lanes;
+  logic [SLICES-1:0][PAIR_BITS-1:0]      stage_data;
   logic [SLICES-1:0]                     out_valid;
   logic [SLICES-1:0]                     out_first;
-  logic [SLICES-1:0][CHUNK_BITS-1:0]     out_data;
+  logic [SLICES-1:0][PAIR_BITS-1:0]      out_data;
 
-  // An entry is announced free in the cycle before its last chunk is read, or in the cycle after its
-  // first when it has two chunks or less. A placement that sees the free writes the entry at the end
+  // An entry is announced free in the cycle before its last pair is read, or in the cycle after its
+  // first when it has two pairs or less. A placement that sees the free writes the entry at the end
   // of the last read at the earliest, and its fill then wins over the clear.
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       logic [ENTRY_WORDS-1:0][31:0] words;
-      logic [4:0]                   length;
+      logic [5:0]                   length;
 
       words = entry_data[s][read_entry[s]];
-      length = entry_words[s][read_entry[s]];
-      drain_start[s] = ~drain_busy[s] & entry_whole[s][read_entry[s]] & drain_credit[s] != '0;
+      length = 6'(entry_words[s][read_entry[s]]);
+      drain_start[s] = drain_idle[s] & entry_whole[s][read_entry[s]] & drain_credit[s] != '0;
       drain_active[s] = drain_start[s] | drain_busy[s];
-      chunk_now[s] = drain_busy[s] ? drain_chunk[s] : FRAME_CHUNKS'(1);
+      pair_now[s] = drain_busy[s] ? drain_pair[s] : FRAME_PAIRS'(1);
       offset_now[s] = drain_busy[s] ? drain_offset[s] : entry_offset[s][read_entry[s]];
 
       drain_last[s] = 1'b0;
-      drain_free[s] = drain_start[s] & length <= 5'(2 * LANES);
-      for (int k = 0; k < FRAME_CHUNKS; k++) begin
-        drain_last[s] = drain_last[s] | (drain_active[s] & chunk_now[s][k] & length <= 5'(LANES * (k + 1)));
-        drain_free[s] = drain_free[s] | (drain_active[s] & chunk_now[s][k] & length > 5'(LANES * (k + 2))
-                                         & length <= 5'(LANES * (k + 3)));
+      drain_free[s] = drain_start[s] & length <= 6'(2 * PAIR_WORDS);
+      for (int k = 0; k < FRAME_PAIRS; k++) begin
+        drain_last[s] = drain_last[s] | (drain_active[s] & pair_now[s][k] & length <= 6'(PAIR_WORDS * (k + 1)));
+        if (PAIR_WORDS * (k + 2) < ENTRY_WORDS)
+          drain_free[s] = drain_free[s] | (drain_active[s] & pair_now[s][k] & length > 6'(PAIR_WORDS * (k + 2))
+                                           & length <= 6'(PAIR_WORDS * (k + 3)));
       end
 
-      for (int i = 0; i < LANES; i++) begin
+      for (int i = 0; i < PAIR_WORDS; i++) begin
         logic [31:0] word;
         logic        lane_on;
         logic        in_flit;   // the lane's word lies below word 16
@@ -556,13 +559,13 @@ module lce_unpacker
         word = '0;
         lane_on = 1'b0;
         in_flit = 1'b0;
-        for (int k = 0; k < FRAME_CHUNKS; k++) begin
-          if (LANES * k + i < ENTRY_WORDS)
-            lane_on = lane_on | (chunk_now[s][k] & 5'(LANES * k + i) < length);
-          if (LANES * k + i < FLIT_WORDS)
-            in_flit = in_flit | chunk_now[s][k];
-          else if (LANES * k + i < ENTRY_WORDS)
-            word = word | ({32{chunk_now[s][k]}} & words[LANES*k+i]);
+        for (int k = 0; k < FRAME_PAIRS; k++) begin
+          if (PAIR_WORDS * k + i < ENTRY_WORDS)
+            lane_on = lane_on | (pair_now[s][k] & 6'(PAIR_WORDS * k + i) < length);
+          if (PAIR_WORDS * k + i < FLIT_WORDS)
+            in_flit = in_flit | pair_now[s][k];
+          else if (PAIR_WORDS * k + i < ENTRY_WORDS)
+            word = word | ({32{pair_now[s][k]}} & words[PAIR_WORDS*k+i]);
         end
         for (int p = 0; p < FLIT_WORDS; p++)
           word = word | ({32{in_flit & offset_now[s][(p - i) & (FLIT_WORDS - 1)]}} & words[p]);
@@ -577,18 +580,22 @@ module lce_unpacker
     stage_data <= drain_word;
     stage_lanes <= drain_lanes;
     for (int s = 0; s < SLICES; s++)
-      for (int i = 0; i < LANES; i++)
+      for (int i = 0; i < PAIR_WORDS; i++)
         out_data[s][32*i +: 32] <= {32{stage_lanes[s][i]}} & stage_data[s][32*i +: 32];
     for (int s = 0; s < SLICES; s++)
       if (drain_active[s])
-        drain_offset[s] <= {offset_now[s][FLIT_WORDS-LANES-1:0], offset_now[s][FLIT_WORDS-1 -: LANES]};
+        drain_offset[s] <= {offset_now[s][FLIT_WORDS-PAIR_WORDS-1:0], offset_now[s][FLIT_WORDS-1 -: PAIR_WORDS]};
   end
 
+  // A frame of one pair is followed by a cycle without a pair, because the slice takes the hit mask of
+  // such a frame in the next cycle, from the frame slot that a new frame would write. The start of the
+  // next frame waits on a register of its own, so that the pause adds no logic to the start.
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
       if (!slice_rst_n[s]) begin
         drain_busy[s] <= 1'b0;
-        drain_chunk[s] <= '0;
+        drain_idle[s] <= 1'b1;
+        drain_pair[s] <= '0;
         drain_credit[s] <= '0;
         read_entry[s] <= 1'b0;
         entry_whole[s] <= '0;
@@ -604,9 +611,10 @@ module lce_unpacker
         out_valid[s] <= stage_valid[s];
         out_first[s] <= stage_first[s];
         drain_credit[s] <= drain_credit[s] + CREDIT_BITS'(slice_credit[s]) - CREDIT_BITS'(drain_start[s]);
+        drain_idle[s] <= ~drain_active[s] | (drain_last[s] & ~drain_start[s]);
         if (drain_active[s]) begin
           drain_busy[s] <= ~drain_last[s];
-          drain_chunk[s] <= chunk_now[s] << 1;
+          drain_pair[s] <= pair_now[s] << 1;
         end
         if (drain_last[s]) begin
           entry_whole[s][read_entry[s]] <= 1'b0;

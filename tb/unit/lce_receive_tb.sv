@@ -4,7 +4,8 @@ module lce_receive_tb;
   import lce_pkg::*;
 
   localparam int MAX_WORDS = 19;
-  localparam int SLICE_DELAY = 9;      // first input chunk to first output chunk of a slice stand-in
+  localparam int PAIR_WORDS = 2 * LANES;
+  localparam int SLICE_DELAY = 5;      // last input pair to first output chunk of a slice stand-in
   localparam int TOP_LATENCY = 8;      // receive cycles spent in the top
 
   // CLOCK, RESET AND CYCLE COUNT
@@ -30,7 +31,7 @@ module lce_receive_tb;
   logic [PORTS-1:0]                  mesh_rx_credit;
   logic [SLICES-1:0]                 slice_rx_in_valid;
   logic [SLICES-1:0]                 slice_rx_in_first;
-  logic [SLICES*CHUNK_BITS-1:0]      slice_rx_in_data;
+  logic [SLICES*PAIR_BITS-1:0]       slice_rx_in_data;
   logic [SLICES-1:0]                 slice_rx_in_credit;
   logic [SLICES-1:0]                 slice_rx_out_valid;
   logic [SLICES-1:0]                 slice_rx_out_first;
@@ -194,15 +195,16 @@ module lce_receive_tb;
   end
 
   // SLICE STAND-INS
-  // A stand-in checks each frame against the one sent, returns its input credit once the frame is in,
-  // and sends a line made from the frame SLICE_DELAY cycles after the frame's first chunk.
+  // A stand-in checks each frame against the one sent, and that a frame of one pair is followed by a
+  // cycle without a pair. It returns its input credit once the frame is in, and sends a line made from
+  // the frame SLICE_DELAY cycles after the frame's last pair.
   int credit_delay [SLICES];
   int input_credits_out [SLICES];
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
-    logic [MAX_WORDS*32+CHUNK_BITS-1:0] frame_words;
-    int     chunks_in = 0;
-    int     first_cycle = 0;
+    logic [MAX_WORDS*32+PAIR_BITS-1:0] frame_words;
+    int     pairs_in = 0;
+    bit     pause = 1'b0;
     int     merge_credits = 0;
     int     send_chunk = -1;
     line_t  out_queue [$];
@@ -214,7 +216,8 @@ module lce_receive_tb;
       if (!rst_n) begin
         slice_rx_in_credit[s] <= 1'b0;
         slice_rx_out_valid[s] <= 1'b0;
-        chunks_in = 0;
+        pairs_in = 0;
+        pause = 1'b0;
         merge_credits = 0;
         send_chunk = -1;
         out_queue.delete();
@@ -224,24 +227,27 @@ module lce_receive_tb;
           credit_due.push_back(cycle + 3 + i);
       end else begin
         // input frames
+        if (slice_rx_in_valid[s] && pause) begin
+          $error("slice %0d: a pair in the cycle after a frame of one pair", s);
+          errors++;
+        end
+        pause = 1'b0;
         if (slice_rx_in_valid[s]) begin
-          if (slice_rx_in_first[s] != (chunks_in == 0)) begin
-            $error("slice %0d: first flag wrong at chunk %0d", s, chunks_in);
+          if (slice_rx_in_first[s] != (pairs_in == 0)) begin
+            $error("slice %0d: first flag wrong at pair %0d", s, pairs_in);
             errors++;
           end
-          if (chunks_in == 0)
-            first_cycle = cycle;
-          frame_words[CHUNK_BITS*chunks_in +: CHUNK_BITS] = slice_rx_in_data[s*CHUNK_BITS +: CHUNK_BITS];
-          chunks_in++;
+          frame_words[PAIR_BITS*pairs_in +: PAIR_BITS] = slice_rx_in_data[s*PAIR_BITS +: PAIR_BITS];
+          pairs_in++;
           if (expect_frame[s].size() == 0) begin
-            $error("slice %0d: frame chunk with no frame sent", s);
+            $error("slice %0d: frame pair with no frame sent", s);
             errors++;
-            chunks_in = 0;
-          end else if (chunks_in * LANES >= expect_frame[s][0].words) begin
+            pairs_in = 0;
+          end else if (pairs_in * PAIR_WORDS >= expect_frame[s][0].words) begin
             frame_t f;
             line_t  l;
             f = expect_frame[s].pop_front();
-            for (int i = 0; i < chunks_in * LANES; i++) begin
+            for (int i = 0; i < pairs_in * PAIR_WORDS; i++) begin
               logic [31:0] want;
               want = i < f.words ? f.data[32*i +: 32] : '0;
               if (frame_words[32*i +: 32] !== want) begin
@@ -257,10 +263,11 @@ module lce_receive_tb;
             l.words = f.words;
             l.slice = s;
             out_queue.push_back(l);
-            out_ready.push_back(first_cycle + SLICE_DELAY + (chunks_in > CHUNKS ? 1 : 0));
+            out_ready.push_back(cycle + SLICE_DELAY);
             credit_due.push_back(cycle + 1 + credit_delay[s]);
             frames_taken++;
-            chunks_in = 0;
+            pause = pairs_in == 1;
+            pairs_in = 0;
           end
         end
 
@@ -543,7 +550,9 @@ module lce_receive_tb;
     release_flush();
     check(discard_count == 32'(discards), "discard count moved after synchronization");
 
-    // latency: one frame at a time over every slice, port and length
+    // latency: one frame at a time over every slice, port and length, once the port takes flits
+    while (!link_rx_ready)
+      @(posedge clk);
     for (int s = 0; s < SLICES; s++) begin
       for (int k = 0; k < 11; k++) begin
         send_frame(s, lengths[k], (s + k) % PORTS, 1'b1);
@@ -554,11 +563,12 @@ module lce_receive_tb;
     for (int s = 0; s < SLICES; s++)
       $display("latency slice %0d: %0d to %0d cycles (top share %0d)", s, latency_min[s], latency_max[s],
                latency_min[s] - SLICE_DELAY - (CHUNKS - 1));
-    // Frames of 17 words and more span two flits and take a fifth input chunk, two cycles in all.
+    // Frames of 17 words and more span two flits and take FRAME_PAIRS pairs, so they wait a cycle for
+    // the second flit and FRAME_PAIRS - 1 cycles for their later pairs.
     for (int s = 0; s < SLICES; s++) begin
       check(latency_min[s] == TOP_LATENCY + SLICE_DELAY + CHUNKS - 1,
             $sformatf("slice %0d: latency %0d", s, latency_min[s]));
-      check(latency_max[s] == TOP_LATENCY + SLICE_DELAY + CHUNKS + 1,
+      check(latency_max[s] == TOP_LATENCY + SLICE_DELAY + CHUNKS - 1 + 1 + FRAME_PAIRS - 1,
             $sformatf("slice %0d: raw latency %0d", s, latency_max[s]));
     end
 
@@ -715,6 +725,18 @@ module lce_receive_tb;
     rate = real'(lines_out - window_start) / 400.0;
     $display("throughput, one slice: %0.3f lines a cycle", rate);
     check(rate >= real'(LANES) / 16.0 - 0.001, $sformatf("one slice gives %0.3f lines a cycle", rate));
+    wait_idle(5000);
+
+    // back-to-back raw frames for one slice, which must reach it at its line rate
+    for (int i = 0; i < 200; i++)
+      send_frame(6, 64, i % PORTS, 1'b1);
+    close_flit();
+    repeat (100) @(posedge clk);
+    window_start = lines_out;
+    repeat (400) @(posedge clk);
+    rate = real'(lines_out - window_start) / 400.0;
+    $display("throughput, raw frames for one slice: %0.3f lines a cycle", rate);
+    check(rate >= real'(LANES) / 16.0 - 0.001, $sformatf("one slice gives %0.3f lines a cycle of raw frames", rate));
     wait_idle(5000);
 
     $display("walks stopped by a full buffer %0d, flits inside one frame %0d, walks of five frames or more %0d",

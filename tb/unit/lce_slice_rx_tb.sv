@@ -9,7 +9,7 @@ module lce_slice_rx_tb;
   logic                      busy;
   logic                      rx_in_valid = 1'b0;
   logic                      rx_in_first = 1'b0;
-  logic [CHUNK_BITS-1:0]     rx_in_data = '0;
+  logic [PAIR_BITS-1:0]      rx_in_data = '0;
   logic                      rx_in_credit;
   logic                      rx_out_valid;
   logic                      rx_out_first;
@@ -116,11 +116,27 @@ module lce_slice_rx_tb;
   endfunction
 
   // FRAME QUEUE
+  // A frame enters as chunk pairs. Words past its end are unknown, because the slice must not use them.
+  localparam int PAIR_WORDS = 2 * LANES;
+
   typedef struct {
-    logic [CHUNK_BITS-1:0] chunk [FRAME_CHUNKS];
-    int                    chunks;
-    logic [3:0]            encoding;
+    logic [PAIR_BITS-1:0] pair [FRAME_PAIRS];
+    int                   pairs;
+    logic [3:0]           encoding;
   } frame_t;
+
+  function automatic frame_t frame_of(logic [32*19-1:0] bits, int words, logic [3:0] encoding);
+    frame_t frame;
+    frame.pairs = (words + PAIR_WORDS - 1) / PAIR_WORDS;
+    frame.encoding = encoding;
+    for (int p = 0; p < FRAME_PAIRS; p++) begin
+      for (int i = 0; i < PAIR_WORDS; i++) begin
+        if (PAIR_WORDS * p + i < words) frame.pair[p][32*i +: 32] = bits[32*(PAIR_WORDS*p + i) +: 32];
+        else frame.pair[p][32*i +: 32] = 'x;
+      end
+    end
+    return frame;
+  endfunction
 
   typedef struct {
     logic [511:0] line;
@@ -141,7 +157,7 @@ module lce_slice_rx_tb;
     int          dict_length;
     int          words;
     logic [6:0]  length;
-    frame_t      frame;
+    logic [607:0] bits;
     logic [63:0] header;
 
     header = {$urandom(), $urandom()};
@@ -208,15 +224,9 @@ module lce_slice_rx_tb;
     foreach (payload[b]) bytes.push_back(payload[b]);
     words = int'(frame_words(7'(payload.size())));
     while (bytes.size() < 4 * words) bytes.push_back(8'd0);
-    while (bytes.size() < 16 * FRAME_CHUNKS) bytes.push_back(8'd0);
-
-    frame.chunks = (words + LANES - 1) / LANES;
-    frame.encoding = encoding;
-    for (int c = 0; c < FRAME_CHUNKS; c++) begin
-      for (int b = 0; b < 4 * LANES; b++) frame.chunk[c][8*b +: 8] = bytes[4*LANES*c + b];
-      if (c >= frame.chunks) frame.chunk[c] = 'x;
-    end
-    frames.push_back(frame);
+    bits = '0;
+    for (int b = 0; b < 4 * words; b++) bits[8*b +: 8] = bytes[b];
+    frames.push_back(frame_of(bits, words, encoding));
     expected.push_back('{line, header});
     encoding_seen[encoding]++;
     if (force_encoding >= 0 && encoding != 4'(force_encoding)) begin
@@ -294,15 +304,16 @@ module lce_slice_rx_tb;
       frame = frames.pop_front();
       while (in_credits == frames_sent) @(posedge clk);
       frames_sent++;
-      for (int c = 0; c < frame.chunks; c++) begin
+      for (int p = 0; p < frame.pairs; p++) begin
         rx_in_valid <= 1'b1;
-        rx_in_first <= c == 0;
-        rx_in_data <= frame.chunk[c];
+        rx_in_first <= p == 0;
+        rx_in_data <= frame.pair[p];
         @(posedge clk);
       end
       rx_in_valid <= 1'b0;
       rx_in_first <= 1'b0;
       rx_in_data <= 'x;
+      if (frame.pairs == 1) @(posedge clk);
       repeat ($urandom_range(gap_max)) @(posedge clk);
     end
     driving = 1'b0;
@@ -311,19 +322,22 @@ module lce_slice_rx_tb;
   // SUSTAINED DRIVER
   // The sender models the top's credit loop: a credit pulse at the port in cycle t reaches
   // the top's counter in cycle t + 1, and the frame that spends it reaches the port three
-  // cycles later. Frames follow each other without a gap while credits last. The driver
-  // works on the falling edge, so it reads each cycle's values once they have settled.
+  // cycles later. Frames follow each other without a gap while credits last, but for the idle
+  // cycle after a frame of one pair. The driver works on the falling edge, so it reads each
+  // cycle's values once they have settled.
   localparam int CREDIT_LOOP = 4;
 
   task automatic drive_sustained();
     frame_t frame;
     int     credit_ready [$];
     int     top_credits;
-    int     chunk;
+    int     pair;
     bit     in_frame;
+    bit     pause;
     driving = 1'b1;
-    chunk = 0;
+    pair = 0;
     in_frame = 1'b0;
+    pause = 1'b0;
     @(negedge clk);
     top_credits = in_credits - frames_sent;
     while (frames.size() != 0 || in_frame) begin
@@ -332,19 +346,21 @@ module lce_slice_rx_tb;
         void'(credit_ready.pop_front());
         top_credits++;
       end
-      if (!in_frame && frames.size() != 0 && top_credits != 0) begin
+      if (!in_frame && !pause && frames.size() != 0 && top_credits != 0) begin
         frame = frames.pop_front();
         top_credits--;
         frames_sent++;
         in_frame = 1'b1;
-        chunk = 0;
+        pair = 0;
       end
+      pause = 1'b0;
       if (in_frame) begin
         rx_in_valid <= 1'b1;
-        rx_in_first <= chunk == 0;
-        rx_in_data <= frame.chunk[chunk];
-        chunk++;
-        in_frame = chunk != frame.chunks;
+        rx_in_first <= pair == 0;
+        rx_in_data <= frame.pair[pair];
+        pair++;
+        in_frame = pair != frame.pairs;
+        pause = frame.pairs == 1;
       end else begin
         rx_in_valid <= 1'b0;
         rx_in_first <= 1'b0;
@@ -481,11 +497,15 @@ module lce_slice_rx_tb;
     repeat (RX_LINE_CREDITS + 2) @(posedge clk);
   endtask
 
-  // Uncontended run of one line: checks the cycle count from input to last output chunk.
-  task automatic single(logic [511:0] line, int force_encoding, int expect_latency);
+  // Uncontended run of one line: checks the cycle count from the first input pair to the last
+  // output chunk, which is the frame's pairs and CHUNKS + 3, and one more for a dictionary frame of
+  // one pair.
+  task automatic single(logic [511:0] line, int force_encoding);
+    int expect_latency;
     latency_max = 0;
     latency_min = 1000;
     send_line(line, force_encoding);
+    expect_latency = frames[$].pairs + CHUNKS + 3 + int'(frames[$].pairs == 1 && frames[$].encoding == ENC_DICT);
     drive_frames();
     wait_idle();
     if (latency_max != expect_latency) begin
@@ -498,13 +518,13 @@ module lce_slice_rx_tb;
   localparam int RATE_WARMUP = 60;
   localparam int RATE_WINDOW = 400;
 
-  task automatic sustained_rate(string name, int chunks, real expect_rate);
+  task automatic sustained_rate(string name, int pairs, real expect_rate);
     int  first;
     int  last;
     real rate;
     foreach (frames[f]) begin
-      if (frames[f].chunks != chunks) begin
-        $error("%s: frame %0d has %0d chunks", name, f, frames[f].chunks);
+      if (frames[f].pairs != pairs) begin
+        $error("%s: frame %0d has %0d pairs", name, f, frames[f].pairs);
         errors++;
       end
     end
@@ -543,46 +563,60 @@ module lce_slice_rx_tb;
       errors++;
     end
 
-    // frames of the reference model, from cleared banks
-    $readmemh("tests/cases/encodings.hex", cases);
-    if ($isunknown(cases[0])) begin
-      $error("tests/cases/encodings.hex not read");
-      errors++;
+    // frames of the reference model, from cleared banks. Its files are encoded for 4 lanes, and their
+    // hits name sets of those lanes, so other lane counts skip them.
+    if (LANES == 4) begin
+      $readmemh("tests/cases/encodings.hex", cases);
+      if ($isunknown(cases[0])) begin
+        $error("tests/cases/encodings.hex not read");
+        errors++;
+      end
+      for (int r = 0; r < $size(cases) && !(&cases[r]); r++) begin
+        int words;
+        words = int'(cases[r][599:592]);
+        for (int i = 0; i < 16; i++) void'(far_lookup(i % LANES, cases[r][32*i +: 32]));
+        frames.push_back(frame_of(cases[r][600 +: 608], words, cases[r][579:576]));
+        expected.push_back('{cases[r][511:0], cases[r][575:512]});
+        encoding_seen[cases[r][579:576]]++;
+        model_lines++;
+      end
+      drive_frames();
+      wait_idle();
+      check_counts("reference frames");
+    end else begin
+      $display("reference model frames skipped: they are encoded for 4 lanes");
     end
-    for (int r = 0; r < $size(cases) && !(&cases[r]); r++) begin
-      frame_t frame;
-      int     words;
-      words = int'(cases[r][599:592]);
-      frame.chunks = (words + LANES - 1) / LANES;
-      frame.encoding = cases[r][579:576];
-      for (int c = 0; c < FRAME_CHUNKS; c++) frame.chunk[c] = cases[r][600 + CHUNK_BITS*c +: CHUNK_BITS];
-      for (int i = 0; i < 16; i++) void'(far_lookup(i % LANES, cases[r][32*i +: 32]));
-      frames.push_back(frame);
-      expected.push_back('{cases[r][511:0], cases[r][575:512]});
-      encoding_seen[frame.encoding]++;
-      model_lines++;
+
+    // one line of each encoding, uncontended
+    single('0, ENC_ZERO);
+    single({8{random_word(), random_word()}}, ENC_REPEAT);
+    single(bdi_line(8, 1), ENC_B8D1);
+    single(bdi_line(8, 2), ENC_B8D2);
+    single(bdi_line(8, 4), ENC_B8D4);
+    single(bdi_line(4, 1), ENC_B4D1);
+    single(bdi_line(4, 2), ENC_B4D2);
+    single(bdi_line(2, 1), ENC_B2D1);
+    single(random_line(), ENC_RAW);
+    line = random_line();
+    single(line, ENC_RAW);
+    single(line, ENC_DICT);
+    other = random_line();
+    line[511:96] = other[511:96];
+    single(line, ENC_DICT);
+    check_counts("single lines");
+
+    // dictionary frames of a line just sent, whole and with one word changed, back to back
+    line = random_line();
+    send_line(line, ENC_RAW);
+    send_line(line, ENC_DICT);
+    for (int i = 0; i < 16; i += 3) begin
+      other = line;
+      other[32*i +: 32] = random_word();
+      send_line(other, ENC_DICT);
     end
     drive_frames();
     wait_idle();
-    check_counts("reference frames");
-
-    // one line of each encoding, uncontended
-    single('0, ENC_ZERO, 8);
-    single({8{random_word(), random_word()}}, ENC_REPEAT, 9);
-    single(bdi_line(8, 1), ENC_B8D1, 9);
-    single(bdi_line(8, 2), ENC_B8D2, 9);
-    single(bdi_line(8, 4), ENC_B8D4, 10);
-    single(bdi_line(4, 1), ENC_B4D1, 9);
-    single(bdi_line(4, 2), ENC_B4D2, 10);
-    single(bdi_line(2, 1), ENC_B2D1, 10);
-    single(random_line(), ENC_RAW, 12);
-    line = random_line();
-    single(line, ENC_RAW, 12);
-    single(line, ENC_DICT, 9);
-    other = random_line();
-    line[511:96] = other[511:96];
-    single(line, ENC_DICT, 12);
-    check_counts("single lines");
+    check_counts("dictionary hits");
 
     // base-plus-delta line, then a dictionary hit in way 1 of a set that it wrote
     line = bdi_line(8, 1);
@@ -618,7 +652,7 @@ module lce_slice_rx_tb;
     wait_idle();
     check_counts("way-1 hits");
 
-    // sustained rate with frames of two chunks, some of them dictionary hits on the line before
+    // sustained rate with frames of up to 8 words, some of them dictionary hits on the line before
     for (int n = 0; n < 150; n++) begin
       case (n % 5)
         0: line = {8{random_word(), random_word()}};
@@ -629,11 +663,11 @@ module lce_slice_rx_tb;
       endcase
       send_line(line);
     end
-    sustained_rate("frames of 2 chunks", 2, 0.25);
+    sustained_rate("frames of up to 8 words", (8 + PAIR_WORDS - 1) / PAIR_WORDS, 1.0 / CHUNKS);
 
-    // and with raw frames, which the input port holds to one frame every five cycles
-    for (int n = 0; n < 120; n++) send_line(random_line(), ENC_RAW);
-    sustained_rate("raw frames of 5 chunks", FRAME_CHUNKS, 1.0 / FRAME_CHUNKS);
+    // and with raw frames, which take the line rate too
+    for (int n = 0; n < 160; n++) send_line(random_line(), ENC_RAW);
+    sustained_rate("raw frames", FRAME_PAIRS, 1.0 / CHUNKS);
     check_counts("sustained rate");
 
     // random traffic with output stalls

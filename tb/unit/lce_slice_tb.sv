@@ -25,7 +25,7 @@ module lce_slice_tb;
   logic                      tx_out_credit = 1'b0;
   logic                      rx_in_valid = 1'b0;
   logic                      rx_in_first = 1'b0;
-  logic [CHUNK_BITS-1:0]     rx_in_data = '0;
+  logic [PAIR_BITS-1:0]      rx_in_data = '0;
   logic                      rx_in_credit;
   logic                      rx_out_valid;
   logic                      rx_out_first;
@@ -234,10 +234,11 @@ module lce_slice_tb;
       if (rst_n && frames.size() != 0 && rx_credits > rx_sent) begin
         frame = frames.pop_front();
         rx_sent++;
-        for (int c = 0; c < frame.chunks; c++) begin
+        for (int c = 0; c < frame.chunks; c += 2) begin
           rx_in_valid <= 1'b1;
           rx_in_first <= c == 0;
-          rx_in_data <= frame.chunk[c];
+          rx_in_data[CHUNK_BITS-1:0] <= frame.chunk[c];
+          rx_in_data[PAIR_BITS-1:CHUNK_BITS] <= c + 1 < frame.chunks ? frame.chunk[c + 1] : 'x;
           @(posedge clk);
         end
         rx_in_valid <= 1'b0;
