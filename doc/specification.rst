@@ -292,7 +292,8 @@ frame that continues from the previous flit, and writes every complete frame
 of the flit into the receive buffer of the frame's slice (the slice field of
 its header) in one cycle. Each buffer holds two frames. The walk stops, and
 ``link_rx_ready`` falls, only when the buffer of the next frame's slice is
-full. A frame is sent to its slice only once all its words have arrived.
+full. A frame is sent to its slice only once all its words have arrived, and
+then crosses to it as chunk pairs, one pair a cycle.
 
 The slice decoder rebuilds every word that it can without the mirror
 (base-plus-delta, literal or raw word) and hashes it into its set. A
@@ -477,18 +478,22 @@ equal for all eight slices.
    * - link input slot, header walk, receive buffer write, two drain stages,
        to the slice's input register
      - 5
-   * - a frame that spans two flits waits for the second
-     - 0 or 1
-   * - slice: first frame chunk to last line chunk (frame chunks + 7, 12 for
-       a raw frame)
-     - 8 to 12
+   * - a frame that spans two or three flits waits for the last
+     - 0 to 2
+   * - slice: first frame pair to last line chunk (frame pairs + 7, one more
+       for a dictionary frame of one pair, 10 for a raw frame)
+     - 8 to 10
    * - merge queue and mesh output register, after the slice's last chunk
      - 3
    * - total, at most
-     - 21
+     - 20
 
-Every slice sees the same stages, so the latency does not depend on the
-slice.
+A raw frame that starts at word 14 or 15 of a flit spans three flits and
+takes the full 20 cycles. One that starts earlier takes 19. At 2 lanes a raw
+frame takes five pairs and a line leaves the slice in eight chunks, so the
+slice stage is frame pairs + 11 cycles and a raw frame over three flits
+takes 26. Every slice sees the same stages, so the latency does not depend
+on the slice.
 
 The block sustains LANES / 2 lines a cycle each way when every mesh port
 delivers at full rate and the frames average 8 words or less, since one flit
@@ -504,6 +509,14 @@ Chunk ``k`` of a line carries words ``4k+3:4k`` and message header bits
 sender starts a line or a frame only when it holds the credits for all of
 it. Credit counters start at zero after reset, and each receiver returns its
 depth as credit pulses once it can take lines.
+
+A frame on the receive input moves as chunk pairs instead, valid for one pair
+per cycle with ``first`` on pair 0. Pair ``k`` carries frame words
+``8k+7:8k`` (``4k+3:4k`` at 2 lanes), chunk ``2k`` in its lower half and
+chunk ``2k+1`` in its upper half. Words past the end of the frame are
+ignored by the slice. The slice takes the hit mask of a dictionary frame
+from pair 0 in the cycle after that pair arrives, so the receive buffer sends
+no pair in the cycle after a frame of one pair.
 
 .. list-table::
    :header-rows: 1

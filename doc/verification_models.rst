@@ -243,9 +243,13 @@ the reasons below, with the numbers of that draw:
   the half's counts are added only after edges that the gate would have
   passed.
 * ``walk_enable`` of ``lce_dict_dec`` stuck at 1 for ``hit`` (top 93,
-  slice 90) changes nothing, because the hit mask comes from frame slot 0,
-  which changes only at the edge before a cycle with ``walk_enable`` high,
-  so loading it at every edge gives ``hit`` the same value.
+  slice 90) changes nothing. The hit mask is frame word 2, which arrives in
+  pair 0 at both lane counts and so lies in frame slot 0. That slot changes
+  only at the edge before a cycle with ``walk_enable`` high, and a frame is
+  rebuilt no later than the cycle whose edge writes the next frame's pair 0,
+  so loading ``hit`` at every edge gives it the same value wherever it is
+  used. The mutant planted by hand passes the slice's units at 4 and at 2
+  lanes.
 * Bit 1 of the register port's ``wait_count`` set when an access is
   performed (top 101) changes nothing, because the count is read only
   while an access is taken, and every access loads it first.
