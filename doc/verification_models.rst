@@ -248,8 +248,8 @@ the reasons below, with the numbers of that draw:
   only at the edge before a cycle with ``walk_enable`` high, and a frame is
   rebuilt no later than the cycle whose edge writes the next frame's pair 0,
   so loading ``hit`` at every edge gives it the same value wherever it is
-  used. The mutant planted by hand passes the slice's units at 4 and at 2
-  lanes.
+  used. Planted by hand, the mutant passes the unit testbenches of the slice
+  and its receive half at 4 lanes, and that of the receive half at 2 lanes.
 * Bit 1 of the register port's ``wait_count`` set when an access is
   performed (top 101) changes nothing, because the count is read only
   while an access is taken, and every access loads it first.
