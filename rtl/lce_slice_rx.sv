@@ -55,6 +55,7 @@ module lce_slice_rx
   logic [SLOT_BITS-1:0]      in_slot;
   logic                      pair_valid;   // a pair was written at the last edge
   logic [SLOT_BITS-1:0]      pair_slot;
+  logic                      frame_dict;   // the frame in the slots is a dictionary frame
 
   assign in_slot = rx_in_first ? '0 : next_slot;
 
@@ -84,6 +85,14 @@ module lce_slice_rx
     pair_slot <= in_slot;
   end
 
+  // The encoding is decoded once more at the port, so that the frame's completion does not wait
+  // for the wide decode that steers the rebuilt line.
+  always_ff @(posedge clk) begin
+    if (rx_in_valid && rx_in_first) begin
+      frame_dict <= rx_in_data[3:0] == ENC_DICT;
+    end
+  end
+
   // FRAME FIELDS
   logic [3:0]              encoding;
   logic [6:0]              length;
@@ -103,7 +112,7 @@ module lce_slice_rx
   assign words_minus_one = frame_words(length) - 1'b1;
   assign last_slot = SLOT_BITS'(words_minus_one >> $clog2(PAIR_WORDS));
   assign last_pair = pair_valid && pair_slot == last_slot;
-  assign walk_first = pair_slot == SLOT_BITS'(MASK_PAIR) && encoding == ENC_DICT;
+  assign walk_first = pair_slot == SLOT_BITS'(MASK_PAIR) && frame_dict;
   assign frame_done = last_pair && !walk_first;
 
   // A dictionary frame that ends with the pair of its hit mask is done a cycle later, once the
