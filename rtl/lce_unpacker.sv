@@ -533,22 +533,22 @@ module lce_unpacker
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       logic [ENTRY_WORDS-1:0][31:0] words;
-      logic [5:0]                   length;
+      logic [4:0]                   length;
 
       words = entry_data[s][read_entry[s]];
-      length = 6'(entry_words[s][read_entry[s]]);
+      length = entry_words[s][read_entry[s]];
       drain_start[s] = drain_idle[s] & entry_whole[s][read_entry[s]] & drain_credit[s] != '0;
       drain_active[s] = drain_start[s] | drain_busy[s];
       pair_now[s] = drain_busy[s] ? drain_pair[s] : FRAME_PAIRS'(1);
       offset_now[s] = drain_busy[s] ? drain_offset[s] : entry_offset[s][read_entry[s]];
 
       drain_last[s] = 1'b0;
-      drain_free[s] = drain_start[s] & length <= 6'(2 * PAIR_WORDS);
+      drain_free[s] = drain_start[s] & length <= 5'(2 * PAIR_WORDS);
       for (int k = 0; k < FRAME_PAIRS; k++) begin
-        drain_last[s] = drain_last[s] | (drain_active[s] & pair_now[s][k] & length <= 6'(PAIR_WORDS * (k + 1)));
+        drain_last[s] = drain_last[s] | (drain_active[s] & pair_now[s][k] & length <= 5'(PAIR_WORDS * (k + 1)));
         if (PAIR_WORDS * (k + 2) < ENTRY_WORDS)
-          drain_free[s] = drain_free[s] | (drain_active[s] & pair_now[s][k] & length > 6'(PAIR_WORDS * (k + 2))
-                                           & length <= 6'(PAIR_WORDS * (k + 3)));
+          drain_free[s] = drain_free[s] | (drain_active[s] & pair_now[s][k] & length > 5'(PAIR_WORDS * (k + 2))
+                                           & length <= 5'(PAIR_WORDS * (k + 3)));
       end
 
       for (int i = 0; i < PAIR_WORDS; i++) begin
@@ -561,7 +561,7 @@ module lce_unpacker
         in_flit = 1'b0;
         for (int k = 0; k < FRAME_PAIRS; k++) begin
           if (PAIR_WORDS * k + i < ENTRY_WORDS)
-            lane_on = lane_on | (pair_now[s][k] & 6'(PAIR_WORDS * k + i) < length);
+            lane_on = lane_on | (pair_now[s][k] & 5'(PAIR_WORDS * k + i) < length);
           if (PAIR_WORDS * k + i < FLIT_WORDS)
             in_flit = in_flit | pair_now[s][k];
           else if (PAIR_WORDS * k + i < ENTRY_WORDS)
@@ -588,8 +588,8 @@ module lce_unpacker
   end
 
   // A frame of one pair is followed by a cycle without a pair, because the slice takes the hit mask of
-  // such a frame in the next cycle, from the frame slot that a new frame would write. The start of the
-  // next frame waits on a register of its own, so that the pause adds no logic to the start.
+  // a dictionary frame of one pair in the next cycle, from the frame slot that a new frame would write.
+  // The start waits on a register of its own, so that the pause adds no logic to it.
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
       if (!slice_rst_n[s]) begin
