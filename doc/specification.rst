@@ -543,25 +543,20 @@ Partition interface
 -------------------
 
 Every transfer between the top and a slice moves a line or a frame as
-consecutive chunks, valid for one chunk per cycle with ``first`` on chunk 0.
-Chunk ``k`` of a line carries words ``4k+3:4k`` and message header bits
-``16k+15:16k``. Chunk ``k`` of a frame carries frame words ``4k+3:4k``.
-From a slice to the packer a frame moves as chunk pairs instead, one pair a
-cycle with ``first`` on pair 0 and the frame length in words beside it. Pair
-``k`` carries frame words ``8k+7:8k``, chunk ``2k`` in its low half and
-chunk ``2k+1`` in its high half, and words past the end of the frame are
-ignored by the packer. A
-sender starts a line or a frame only when it holds the credits for all of
+consecutive units, one a cycle, with ``first`` on unit 0. A line moves as
+chunks. Chunk ``k`` of a line carries words ``4k+3:4k`` and message header
+bits ``16k+15:16k``. A frame moves as chunk pairs in both directions. Pair
+``k`` carries frame words ``8k+7:8k`` (``4k+3:4k`` at 2 lanes), chunk ``2k``
+in its lower half and chunk ``2k+1`` in its upper half, and words past the
+end of the frame are ignored by the receiver. On the transmit output the
+frame length in words travels beside pair 0. The slice takes the hit mask
+of a received dictionary frame from pair 0 in the cycle after that pair
+arrives, so the receive buffer sends no pair in the cycle after a frame of
+one pair.
+
+A sender starts a line or a frame only when it holds the credits for all of
 it. Credit counters start at zero after reset, and each receiver returns its
 depth as credit pulses once it can take lines.
-
-A frame on the receive input moves as chunk pairs instead, valid for one pair
-per cycle with ``first`` on pair 0. Pair ``k`` carries frame words
-``8k+7:8k`` (``4k+3:4k`` at 2 lanes), chunk ``2k`` in its lower half and
-chunk ``2k+1`` in its upper half. Words past the end of the frame are
-ignored by the slice. The slice takes the hit mask of a dictionary frame
-from pair 0 in the cycle after that pair arrives, so the receive buffer sends
-no pair in the cycle after a frame of one pair.
 
 .. list-table::
    :header-rows: 1

@@ -12,8 +12,8 @@ module lce_tb;
   localparam int FAR_FLITS_MAX = 256;
   localparam int FAR_LINES_MAX = 256;
   localparam int LATENCY_LIMIT = 14 + 32 / LANES;  // cycles, each way
-  localparam int RAW_TX_LATENCY = 22;           // 4 + 13 + 5 in the transmit table, which is for 4 lanes only
-  localparam int RAW_RX_LATENCY = 21;           // 5 + 1 + 12 + 3 in the receive table, likewise
+  localparam int RAW_TX_LATENCY = 20;           // 4 + 11 + 5 in the transmit table, which is for 4 lanes only
+  localparam int RAW_RX_LATENCY = 19;           // 5 + 1 + 10 + 3 in the receive table, likewise
 
   typedef struct {
     line_t   line;
