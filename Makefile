@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 JOBS ?= 4
 
 .PHONY: all test ci bench verify mutants coverage unit unit-faults early check-flow scripts-test signoff signoff-groups clean \
-        two-lane-bench
+        two-lane-package two-lane-bench unit-two-lanes
 
 all: place
 
@@ -38,12 +38,14 @@ TWO_LANES = $(BUILD)/two_lanes
 TWO_LANE_RUNS = workload latency encodings,collisions rates flush,enables backpressure reset_clk reset_cfg \
     cut_write far_end registers order
 
-two-lane-bench:
+two-lane-package:
 	@mkdir -p $(TWO_LANES)
 	sed 's/^\(  localparam int LANES = \)4;/\12;/' rtl/lce_pkg.sv > $(TWO_LANES)/lce_pkg.sv
 	@[ "$$(diff rtl/lce_pkg.sv $(TWO_LANES)/lce_pkg.sv | grep -c '^>')" = 1 ] \
 	    && grep -q '^  localparam int LANES = 2;' $(TWO_LANES)/lce_pkg.sv \
 	    || { echo "rtl/lce_pkg.sv: no line 'localparam int LANES = 4;' to change"; exit 1; }
+
+two-lane-bench: two-lane-package
 	printf '%s\n' $(TWO_LANES)/lce_pkg.sv $(filter-out rtl/lce_pkg.sv,$(RTL_FILES_chintz_lce)) $(SIM_MODELS) \
 	    tb/lce_tb_pkg.sv tb/lce_tb.sv > $(TWO_LANES)/files.f
 	@status=0; for run in $(TWO_LANE_RUNS); do \
@@ -73,6 +75,12 @@ unit:
 
 unit-faults:
 	$(unit_benches) --out $(BUILD)/unit_faults --faults tests/cases/unit_faults.toml
+
+# The unit benches on the two-lane package.
+unit-two-lanes: two-lane-package
+	python3 scripts/unit_benches.py $(TWO_LANES)/lce_pkg.sv $(filter-out rtl/lce_pkg.sv,$(RTL_FILES_chintz_lce)) \
+	    $(SIM_MODELS) $(addprefix --bench ,$(UNIT_BENCHES)) --simulator '$(call SIM_RTL,{files},{top},)' \
+	    --errors '$(SIM_ERROR)' --out $(TWO_LANES)/unit
 
 # CONSTRAINTS ON THE PLACED DESIGN
 early: $(LEVELS:%=early-%)
@@ -111,7 +119,7 @@ scripts-test:
 # other jobs of make -j beside it.
 test: ci
 
-ci: check-flow equivalence place early check-floorplan verify two-lane-bench coverage unit model-test scripts-test
+ci: check-flow equivalence place early check-floorplan verify two-lane-bench coverage unit unit-two-lanes model-test scripts-test
 
 clean:
 	rm -rf build/*

@@ -3,6 +3,8 @@
 module lce_regs_tb;
   import lce_pkg::*;
 
+  localparam logic [31:0] ID_EXPECTED = 32'h4C43_4501 | (32'(LANES) << 4);  // bits 7:4 give LANES
+
   // CLOCKS
   logic clk = 1'b0;
   logic cfg_clk = 1'b0;
@@ -194,7 +196,7 @@ module lce_regs_tb;
     walk_after_reset();
 
     // map
-    access(0, REG_ID, '0, 32'h4C43_4541, 0);
+    access(0, REG_ID, '0, ID_EXPECTED, 0);
     access(0, REG_ENABLE, '0, 32'h0000_00FF, 0);
     access(0, REG_STATUS, '0, 32'h0000_000A, 0);
     access(0, REG_RX_DISCARD, '0, 32'h0000_0123, 0);
@@ -242,7 +244,7 @@ module lce_regs_tb;
     cfg_rst_n <= 1'b1;
     repeat (4) @(posedge cfg_clk);
     expect_count("flush dropped by cfg reset", flush_writes, 1);
-    access(0, REG_ID, '0, 32'h4C43_4541, 0);
+    access(0, REG_ID, '0, ID_EXPECTED, 0);
 
     // cfg_clk reset after the access was performed: no acknowledge
     fork
@@ -333,7 +335,7 @@ module lce_regs_tb;
     walk_after_reset();
     repeat (4) @(posedge cfg_clk);
     expect_count("enable across clk reset", enable_writes, writes_before + 1);
-    access(0, REG_ID, '0, 32'h4C43_4541, 0);
+    access(0, REG_ID, '0, ID_EXPECTED, 0);
     access(0, REG_ENABLE, '0, 32'h0000_00FF, 0);
 
     // cfg_clk reset just after a write was registered, swept over four clk periods
