@@ -15,7 +15,7 @@ set_io_pin_constraint -pin_names $east_pins -region right:*
 set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact $west_pins clk] -region left:*
 set middle [expr {[ord::dbu_to_microns [[$block getDieArea] yMax]] / 2}]
 set_io_pin_constraint -pin_names clk -region left:[expr {$middle - 1}]-[expr {$middle + 1}]
-# Six tracks between pins spread the 340 west pins over the whole edge (434
-# places on M4 and M6 at 71.55 um), so that the top's wires reach them without
-# crowding at either end.
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 6 -min_distance_in_tracks
+# Four tracks between pins give 651 places on M4 and M6 along the 71.55 um
+# edge, room for the 523 east pins, whose two frame buses carry a chunk pair
+# (256 bits) each, and the 340 west pins spread over the whole edge.
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 4 -min_distance_in_tracks
