@@ -29,7 +29,7 @@ second stage, with five credits against four slots) added T1 to T3.
      - A slice waits for a packer offset before rotating, which puts raw
        lines at 23 to 25 cycles against 22.
      - serious
-     - Slices send frames unrotated with their length in the first chunk;
+     - Slices send frames unrotated with their length in the first pair;
        the packer assigns offsets and rotates.
      - ``latency``: ``tx_latency_max`` with raw frames at every slice;
        placed timing of the packer's first stage

@@ -151,14 +151,13 @@ and follows that line directly. Every other line passes straight through,
 so an uncontended line sees no added latency. The waiting line counts as
 part of the transmit pipeline for the drain point.
 
-The fifth credit is needed because a slice slot stays taken from a line's
-first input chunk until five cycles after its frame's last output chunk,
-when the credit has come back and the next line has crossed the crossbar.
-A slice takes a line every four cycles, so four slots allow a slot time of
-16 cycles. Frames of up to four chunks need 16 cycles at most, but a frame
-of five chunks (a raw frame or a long dictionary frame) needs 17. A line
-sent on from the waiting line reaches the slice a cycle sooner than a new
-grant would.
+A slice slot stays taken from a line's first input chunk until five cycles
+after its frame's last output pair, when the credit has come back and the
+next line has crossed the crossbar. A slice takes a line every four cycles,
+so four slots allow a slot time of 16 cycles. Frames leave the slice as
+chunk pairs, so a slot is taken for 13 to 15 cycles (one to three pairs),
+and the fifth credit is a line in hand: a line sent on from the waiting line
+reaches the slice a cycle sooner than a new grant would.
 
 Slice encoders
 ~~~~~~~~~~~~~~
