@@ -14,6 +14,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # FIRST PLACEMENT
 global_placement -density $place_density
+foreach script $global_place_scripts { source $script }
 
 # SCAN CHAINS
 source flow/scan_stitch.tcl

@@ -1,10 +1,12 @@
-# CELLS OVER THE COLUMN
-# Global placement leaves a few hundred cells over the slices or in a station
-# gap that is not their fence. Legalization would take each to the nearest
-# free site, which for a cell west of the column's middle is the west strip,
-# so a queue register of the packer ended up 220 um from its slice pin. Each
-# such cell goes to the column edge on the side of most of its connections
-# instead, at the same height, and legalization then finds it a site there.
+# SIDES OF THE COLUMN
+# Global placement starts every cell near the die's middle, over the slice
+# column, and spreads them out to either side, so some cells of the packer
+# and the unpacker end in the west strip, and some cells stay over a slice or
+# in a station gap outside their fence, where legalization would take them to
+# the nearest free site, often across the column. Cells named for a module
+# of one strip go to the column edge on that strip's side, every other cell
+# on the wrong side goes to the edge on the side of most of its connections,
+# and placement goes on from there.
 set block [ord::get_db_block]
 set column_west {}
 set column_east {}
@@ -17,15 +19,16 @@ foreach inst [$block getInsts] {
 if {$column_west eq ""} { error "no slice found" }
 set column_middle [expr {($column_west + $column_east) / 2}]
 
-set moved_east 0
-set moved_west 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$inst isFixed] || [$inst getGroup] ne "NULL"} { continue }
-    lassign [$inst getLocation] x y
-    set width [$master getWidth]
-    set center [expr {$x + $width / 2}]
-    if {$center <= $column_west || $center >= $column_east} { continue }
+proc module_side {name} {
+    foreach side {east west} {
+        foreach module [set ::${side}_modules] {
+            if {[string first "$module." $name] == 0} { return $side }
+        }
+    }
+    return ""
+}
+
+proc connection_side {inst} {
     set sum 0.0
     set count 0
     foreach iterm [$inst getITerms] {
@@ -46,13 +49,33 @@ foreach inst [$block getInsts] {
             }
         }
     }
-    if {$count == 0} { continue }
-    if {$sum / $count > $column_middle} {
-        $inst setLocation $column_east $y
-        incr moved_east
-    } else {
-        $inst setLocation [expr {$column_west - $width}] $y
-        incr moved_west
+    if {$count == 0} { return "" }
+    return [expr {$sum / $count > $::column_middle ? "east" : "west"}]
+}
+
+set moved_east 0
+set moved_west 0
+foreach pass {modules connections} {
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst isFixed] || [$inst getGroup] ne "NULL"} { continue }
+        set name [string map {\\ {}} [$inst getName]]
+        set named [module_side $name]
+        if {$pass eq "modules" && $named eq ""} { continue }
+        if {$pass eq "connections" && $named ne ""} { continue }
+        lassign [$inst getLocation] x y
+        set width [$master getWidth]
+        set center [expr {$x + $width / 2}]
+        set here [expr {$center <= $column_west ? "west" : $center >= $column_east ? "east" : "column"}]
+        set side [expr {$named ne "" ? $named : [connection_side $inst]}]
+        if {$side eq "" || $side eq $here} { continue }
+        if {$side eq "east"} {
+            $inst setLocation $column_east $y
+            incr moved_east
+        } else {
+            $inst setLocation [expr {$column_west - $width}] $y
+            incr moved_west
+        }
     }
 }
 puts "Column sides: $moved_east cells to the east edge, $moved_west to the west edge"
