@@ -2544,6 +2544,94 @@ module lce_tb;
     end_if_stuck();
   endtask
 
+  // Receive latency of a frame alone at word 0 of a flit, from the receive table: the link input stage, no
+  // wait for a later flit, the slice stage and the merge queue with the output register. At 2 lanes the
+  // slice stage is frame pairs + 11. A dictionary frame of one pair takes one cycle more.
+  function automatic int single_flit_rx_latency(int words, logic dictionary);
+    int pairs;
+    pairs = (words + 2 * LANES - 1) / (2 * LANES);
+    return 5 + pairs + ((LANES == 4) ? 7 : 11) + 3 + int'(dictionary && pairs == 1);
+  endfunction
+
+  // Sends one line alone at word 0 of a flit and returns its receive latency, or 0 when it was not delivered.
+  task automatic time_far_line(input line_t line, input int slice, input int egress, output int latency);
+    header_t header;
+    far_order(FAR_CLOSE, 0);
+    far_send(line, slice, egress, -1);
+    far_order(FAR_CLOSE, 0);
+    while (far_commands.size() > 0) begin
+      @(posedge clk);
+    end
+    header = far_last_header;
+    wait_drain(400);
+    latency = delivered_latency.exists(header) ? delivered_latency[header] : 0;
+    wait_cycles(8);
+  endtask
+
+  // For every slice, without contention: a zero line (one pair), and a line that hits in all sixteen words, a
+  // dictionary frame of seven words (one pair at 4 lanes, two at 2), sent after the same line once.
+  task automatic short_frames();
+    dict_t trial;
+    frame_info_t info;
+    line_t line;
+    int tries;
+    int zero_latency [SLICES];
+    int dictionary_latency [SLICES];
+    int zero_expected;
+    int dictionary_expected;
+    int zero_worst;
+    int dictionary_worst;
+    int dictionary_words;
+    int loading_latency;
+    keep_latency = 1'b1;
+    zero_worst = 0;
+    dictionary_worst = 0;
+    dictionary_words = 0;
+    zero_expected = single_flit_rx_latency(frame_length_words(0), 1'b0);
+    for (int s = 0; s < SLICES; s++) begin
+      time_far_line('0, s, s % PORTS, zero_latency[s]);
+
+      // a line whose sixteen words fit the dictionary, sets of one lane holding at most two of them
+      tries = 0;
+      do begin
+        line = incompressible_line();
+        trial = far_dict[s];
+        info = encode_line(trial, line, '0);
+        info = encode_line(trial, line, '0);
+        tries += 1;
+      end while ((info.code != ENC_DICT || info.hits != 5'd16) && tries < 20);
+      if (info.code != ENC_DICT || info.hits != 5'd16) begin
+        fail($sformatf("bench: no line of sixteen hits for slice %0d", s));
+      end
+      dictionary_words = int'(info.words);
+      time_far_line(line, s, (s + 1) % PORTS, loading_latency);
+      time_far_line(line, s, (s + 2) % PORTS, dictionary_latency[s]);
+    end
+    keep_latency = 1'b0;
+    delivered_latency.delete();
+
+    dictionary_expected = single_flit_rx_latency(dictionary_words, 1'b1);
+    $display("far_end: frames alone at word 0 of a flit, zero line %0d words, dictionary %0d words", frame_length_words(0),
+             dictionary_words);
+    $display("slice    zero  dictionary");
+    for (int s = 0; s < SLICES; s++) begin
+      $display("%5d %7d %11d", s, zero_latency[s], dictionary_latency[s]);
+      zero_worst = (zero_latency[s] > zero_worst) ? zero_latency[s] : zero_worst;
+      dictionary_worst = (dictionary_latency[s] > dictionary_worst) ? dictionary_latency[s] : dictionary_worst;
+      if (zero_latency[s] != zero_expected) begin
+        fail($sformatf("slice %0d: a zero line alone in a flit took %0d cycles from link to mesh port, the specification gives %0d",
+                       s, zero_latency[s], zero_expected));
+      end
+      if (dictionary_latency[s] != dictionary_expected) begin
+        fail($sformatf("slice %0d: a dictionary frame of %0d words alone in a flit took %0d cycles from link to mesh port, the specification gives %0d",
+                       s, dictionary_words, dictionary_latency[s], dictionary_expected));
+      end
+    end
+    $display("FIGURE rx_latency_zero_line %0d", zero_worst);
+    $display("FIGURE rx_latency_dictionary_16_hits %0d", dictionary_worst);
+    end_if_stuck();
+  endtask
+
   // For each slice a random line A (raw), A again (sixteen hits), A with one word changed for every third
   // word, and A with word 14 equal to word 10, all packed back to back.
   task automatic receive_dictionary_frames();
@@ -2589,6 +2677,7 @@ module lce_tb;
       waited += 1;
     end
     raw_over_three_flits();
+    short_frames();
     receive_dictionary_frames();
     send_random(100);
     for (int i = 0; i < 60; i++) begin
