@@ -228,7 +228,12 @@ the whole block with each slice offered a line every four cycles. The
 edge in each quarter of the ``clk`` period, and changes the write data to
 0xBA at the cut. The ``latency`` run starts with an incompressible line, and
 ``far_end`` adds a raw frame over three flits for every slice and dictionary
-frames that hit the words of the line before.
+frames that hit the words of the line before. For every slice ``far_end``
+also times a zero line (one pair) and a line of sixteen hits (a dictionary
+frame of seven words, one pair at 4 lanes and two at 2), each alone at word
+0 of a flit with the engine otherwise idle, against the receive latency
+table. A dictionary frame of one pair takes a cycle more than other frames
+of one pair, because the slice takes its hit mask in the cycle after pair 0.
 
 .. list-table::
    :header-rows: 1
@@ -250,6 +255,9 @@ frames that hit the words of the line before.
    * - ``far_end``
      - ``rx_latency_three_flits``, ``rx_dictionary_lines_wrong``
      - within the latency limit for every slice, and no line wrong
+   * - ``far_end``
+     - ``rx_latency_zero_line``, ``rx_latency_dictionary_16_hits``
+     - exactly 16 and 17 cycles at 4 lanes (20 and 21 at 2) for every slice
    * - ``cut_write``
      - ``cut_enable_writes_wrong``
      - none: ``ENABLE`` reads 0xFF with no flush or 0x86 with one
@@ -258,7 +266,8 @@ frames that hit the words of the line before.
 in its package and nothing else changed, and CI runs it. At 2 lanes the
 reference files of ``encodings`` and ``far_end`` are not read, because they
 hold the frames of a 4-lane engine, and the raw latency table, which is for
-4 lanes, is not applied. A bench entry may name several runs, such as
+4 lanes, is not applied. The short frames of ``far_end`` are held to the
+receive table with the 2-lane slice stage (frame pairs + 11). A bench entry may name several runs, such as
 ``+test=encodings,collisions``, which then run one after another on one
 engine, so that the bench stays within twelve entries.
 
