@@ -278,20 +278,22 @@ The sign-off command's mutants check changes one bit of the RTL at a time
 and runs the testbench on each change. A survivor gets a better test,
 unless no input can make it change what the specification defines at the
 ports. At the slice level the changed ``lce_slice`` stands in for all eight
-slices, and at the top level only the instance named is changed.
+slices, and at the top level only the instance named is changed. The check's
+netlist starts every register at 1.
 
-The draw at commit ed7e21a left seven survivors at the top and four at the
-slice level. Three of them now fail a run. A clear walk that waited for a
-gated slice to be enabled again shows in ``STATUS`` while the flush flit of
-the enable change waits for the link (``enables``). A line offered before
-its second beat leaves with the wrong upper half when the mesh stop holds
-that beat back for twelve cycles (``backpressure``). An inverted clock at
-the transmit clock gate makes raw lines reach the link in 21 cycles
-instead of the 22 that the latency table gives (``latency``). Each of the
-three fails its run when planted by hand in a copy of the RTL and when
-switched on in the check's own mutated netlist.
+The draw at commit 3f8d37f left five survivors at the top and five at the
+slice level. One of them now fails a run. A receive half whose
+``frame_dict`` never loads (slice 101) holds 1 in that netlist, so every
+frame of one pair completes a cycle late, and a zero line alone in a flit
+takes 17 cycles from the link to its mesh port instead of the 16 of the
+receive table (``far_end``). Planted by hand in a copy of the RTL, it fails
+the same run in three forms. With the register held at 1 the zero lines of
+every slice take 17 cycles. With it held at 0 a dictionary frame of one
+pair takes 16 cycles instead of 17 and leaves with wrong words. With the
+load removed the register stays unknown in the simulator's four states,
+and the slices stop delivering lines.
 
-The other eight pass every run in that netlist. They are equivalent, for
+The other nine pass every run in that netlist. They are equivalent, for
 the reasons below, with the numbers of that draw:
 
 * Slice 2's transmit clock gate held open (top 22) changes nothing,
@@ -306,17 +308,20 @@ the reasons below, with the numbers of that draw:
   so loading ``hit`` at every edge gives it the same value wherever it is
   used. Planted by hand, the mutant passes the unit testbenches of the slice
   and its receive half at 4 lanes, and that of the receive half at 2 lanes.
+* ``frame_dict`` of slice 5 loaded at every edge (top 95) changes nothing.
+  It is read only through ``walk_first``, which counts only with
+  ``last_pair``, in the cycle after an edge that wrote a pair into frame
+  slot 0. A pair goes to slot 0 only when it carries ``first``, because
+  every frame starts with its first pair and no frame has pairs enough to
+  carry the slot count round to 0. At that edge the original loads the
+  register too, from the same pair.
 * Bit 1 of the register port's ``wait_count`` set when an access is
-  performed (top 101) changes nothing, because the count is read only
+  performed (top 102) changes nothing, because the count is read only
   while an access is taken, and every access loads it first.
-* ``update_valid`` of receive lane 3 of slice 3 without its reset (top 108)
+* ``update_valid`` of receive lane 3 of slice 3 without its reset (top 109)
   changes nothing, because the clear walk that the reset starts clears it
   at the second reset edge, and until then every register that it feeds
   is held in reset.
-* ``tx_out_credit_q`` of slice 0 stuck at 0 (top 109) changes nothing,
-  because a packer credit that reaches a gated transmit half waits in the
-  half's input register and is counted at the next edge that the half
-  sees, and the half cannot send before that edge.
 * ``tx_clock_ran`` stuck at 1 (slice 95) changes nothing, because the
   transmit half's hit and miss counts are zero whenever its gate is
   closed. A slice is disabled only at a drain point after eight quiet
@@ -329,3 +334,12 @@ the reasons below, with the numbers of that draw:
   ended, and their status arrives two cycles before the transmit status.
   The specification only asks that nothing moves before the walk has ended,
   which still holds.
+* ``walk_wait`` of the receive half without its reset (slice 99) changes
+  nothing. It loads ``last_pair && walk_first`` at every edge, and
+  ``pair_valid`` is reset at the first reset edge, so any start value is
+  cleared at the second. In the cycle between them the clear walk is
+  already running, so no frame enters the mirror feed, and every register
+  that ``walk_wait`` reaches is held in reset. The one exception is the
+  line queue's first entry, which may take a line that no count holds and
+  which is written again before it is read. The slice's reset is a delayed
+  copy of ``rst_n``, so it too lasts at least eight edges.
