@@ -291,7 +291,9 @@ the same run in three forms. With the register held at 1 the zero lines of
 every slice take 17 cycles. With it held at 0 a dictionary frame of one
 pair takes 16 cycles instead of 17 and leaves with wrong words. With the
 load removed the register stays unknown in the simulator's four states,
-and the slices stop delivering lines.
+and the slices stop delivering lines. With the short frames in ``far_end``
+the check (``make verify``) leaves 29, 90, 95 and 99 at the slice level and
+the same five at the top.
 
 The other nine pass every run in that netlist. They are equivalent, for
 the reasons below, with the numbers of that draw:
