@@ -53,7 +53,20 @@ foreach bterm [$block getBTerms] {
 }
 
 # TIMING-DRIVEN PLACEMENT
+# The timing-driven placement buffers the scan enable by itself, and the
+# top's clock gates then followed the enable's buffers into the west strip,
+# away from their registers. The level may hold the enable unbuffered there.
+set scan_enable_nets {}
+if {$place_hold_scan_enable} {
+    foreach inst [$block getInsts] {
+        set scan_enable [$inst findITerm SE]
+        if {$scan_enable ne "NULL" && [$scan_enable getNet] ne "NULL"} { lappend scan_enable_nets [[$scan_enable getNet] getName] }
+    }
+    set scan_enable_nets [get_nets [lsort -unique $scan_enable_nets]]
+    set_dont_touch $scan_enable_nets
+}
 global_placement -incremental -timing_driven -density $place_density
+if {$place_hold_scan_enable} { unset_dont_touch $scan_enable_nets }
 foreach script $global_place_scripts { source $script }
 estimate_parasitics -placement
 # The scan enable reaches every flop, and its tree is built here although the

@@ -12,12 +12,17 @@ set scan_stripe 10
 # The packer and the unpacker, with frames crossing as chunk pairs, fill
 # about 55% of the east strip. At a target density of 0.60 or 0.65 the first
 # placement spread up to 4,600 of their cells into the west strip, and the
-# placement stage ended at -1,227 ps; at 0.80 it ended at -131.5 ps.
+# placement stage ended at -1,227 ps; at 0.80 it ended at -131.5 ps, and at
+# -199.6 ps and -0.55 ns with the scan enable held and the sides step below.
 set place_density 0.80
 set place_repair_timing 1
-# Modules by strip, for the sides of the column after each global placement
-set east_modules {u_transmit.u_packer u_receive.u_unpacker}
-set west_modules {u_transmit.g_ingress u_transmit.u_xbar u_receive.u_xbar_rx u_receive.g_egress u_control u_regs}
+set place_hold_scan_enable 1
+# Cells by strip, as patterns of their names, for the sides of the column
+# after each global placement. The unpacker's discard counter feeds the
+# register block, and the pulses into it are registered on the way there.
+set east_modules {u_transmit.u_packer.* u_receive.u_unpacker.*}
+set west_modules {u_transmit.g_ingress* u_transmit.u_xbar.* u_receive.u_xbar_rx.* u_receive.g_egress* u_control.* u_regs.*
+    u_receive.u_unpacker.discard_count*}
 set global_place_scripts {flow/sides_chintz_lce.tcl}
 set place_scripts {flow/stations_chintz_lce.tcl flow/channel_chintz_lce.tcl}
 # The top's area is set by the slice column, and repair at placement reported

@@ -13,6 +13,7 @@ set scan_chains {clk {0 1 2 3}}
 set place_density 0.70
 set place_repair_timing 1
 set global_place_scripts {}
+set place_hold_scan_enable 0
 set place_scripts {}
 set place_repair_options {}
 

@@ -4,9 +4,10 @@
 # and the unpacker end in the west strip, and some cells stay over a slice or
 # in a station gap outside their fence, where legalization would take them to
 # the nearest free site, often across the column. Cells named for a module
-# of one strip go to the column edge on that strip's side, every other cell
-# on the wrong side goes to the edge on the side of most of its connections,
-# and placement goes on from there.
+# of one strip go to the column edge on that strip's side (the longest of
+# the patterns that match decides), every other cell on the wrong side goes
+# to the edge on the side of most of its connections, scan pins aside, and
+# placement goes on from there.
 set block [ord::get_db_block]
 set column_west {}
 set column_east {}
@@ -20,12 +21,17 @@ if {$column_west eq ""} { error "no slice found" }
 set column_middle [expr {($column_west + $column_east) / 2}]
 
 proc module_side {name} {
-    foreach side {east west} {
-        foreach module [set ::${side}_modules] {
-            if {[string first "$module." $name] == 0} { return $side }
+    set side ""
+    set longest 0
+    foreach strip {east west} {
+        foreach pattern [set ::${strip}_modules] {
+            if {[string match $pattern $name] && [string length $pattern] > $longest} {
+                set side $strip
+                set longest [string length $pattern]
+            }
         }
     }
-    return ""
+    return $side
 }
 
 proc connection_side {inst} {
@@ -34,6 +40,7 @@ proc connection_side {inst} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > 100} { continue }
+        if {[[$iterm getMTerm] getName] in {SE SI}} { continue }
         foreach peer [$net getITerms] {
             if {[$peer getInst] eq $inst} { continue }
             lassign [$peer getAvgXY] found peer_x peer_y
@@ -55,27 +62,43 @@ proc connection_side {inst} {
 
 set moved_east 0
 set moved_west 0
-foreach pass {modules connections} {
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$inst isFixed] || [$inst getGroup] ne "NULL"} { continue }
-        set name [string map {\\ {}} [$inst getName]]
-        set named [module_side $name]
-        if {$pass eq "modules" && $named eq ""} { continue }
-        if {$pass eq "connections" && $named ne ""} { continue }
-        lassign [$inst getLocation] x y
-        set width [$master getWidth]
-        set center [expr {$x + $width / 2}]
-        set here [expr {$center <= $column_west ? "west" : $center >= $column_east ? "east" : "column"}]
-        set side [expr {$named ne "" ? $named : [connection_side $inst]}]
-        if {$side eq "" || $side eq $here} { continue }
-        if {$side eq "east"} {
-            $inst setLocation $column_east $y
-            incr moved_east
-        } else {
-            $inst setLocation [expr {$column_west - $width}] $y
-            incr moved_west
-        }
+proc move_to {inst side} {
+    set width [[$inst getMaster] getWidth]
+    lassign [$inst getLocation] x y
+    if {$side eq "east"} {
+        $inst setLocation $::column_east $y
+        incr ::moved_east
+    } else {
+        $inst setLocation [expr {$::column_west - $width}] $y
+        incr ::moved_west
     }
 }
-puts "Column sides: $moved_east cells to the east edge, $moved_west to the west edge"
+
+proc here {inst} {
+    lassign [$inst getLocation] x y
+    set center [expr {$x + [[$inst getMaster] getWidth] / 2}]
+    return [expr {$center <= $::column_west ? "west" : $center >= $::column_east ? "east" : "column"}]
+}
+
+# Named cells first, then the cells between them, round by round, since a
+# cell of a chain of logic follows its neighbours only once they have moved.
+set unnamed {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isFixed] || [$inst getGroup] ne "NULL"} { continue }
+    set side [module_side [string map {\\ {}} [$inst getName]]]
+    if {$side eq ""} {
+        lappend unnamed $inst
+    } elseif {$side ne [here $inst]} {
+        move_to $inst $side
+    }
+}
+for {set round 1} {$round <= 10} {incr round} {
+    set before [expr {$moved_east + $moved_west}]
+    foreach inst $unnamed {
+        set side [connection_side $inst]
+        if {$side ne "" && $side ne [here $inst]} { move_to $inst $side }
+    }
+    if {$moved_east + $moved_west == $before} { break }
+}
+puts "Column sides: $moved_east cells to the east edge, $moved_west to the west edge, in $round rounds"
