@@ -35,8 +35,10 @@ The column is 8 x 71.55 + 5 x 1.89 + 2 x 9.99 = 601.83 um tall (2,229 rows
 of 0.27 um). The die height is the next multiple of 8 um that leaves about
 1 um at either end, 608 um, so that the width at 1.6:1 is a whole 380 um. The
 column stands in the middle, 2.97 um above the south edge. Beyond the 218 um
-column the core is 159.8 um wide, shared as 53% to the west strip (84.7 um)
-and 47% to the east strip (75.1 um). Every slice is placed R0. The slice's
+column the core is 159.8 um wide, shared as 45% to the west strip (71.9 um)
+and 55% to the east strip (87.9 um). The east strip takes the larger share
+because the packer and the unpacker, with frames crossing the slice
+boundary as chunk pairs, hold more cells than the crossbars. Every slice is placed R0. The slice's
 edge pins lie on its own M4 and M6 tracks, and the platform's offsets of the
 two layers differ by half a pitch, so a mirrored slice could never have both
 layers on the top's tracks. Each slice is moved by less than 0.2 um from its

@@ -5,8 +5,11 @@
 # snapped to the tracks (see SLICES). The die height is
 # the next multiple of 8 um that leaves about 1 um or more at either end, so that
 # the width is a whole number of microns at 1.6:1, and the column stands in its
-# middle on whole rows. The width beyond the column is shared between the
-# strips as planned, 53% west for the crossbar buses and 47% east.
+# middle on whole rows. The width beyond the column is shared 45% west and
+# 55% east. With frames crossing the slice boundary as chunk pairs, the
+# packer and the unpacker outgrew the east strip's 47% of the plan: the first
+# placement spread their cells west, and global routes along the column's
+# east edge overflowed on 2,482 tracks.
 set site_width 0.054
 set row_height 0.27
 set margin 1.08
@@ -22,7 +25,7 @@ set core_top [format %.3f [expr {$core_bottom + $column_height}]]
 set die_width [expr {$die_height * 5 / 8}]
 set core_right [format %.3f [expr {$site_width * floor(($die_width - $margin) / $site_width)}]]
 set strips [expr {$core_right - $margin - $slice_width}]
-set slice_x [format %.3f [expr {$margin + $site_width * round(0.53 * $strips / $site_width)}]]
+set slice_x [format %.3f [expr {$margin + $site_width * round(0.45 * $strips / $site_width)}]]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list $margin $core_bottom $core_right $core_top] -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
