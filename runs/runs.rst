@@ -527,3 +527,47 @@ file.
      - 2,297 in 33 tiles
      -
      - ``top_signoff.rst``
+   * - 45
+     - 4918cb0 with the netlists of 3746ae6 (frozen RTL)
+     - ``chintz_lce``
+     - detailed routing (trial of the column sides step)
+     - 0.0
+     - 0.00
+     - 0.0
+     -
+     - 145
+     - 167,136 (74%)
+     - ``top_layout.rst``
+   * - 46
+     - run 45's layout
+     - both
+     - flat timing: func slow setup -2.5 ps flat, hold -2.4 ps flat; func fast setup met, hold -4.7 ps flat
+     - -2.5
+     - 0.00
+     - -4.7 (fast, flat)
+     -
+     -
+     -
+     - ``top_layout.rst``
+   * - 47
+     - b4a8dec (frames cross as chunk pairs)
+     - ``lce_slice``
+     - final views and GDS
+     - -1.8
+     - -0.01
+     - 0.0
+     - 135
+     - 0
+     - 10,011 (64%)
+     - ``slice_signoff.rst``
+   * - 48
+     - 8acdb87 (run 47's layout)
+     - ``lce_slice``
+     - whole sign-off with ``--record``: SIGNOFF PASS (the first whole run failed only the record check)
+     - +6.6
+     - 0.00
+     - +5.1
+     -
+     - 0
+     - 10,011 (64%)
+     - ``slice_signoff.rst``

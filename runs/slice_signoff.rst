@@ -163,3 +163,30 @@ workload, 38,451 cells after synthesis. The port registers' skew read
 one, against the 37.0 ps that the clocks check allowed in this run. This
 run's GDS differs from the one of aeca4a9 in the stream's dates alone, and
 it is the GDS that the top's GDS of the same session holds.
+
+Fifth run, with frames crossing the boundary as chunk pairs
+-----------------------------------------------------------
+
+The slice's frame ports became chunk pairs (``tx_out_data`` and
+``rx_in_data`` 256 bits each) and its east edge now holds 523 pins, placed
+four tracks apart. The slice was laid out again from the committed files
+(run 47: 10,011 um2 at 64%, 49,246 cells, 19.8% SLVT, no router violation).
+The first whole run failed only the record check, whose figures are those
+of the earlier RTL (raw latencies 22 and 21 against 20 and 19, the wire
+length 432,583 against 449,114 um, and four new bench figures). The whole
+run with ``--record`` at commit 8acdb87 (``signoff run
+signoff/lce_slice.toml -j 4 --record``) gave SIGNOFF PASS in 26 minutes::
+
+    PASS  slack        36 of 36 items passed, 544 s
+    PASS  drc          3 of 3 items passed, 1470 s
+    PASS  ir           2 of 2 items passed, 1523 s
+    PASS  mutants      3 of 3 items passed, 1554 s
+    SIGNOFF PASS lce_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures stand in ``runs/signoff.csv``: setup +6.6 ps and hold +5.1 ps,
+106.3 mW on the workload, 0.888% static drop, 38,594 cells after synthesis,
+96.7% of the mutants
+caught and 85% in control logic, 100% of lines and 99.05% of branches
+covered. The record check itself was not run against them, since a run
+with ``--record`` writes the figures that it would compare.
+

@@ -512,6 +512,38 @@ there. The fence is dropped; the registers' side of the column would need a
 placement guide that does not split the placer's problem, or a netlist whose
 combinational cells carry their module's name.
 
+Run 45: cells kept on their side of the column (4918cb0, frozen netlists)
+--------------------------------------------------------------------------
+
+Why: in run 39 the packer's queue registers for slice 5 stood in the west
+strip. Databases written after each step of the placement stage showed that
+the first, wirelength-driven placement kept them east (x 304 to 306 um); the
+timing-driven placement then left 103 of them over slices 5 and 6 and in
+the lower station gap (x 90 to 300 um), and legalization took each to the
+nearest free site, which for those west of the column's middle was the
+west strip at x 83.8 um. With the scan enable held from buffering during
+the timing-driven step, 89 still ended over the column, so the scan
+enable's buffer tree was not the cause.
+
+Change: after the timing-driven placement, a cell that stands over a slice
+or in a station gap outside its fence goes to the column edge on the side
+of most of its connections, at the same height, before legalization
+(``flow/sides_chintz_lce.tcl``; 843 cells went east and 73 west). The run
+took the frozen RTL's netlists at 3746ae6 with that flow, in a separate
+build folder at 8 threads::
+
+    stage       time      WNS (ps)   TNS (ns)   hold (ps)   notes
+    place       3.5 min     -25.8      -0.03        0.0      no packer register west of the column
+    cts         4.7 min      -2.5       0.00        0.0      14,881 hold buffers at the tree stage
+    route       2.3 min      -4.7      -0.01        0.0
+    detail      9.8 min       0.0       0.00        0.0      145 router violations (run 39: 203)
+
+The flat timing of its final views read setup -2.5 ps at the slow corner
+(TNS under 0.01 ns), hold -2.4 ps slow and -4.7 ps fast in the flat view,
+and no setup miss at the fast corner (run 39: -218.1 ps, -24.6 ns, and
+-28.7 ps at the fast corner). The run decided the flow change; the RTL
+then changed before any sign-off run on it.
+
 Sign-off and flat timing
 ------------------------
 
