@@ -185,8 +185,8 @@ signoff/lce_slice.toml -j 4 --record``) gave SIGNOFF PASS in 26 minutes::
 
 Its figures stand in ``runs/signoff.csv``: setup +6.6 ps and hold +5.1 ps,
 106.3 mW on the workload, 0.888% static drop, 38,594 cells after synthesis,
-96.7% of the mutants
-caught and 85% in control logic, 100% of lines and 99.05% of branches
-covered. The record check itself was not run against them, since a run
-with ``--record`` writes the figures that it would compare.
+96.7% of the mutants caught and 85% in control logic, 100% of lines and
+99.05% of branches covered. The record check itself was not run against
+them, since a run with ``--record`` writes the figures that it would
+compare.
 
