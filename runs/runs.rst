@@ -571,3 +571,25 @@ file.
      - 0
      - 10,011 (64%)
      - ``slice_signoff.rst``
+   * - 49
+     - 8acdb87 and trials (not merged)
+     - ``chintz_lce``
+     - placement trials of the chunk-pair RTL: target density, the sides step, the scan enable and the column's place (one through global routing: overflow 2,482)
+     - -730.7 to 0.0
+     -
+     -
+     - 2,482
+     -
+     -
+     - ``top_layout.rst``
+   * - 50
+     - b1daa01
+     - ``chintz_lce``
+     - final views and GDS; flat timing setup -11.4 ps, hold -9.1 ps (fast, flat); both levels equivalent
+     - -10.7
+     - -0.02
+     - 0.0
+     - 37
+     - 0
+     - 173,451 (76%)
+     - ``top_layout.rst``

@@ -544,6 +544,68 @@ and no setup miss at the fast corner (run 39: -218.1 ps, -24.6 ns, and
 -28.7 ps at the fast corner). The run decided the flow change; the RTL
 then changed before any sign-off run on it.
 
+Run 49: placement with frames crossing as chunk pairs (trials, not merged)
+--------------------------------------------------------------------------
+
+The RTL's frames now cross the slice boundary as chunk pairs: the slice
+column's east edge holds 523 pins a slice, and the packer and the unpacker
+grew by about 6,100 and 2,100 flops. The first placement with run 45's flow
+ended at -730.7 ps and -538 ns, worst on the unpacker's drain stage
+(``stage_data``): at a target density of 0.60 the first, wirelength-driven
+placement had spread 3,750 packer and unpacker cells into the west strip,
+because the east strip (47% of the width beside the column) could not hold
+them at that density. Trials at 8 threads, placement stage only unless
+said::
+
+    trial                                                  WNS (ps)    TNS (ns)
+    density 0.60                                            -730.7      -538.3
+    density 0.65, sides step after both placements         -989.9     -1,598.9
+    density 0.72                                            -247.0       -22.7
+    density 0.80                                            -131.5        -8.9
+    density 0.88                                            -271.7        -5.5
+    0.80, scan enable held, sides step v3                   -199.6        -0.55
+      the same through global routing                       -459.2       -99.2   overflow 2,482 tracks
+    0.80, a slice's registers moved beside its pins         -1,956.7   -3,644.9
+    0.80, column shifted west (45% west, 55% east)              0.0        0.00
+      its global routes alone                                 -17.8       -0.21   3 gcell edges over
+
+Two causes came out of the trials. The timing-driven placement buffered
+the scan enable by itself, and the buffers of that tree drew the packer's
+clock gates into the west strip, 270 um from their registers (a gate placed
+at x 303.8 um by the sides step stood at x 37.6 um after the timing-driven
+step); held from that buffering, the gates stay east. And the global routes
+of the 0.80 placement overflowed on the columns of gcells along the east
+edge of the slice column (1,231 of 1,834 vertical congestion reports at
+x 304 to 320 um), where the pair buses, the packer's data queues and the
+unpacker's drain registers meet. The flow keeps the held scan enable, the
+sides step (named cells to their module's strip, the others by their
+connections, scan pins aside, repeated over chains) and density 0.80, and
+the floorplan shares the width beside the column 45% west and 55% east.
+
+Run 50: the chunk-pair RTL through detailed routing (b1daa01)
+-------------------------------------------------------------
+
+The flow of b1daa01 from the committed files, at 8 threads, on the slice
+of run 47 (``make final``, 31 minutes for both levels)::
+
+    stage       time      WNS (ps)   TNS (ns)   hold (ps)   notes
+    place       2.6 min       0.0       0.00        0.0
+    cts         9.5 min     -19.9      -0.85       -3.4
+    route       4.5 min     -24.4      -0.25        0.0      overflow 37 tracks; 5.0% of the die over 100%
+    detail     11.6 min     -10.7      -0.02        0.0      no router violation
+    final       2.6 min     -10.7      -0.14       -5.2      173,451 um2 (76%), 264,766 cells, SLVT 14.3%
+
+After detailed routing the worst path is the unpacker's ``out_first[7]``
+into slice 7's receive input (-10.7 ps), then link inputs into the
+unpacker's slot registers (-1.7 ps). The flat timing
+(``make flat-timing``) reads setup -11.4 ps at the slow corner with a TNS
+of -0.09 ns in the flat view (-10.7 ps and -0.01 ns in the top's view),
+no setup miss at the fast corner, and hold met in the top's view at both
+corners; the flat view misses hold by 7.9 ps at the slow corner and 9.1 ps
+at the fast one (TNS -1.28 ns), the worst on the register port's
+``reg_rdata`` scan path and its ``reg_addr`` input on ``cfg_clk``. Both
+final netlists are equivalent to the RTL (slice 15.6 s, top 78.3 s).
+
 Sign-off and flat timing
 ------------------------
 
