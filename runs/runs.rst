@@ -593,3 +593,14 @@ file.
      - 0
      - 173,451 (76%)
      - ``top_layout.rst``
+   * - 51
+     - 515957f (run 50's layout)
+     - ``chintz_lce``
+     - sign-off groups: slack and electrical OPEN; parasitics, corners, placement, grid, macros, power (1,026.6 mW), structure, equiv, rtl and crossings PASS; ir OPEN (tool row); size OPEN (listed); LVS PASS (after the stale shorts row went); DRC stopped; own drop check 2.08%
+     - -20.9
+     - -0.03
+     - +0.2 (every corner)
+     -
+     - no verdict
+     - die 231,040 um2
+     - ``top_signoff.rst``

@@ -521,6 +521,48 @@ The M6 marker at (303.91, 214.3 um) lies where the router's report put net
 to VDD. The east strip's spot near (360, 389 um) held run 33's two M4
 markers too.
 
+Run 50's sign-off (b1daa01), group by group
+-------------------------------------------
+
+Run 50's layout (``top_layout.rst``) went through the sign-off command in
+the build folder of that run, with the configuration of 515957f and the
+slice's recorded whole run of 8acdb87 beside it. The timing group (4
+cores), the layout group (3 cores) and then the logic group (2 cores) ran
+side by side, each in a folder of its own; the DRC run followed the logic
+group, and LVS the timing group. Times are each check's finish from its
+run's start::
+
+    group     check         result                 figure
+    timing    slack         OPEN, 35 of 36         setup -20.9 ps func SS (u_receive.u_unpacker.out_first[7] into
+                                                   u_slice_7/rx_in_first), 9 of 142,674 endpoints, -0.033 ns; hold met
+                                                   in both modes at every corner (+0.2 ps) (5,640 s)
+    timing    electrical    OPEN, 7 of 13          slew over 320 ps at 452 pins SS, 437 TT, 427 FF, worst 0.920 ns at
+                                                   u_station_b.stage[258] D (5,612 s)
+    timing    parasitics    PASS                   (5,629 s)
+    timing    corners       PASS                   (5,640 s)
+    layout    placement     PASS                   (558 s)
+    layout    grid, macros  PASS                   (777 s and 1,576 s)
+    layout    power         PASS                   1,026.6 mW on the workload, 850.6 mW of it the slices (2,356 s)
+    layout    ir            OPEN (tool row)        5.97% VDD and 7.84% VSS, both at u_slice_7 (182.0, 39.1 um) (3,137 s)
+    logic     size          OPEN (listed)          about 192,130 cells of own logic (the check prints 1.9213e+05)
+    logic     structure     PASS                   (121 s)
+    logic     equiv         PASS                   (227 s)
+    logic     crossings     PASS, 8 of 8           the register port's fields from their cfg_clk copies (496 s)
+    logic     rtl           PASS                   (1,104 s)
+
+Against run 39's groups (e9df72f): setup -201.5 ps on 1,013 endpoints and
+-20.56 ns, hold -6.8 ps at the fast corner, 962 slew pins. The project's
+drop check on the layout run's instance powers (``make ir-check``) misses
+at 2.08% on VDD (``channel_segment36617``, 150.3, 453.6 um) and reads
+1.83% on VSS (``channel_segment35923``, 176.4, 453.3 um), both in the
+upper station gap (run 39: 1.93% and 1.79%).
+
+LVS traced no short and no open; its first run failed only because the
+pending row of run 39's 11 shorts found nothing under it, and the row went
+(its rerun: PASS, 7 of 7 items, 1,258 s). The DRC run, on 4 cores, was stopped at landing after 353 of its
+464 windows, so it has no verdict; the routing check, the function group
+and the project group did not run on run 50.
+
 The slice's GDS
 ---------------
 
